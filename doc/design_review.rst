@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it.
+Every finding below holds a failing case, and the specification carries its fix.
+Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The bins hold ``e = y_A - y_B`` for both halves. Updating half B with the same sign as half A drives a gain error in B further at every block, and with errors in both halves no step size converges.
+     - high
+     - Every gradient of half B is negated in the engine. The sign is written into the specification and the model.
+     - Model tests with an error in one half at a time, including a sign-flipped engine that must fail; bench runs ``converge_a`` and ``converge_b``, judged from the monitor power.
+   * - R2
+     - The SRAMs have no reset, so the first block after a reset adds onto stale or unknown sums.
+     - high
+     - A clear pass writes zero to both macros after every release of the partition's reset.
+     - Bench run ``reset_s`` (block after a mid-block reset); four-state run with the kit's SRAM model (planned with the full pass).
+   * - R3
+     - In shift both ends of the DCLK transfer and of the ring bridge are on SCAN_CLK through trees about 2 ns apart, and the kit's Liberty times their D pins regardless of SCE.
+     - high
+     - Test clocks of the DCLK and ring trees come from the CLK_S side; the remaining cross-tree D pins get a ``shift`` false path because ``scan_en`` is held at 1.
+     - ``signoff run --early`` in ``shift``; scan shift simulation (planned with the full pass).
+   * - R4
+     - A drain read at the first cycle after the block can meet the pending write of the last update on one edge, and its zero can erase the last sum.
+     - medium
+     - DRAIN starts after the last update has been written, and each zero is written two edges after its read.
+     - Bench run ``bins`` (constant input, block ends on bins 0 and 1, distances 1 to 3, checked through the COEF window); assertions in the bin unit.
+   * - R5
+     - Gain and level offsets are not independent, and a constant can move between stages, so the loop settles on a false offset ramp. Truncated shifts walk the offsets by half an LSB per block.
+     - medium
+     - Offsets of levels 0 and +3 are held at zero, half B carries one inter-half offset, and the shifted gradient is rounded.
+     - Model tests: one-half gain error settles within 1 LSB of the copy; noise-only bins leave no drift.
+   * - R6
+     - Stage 1 weighs 32,768 flash LSBs, one more than a signed 16-bit copy can hold.
+     - medium
+     - Gains are sent as deviations from the nominal weight, in units of 1/16 flash LSB.
+     - Model test with +/-5% stage gains.
+   * - R7
+     - Scan-port registers on the CLK_S tree and on the ring tree lie 1.6 ns from their mean at the slow corner, over the port-register limit.
+     - medium
+     - Every chain begins and ends on CLK_S-tree flops; other trees are segments with lockup latches.
+     - ``signoff run`` clocks item in ``shift`` (full pass).
+   * - R8
+     - An SRAM clock 0.5 ns early breaks the 0.5 ns skew limit inside a partition.
+     - medium
+     - SRAM clock pins are ordinary CLK_S sinks; the input hold is repaired with delay cells and booked as SRAM-pin hold repair.
+     - Own skew and hold-repair scripts (full pass).
+   * - R9
+     - The illegal-code counts had no way out of the partition.
+     - low
+     - The counts follow the monitor sum in the drain and are mapped to ring registers.
+     - Bench run ``illegal``.
+   * - R10
+     - A saturated coefficient's rounded copy wraps to -32,768.
+     - low
+     - The copy is clamped to +/-32,767.
+     - Model test; bench run ``saturate``.
+   * - R11
+     - Utilization was not tied to a stage, and the final layout reads 4 to 6 points higher than the placed netlist.
+     - low
+     - Utilization is measured at global placement with scan flops in, and the final figure is reported beside it.
+     - CI floorplan check; final figure from the full pass.
+   * - S1
+     - With eight gradients per half, the inter-half offset is never updated. A half B that reads 160 flash LSBs high pushes the difference into the free level offsets of both halves, which adds code-dependent steps to the word while the monitor power still falls.
+     - high
+     - Half B has a ninth gradient, the negated sum over all its bins, which updates the inter-half offset every block; its copy is committed with half B's set.
+     - Model test of the 160-LSB case; bench run ``converge_b``.
+   * - S2
+     - When the input is beyond full scale both halves clip, but the average of a half with a learned gain below nominal stays under the saturation limit, so ``ovr`` stays 0 and the difference of the clipped codes disturbs correct coefficients.
+     - medium
+     - A half whose seven stage codes and flash code all sit at one end of their range is flagged as clipped; ``ovr`` is set and the sample adds zero to the bins and the monitor.
+     - Model test of the clipping case; bench run ``clip``.
+   * - S3
+     - A CLK_S reset pulse shorter than one CLK_RING period during a pending ring read can leave the ring node waiting forever, or repeat the read; a ring reset can clear a write's fields while its request is already in the CLK_S synchronizer.
+     - medium
+     - A pending access at a CLK_S reset returns exactly one ``RESET`` reply, seen through a reset synchronizer of ``rst_s_n`` in the ring domain; the CLK_S side serves a request only after it has seen the request low since its reset; request fields are held in flops without reset.
+     - Bench runs ``reset_s`` (25 ns pulse during a read) and ``reset_ring`` (ring reset during a write).
+   * - S4
+     - The integration notes offered ATPG a capture that pulses one clock tree, but one SCAN_CLK pulse reaches every tree through the clock muxes, so the transfer endpoints can capture new data and good parts fail.
+     - medium
+     - The integration notes require masking of the cross-tree endpoints in every capture; the one-tree option is not offered.
+     - Integration notes; the capture-mode check is planned with the scan pass.
