@@ -1,0 +1,116 @@
+# Batur-CAL build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := $(CURDIR)/build/flow
+SHELL := /bin/bash
+
+.PHONY: all synth floorplan place abstract check-floorplan check-floorplan-bad-input FORCE
+all: place
+
+# Run ORFS steps for one block, with every result under build/flow/BLOCK.
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1) LOG_DIR=$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
+	NUM_CORES=$(NUM_CORES) $(2)
+
+# Record the content of a stage's inputs; the record changes only when they do.
+define inputs
+$(BUILD)/$(1)/$(2).inputs: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+COMMON_RTL := rtl/batur_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
+CHAN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# Synthesis, floorplan and placement of one block. The committed SDC replaces
+# the flow's rewrite of it after each step that writes one, because that
+# rewrite drops case analysis, derates and port drivers.
+define block_rules
+$(eval $(call inputs,$(1),synth,$(2) constraints/$(1)_func.sdc flow/$(1)/config.mk))
+$(eval $(call inputs,$(1),floorplan,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(FLOW_LIB)))
+$(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(FLOW_LIB)))
+
+$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.inputs $(3)
+	$$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(BUILD)/$(1)/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
+	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/1_synth.sdc
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.odb $(BUILD)/$(1)/floorplan.inputs
+	$$(call orfs,$(1),do-2_1_floorplan)
+	@if grep -E "WARNING STA-[0-9]+.* not found" $(BUILD)/$(1)/logs/2_1_floorplan.log; then \
+		echo "$(1): a constraint matches nothing"; exit 1; fi
+	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/2_1_floorplan.sdc
+	$$(call orfs,$(1),do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+		do-2_floorplan do-2_floorplan.sdc)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/place.inputs
+	$$(call orfs,$(1),do-place)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+synth-$(1): $(BUILD)/$(1)/1_synth.odb
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+endef
+
+# Channel partition
+CHAN := $(BUILD)/chan_cal
+$(eval $(call block_rules,chan_cal,$(CHAN_RTL)))
+
+# Write the partition's views in one session a corner, so that each view
+# keeps its own corner's delays.
+$(CHAN)/chan_cal.lef: $(CHAN)/3_place.odb flow/chan_cal/abstract.tcl
+	for corner in slow fast typ; do \
+		$(call orfs,chan_cal,CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/chan_cal/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner run) || exit 1; \
+		test -s $(CHAN)/chan_cal_$$corner.lib || exit 1; \
+	done
+	test -s $@
+
+.PHONY: abstract-chan_cal
+abstract-chan_cal: $(CHAN)/chan_cal.lef
+
+# Top level, on the partition's views
+TOP := $(BUILD)/batur_cal
+$(eval $(call block_rules,batur_cal,$(TOP_RTL),$(CHAN)/chan_cal.lef))
+
+synth: synth-chan_cal synth-batur_cal
+floorplan: floorplan-chan_cal floorplan-batur_cal
+place: place-chan_cal place-batur_cal
+abstract: abstract-chan_cal
+
+# Small layout pictures of the placed levels
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+IMAGE_LEFS_chan_cal := $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+IMAGE_LEFS_batur_cal := $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(CHAN)/chan_cal.lef
+IMAGE_SHAPE_chan_cal := wide
+IMAGE_SHAPE_batur_cal := tall
+
+$(BUILD)/%_placed.png: $(BUILD)/%/3_place.odb flow/lib/layout_image.py
+	echo "read_db $<; write_def $(BUILD)/$*/3_place.def" | openroad -no_init -exit
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD)/$*/3_place.def \
+		-rd "lefs=$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(IMAGE_LEFS_$*)" \
+		-rd png=$@ -rd width=900 -rd shape=$(IMAGE_SHAPE_$*)
+	test -s $@
+
+.PHONY: images
+images: $(BUILD)/chan_cal_placed.png $(BUILD)/batur_cal_placed.png
+
+# Floorplan and scan targets of the placed partition
+check-floorplan: $(CHAN)/3_place.odb
+	CHECK_CONFIG=flow/chan_cal/config.mk CHECK_ODB=$(CHAN)/3_3_place_gp.odb \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Show that the check fails on a configuration with the wrong utilization.
+check-floorplan-bad-input: $(CHAN)/3_place.odb
+	@mkdir -p $(BUILD)/scratch
+	sed 's/^export CORE_UTILIZATION = .*/export CORE_UTILIZATION = 60/' flow/chan_cal/config.mk \
+		>$(BUILD)/scratch/chan_cal_bad.mk
+	! CHECK_CONFIG=$(BUILD)/scratch/chan_cal_bad.mk CHECK_ODB=$(CHAN)/3_3_place_gp.odb \
+		openroad -exit -no_init scripts/check_floorplan.tcl

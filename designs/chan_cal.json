@@ -1,0 +1,67 @@
+{
+ "top": "chan_cal",
+ "files": [
+  "rtl/batur_pkg.sv",
+  "rtl/lib/clock_gate.sv",
+  "rtl/lib/clock_inv.sv",
+  "rtl/lib/clock_mux.sv",
+  "rtl/lib/reset_sync.sv",
+  "rtl/lib/sram_1p_256x32.sv",
+  "rtl/lib/sram_2p_512x32.sv",
+  "rtl/lib/sync_2ff.sv",
+  "rtl/chan/chan_bin_bank.sv",
+  "rtl/chan/chan_bin_history.sv",
+  "rtl/chan/chan_bins.sv",
+  "rtl/chan/chan_block_control.sv",
+  "rtl/chan/chan_cal.sv",
+  "rtl/chan/chan_capture.sv",
+  "rtl/chan/chan_carry_save.sv",
+  "rtl/chan/chan_carry_save_tree.sv",
+  "rtl/chan/chan_coef.sv",
+  "rtl/chan/chan_combine.sv",
+  "rtl/chan/chan_correct.sv",
+  "rtl/chan/chan_drain_buffer.sv",
+  "rtl/chan/chan_monitor.sv",
+  "rtl/chan/chan_offset_select.sv",
+  "rtl/chan/chan_product.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "CLK_S",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "DCLK",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  }
+ ],
+ "reset": {
+  "port": "rst_s_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": null,
+ "spec": "doc/specification.rst",
+ "model": "model/batur_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_512x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/chan_cal/config.mk",
+  "sdc": [
+   "constraints/chan_cal_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

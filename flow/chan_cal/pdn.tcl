@@ -1,0 +1,28 @@
+# Channel partition power grid
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on Metal1 join TopMetal1 straps, which also carry the partition's
+# supply pins. The top keeps this pitch and offset so its straps line up.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -starts_with GROUND \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Memory grid
+# The bin memories' supply pins run upright on Metal4, so Metal5 straps
+# cross them and join the TopMetal1 straps above.
+define_pdn_grid -name memory -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -halo {2 2 2 2} \
+  -grid_over_boundary
+add_pdn_stripe -grid memory -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid memory -layers {Metal4 Metal5}
+add_pdn_connect -grid memory -layers {Metal5 TopMetal1}

@@ -1,0 +1,100 @@
+# Calibrator top sign-off
+include = "signoff/batur_cal.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/batur_cal/1_synth.v"
+odb = "build/flow/batur_cal/6_final.odb"
+gds = "build/flow/batur_cal/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/batur_cal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/batur_cal_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "chan_cal"
+lef = "build/flow/chan_cal/chan_cal.lef"
+gds = "build/flow/chan_cal/6_final.gds"
+lib = { slow = "build/flow/chan_cal/chan_cal_slow.lib", typical = "build/flow/chan_cal/chan_cal_typ.lib", fast = "build/flow/chan_cal/chan_cal_fast.lib" }
+
+# Scan chain ends in the functional mode
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Data ports in shift, held or sampled by the tester on SCAN_CLK
+
+[[timing.port]]
+name = "DCLK*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ch*_code_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ch*_word*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ch*_ovr"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin before the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain leaves the CLK_RING tree for the later CLK_S tree"
