@@ -9,8 +9,9 @@ SHELL := /bin/bash
 all: place
 
 # Run ORFS steps for one block, with every result under build/flow/BLOCK.
+# Steps after placement read the block's route.mk, which adds to config.mk.
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(or $(3),config.mk) \
 	WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1) LOG_DIR=$(BUILD)/$(1)/logs \
 	REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
 	NUM_CORES=$(NUM_CORES) $(2)
@@ -26,26 +27,36 @@ endef
 COMMON_RTL := rtl/batur_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 CHAN_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOORPLAN_LIB := flow/lib/scan_swap.tcl flow/lib/tracks.tcl flow/lib/routing_layers.tcl flow/lib/check_grid.tcl
+PLACE_LIB := flow/lib/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl \
+	flow/lib/buffer_chains.tcl flow/lib/check_grid.tcl
+ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl
 
-# Synthesis, floorplan and placement of one block. The committed SDC replaces
+# Synthesis, floorplan and placement of one block. The flow's SDC replaces
 # the flow's rewrite of it after each step that writes one, because that
-# rewrite drops case analysis, derates and port drivers.
+# rewrite drops case analysis, derates and port drivers. It is the
+# functional SDC with scan_en free.
 define block_rules
-$(eval $(call inputs,$(1),synth,$(2) constraints/$(1)_func.sdc flow/$(1)/config.mk))
-$(eval $(call inputs,$(1),floorplan,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(FLOW_LIB)))
-$(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(FLOW_LIB)))
+$(eval $(call inputs,$(1),synth,$(2) constraints/$(1)_func.sdc constraints/flow_scan_enable.sdc flow/$(1)/config.mk))
 
-$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.inputs $(3)
+$(BUILD)/$(1)/flow.sdc: constraints/$(1)_func.sdc constraints/flow_scan_enable.sdc
+	@mkdir -p $$(@D)
+	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' constraints/$(1)_func.sdc >$$@
+	cat constraints/flow_scan_enable.sdc >>$$@
+$(eval $(call inputs,$(1),floorplan,flow/$(1)/config.mk \
+	$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/post_pdn.tcl) $(FLOORPLAN_LIB)))
+$(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(PLACE_LIB)))
+
+$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.inputs $(BUILD)/$(1)/flow.sdc $(3)
 	$$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth)
 	cp $(BUILD)/$(1)/1_2_yosys.v $(BUILD)/$(1)/1_synth.v
-	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/1_synth.sdc
+	cp $(BUILD)/$(1)/flow.sdc $(BUILD)/$(1)/1_synth.sdc
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.odb $(BUILD)/$(1)/floorplan.inputs
 	$$(call orfs,$(1),do-2_1_floorplan)
 	@if grep -E "WARNING STA-[0-9]+.* not found" $(BUILD)/$(1)/logs/2_1_floorplan.log; then \
 		echo "$(1): a constraint matches nothing"; exit 1; fi
-	cp constraints/$(1)_func.sdc $(BUILD)/$(1)/2_1_floorplan.sdc
+	cp $(BUILD)/$(1)/flow.sdc $(BUILD)/$(1)/2_1_floorplan.sdc
 	$$(call orfs,$(1),do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 		do-2_floorplan do-2_floorplan.sdc)
 
@@ -58,16 +69,50 @@ floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 endef
 
+# Clock tree, routing, fill and GDS of one block. After the tree, the flow's
+# SDC is read with the tree marked as built, so that every later step times
+# port budgets from the registers' mean clock arrival.
+define route_rules
+$(eval $(call inputs,$(1),route,flow/$(1)/route.mk $(ROUTE_LIB)))
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/route.inputs
+	$$(call orfs,$(1),do-cts,route.mk)
+	{ echo 'set ::clock_tree_built 1'; cat $(BUILD)/$(1)/flow.sdc; } >$(BUILD)/$(1)/4_cts.sdc
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb
+	$$(call orfs,$(1),do-5_1_grt,route.mk)
+	cp $(BUILD)/$(1)/4_cts.sdc $(BUILD)/$(1)/5_1_grt.sdc
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_grt.odb
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.mk)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb
+	$$(call orfs,$(1),do-finish,route.mk)
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+	$$(call orfs,$(1),do-gds,route.mk)
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+grt-$(1): $(BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.gds
+endef
+
 # Channel partition
 CHAN := $(BUILD)/chan_cal
 $(eval $(call block_rules,chan_cal,$(CHAN_RTL)))
+$(eval $(call route_rules,chan_cal))
 
 # Write the partition's views in one session a corner, so that each view
-# keeps its own corner's delays.
-$(CHAN)/chan_cal.lef: $(CHAN)/3_place.odb flow/chan_cal/abstract.tcl
+# keeps its own corner's delays, and from an SDC without the port driving
+# cell, which the timing model would count into every arc.
+CHAN_VIEW_SOURCE ?= 3_place
+$(CHAN)/chan_cal.lef: $(CHAN)/$(CHAN_VIEW_SOURCE).odb flow/chan_cal/abstract.tcl constraints/chan_cal_func.sdc
+	sed '/^set_driving_cell/d' constraints/chan_cal_func.sdc >$(CHAN)/views.sdc
 	for corner in slow fast typ; do \
-		$(call orfs,chan_cal,CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/chan_cal/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner run) || exit 1; \
+		$(call orfs,chan_cal,CORNERS=$$corner ABSTRACT_SOURCE=$(CHAN_VIEW_SOURCE) \
+			RUN_SCRIPT=$(CURDIR)/flow/chan_cal/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run) || exit 1; \
 		test -s $(CHAN)/chan_cal_$$corner.lib || exit 1; \
 	done
 	test -s $@
@@ -102,15 +147,25 @@ $(BUILD)/%_placed.png: $(BUILD)/%/3_place.odb flow/lib/layout_image.py
 .PHONY: images
 images: $(BUILD)/chan_cal_placed.png $(BUILD)/batur_cal_placed.png
 
-# Floorplan and scan targets of the placed partition
-check-floorplan: $(CHAN)/3_place.odb
+# Floorplan and scan targets of the placed levels
+check-floorplan: $(CHAN)/3_place.odb $(TOP)/3_place.odb
 	CHECK_CONFIG=flow/chan_cal/config.mk CHECK_ODB=$(CHAN)/3_3_place_gp.odb \
 		openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_CONFIG=flow/batur_cal/config.mk CHECK_ODB=$(TOP)/3_3_place_gp.odb \
+		openroad -exit -no_init scripts/check_top_floorplan.tcl
 
-# Show that the check fails on a configuration with the wrong utilization.
-check-floorplan-bad-input: $(CHAN)/3_place.odb
+# Show that the checks fail on a configuration with the wrong utilization,
+# and on the top before its chains are stitched.
+check-floorplan-bad-input: $(CHAN)/3_place.odb $(TOP)/3_place.odb
 	@mkdir -p $(BUILD)/scratch
 	sed 's/^export CORE_UTILIZATION = .*/export CORE_UTILIZATION = 60/' flow/chan_cal/config.mk \
 		>$(BUILD)/scratch/chan_cal_bad.mk
 	! CHECK_CONFIG=$(BUILD)/scratch/chan_cal_bad.mk CHECK_ODB=$(CHAN)/3_3_place_gp.odb \
-		openroad -exit -no_init scripts/check_floorplan.tcl
+		openroad -exit -no_init scripts/check_floorplan.tcl >$(BUILD)/scratch/chan_cal_bad.log
+	grep "^FAIL CORE_UTILIZATION is 60" $(BUILD)/scratch/chan_cal_bad.log
+	! CHECK_CONFIG=flow/batur_cal/config.mk CHECK_ODB=$(TOP)/3_2_place_iop.odb \
+		openroad -exit -no_init scripts/check_top_floorplan.tcl >$(BUILD)/scratch/batur_cal_bad.log
+	grep "^FAIL chain 0 " $(BUILD)/scratch/batur_cal_bad.log
+
+# Tests and checks
+include mk/tests.mk

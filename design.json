@@ -80,7 +80,31 @@
   "active": "low",
   "sync": false
  },
- "bench": null,
+ "bench": {
+  "top": "batur_cal_tb",
+  "files": [
+   "tb/batur_tb_pkg.sv",
+   "tb/ring_master.sv",
+   "tb/batur_cal_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 14,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=converge_a",
+   "+test=converge_b",
+   "+test=reset_s",
+   "+test=reset_ring",
+   "+test=bins",
+   "+test=illegal",
+   "+test=saturate",
+   "+test=min_block",
+   "+test=clip",
+   "+test=ring"
+  ]
+ },
  "spec": "doc/specification.rst",
  "model": "model/batur_model.py",
  "macros": [

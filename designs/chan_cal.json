@@ -43,7 +43,44 @@
   "active": "low",
   "sync": false
  },
- "bench": null,
+ "bench": {
+  "top": "batur_cal_tb",
+  "files": [
+   "rtl/top/batur_cal.sv",
+   "rtl/top/cal_arbiter.sv",
+   "rtl/top/cal_engine.sv",
+   "rtl/top/cal_gradient.sv",
+   "rtl/top/cal_link_master.sv",
+   "rtl/top/cal_read_port.sv",
+   "rtl/top/cal_store.sv",
+   "rtl/top/cal_update.sv",
+   "rtl/top/reg_file.sv",
+   "rtl/top/ring_bridge_ring.sv",
+   "rtl/top/ring_bridge_sample.sv",
+   "rtl/top/ring_node.sv",
+   "tb/batur_tb_pkg.sv",
+   "tb/ring_master.sv",
+   "tb/batur_cal_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 14,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=converge_a",
+   "+test=converge_b",
+   "+test=reset_s",
+   "+test=reset_ring",
+   "+test=bins",
+   "+test=illegal",
+   "+test=saturate",
+   "+test=min_block",
+   "+test=clip",
+   "+test=ring"
+  ],
+  "instance": "dut.u_chan0"
+ },
  "spec": "doc/specification.rst",
  "model": "model/batur_model.py",
  "macros": [

@@ -197,7 +197,9 @@ The data word of a read is ignored.
      - register address of the request
 
 The reply data word is the register's value for a read with status ``OK``, and zero otherwise.
-The two reply words are sent on consecutive CLK_RING edges.
+The two words of a request are sent on consecutive CLK_RING edges, and so are the two reply words.
+After ``rst_ring_n`` is released the node takes words from the third CLK_RING edge; a frame whose header came earlier is dropped whole, without a reply.
+After ``rst_s_n`` is released the words carry samples again from the ninth CLK_S edge.
 A request whose header arrives before the reply to the previous request has been sent is discarded whole, gets no reply, and sets ``RING_STATUS.overrun``.
 A header taken on the same edge as the last word of a reply is accepted.
 

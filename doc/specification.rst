@@ -162,6 +162,7 @@ A partition runs CLEAR after reset, then WAIT, then for every block ACCUMULATE, 
      - the last word has been taken by the top
 
 A start command carries ``s_A``, ``s_B`` and the block length exponent ``L`` (8 to 15, so 256 to 32,768 samples).
+The engine never sends a stage index of ``CAL_STAGES`` or more; if one arrives, every bin address of that half is zero for the block.
 A start that arrives in another state than WAIT is held and acted on when WAIT is entered.
 A later start replaces a held one.
 Samples that arrive outside ACCUMULATE are corrected and output as usual.
@@ -308,13 +309,15 @@ The capture registers and the bins have no reset.
 What each reset does alone:
 
 - A CLK_S reset returns the partitions, the engine, the register file and the CLK_S side of the bridge to their reset state, and the bins are cleared again.
-  The words keep flowing, with nominal coefficients, from the seventh edge after the reset is released.
+  The words keep flowing, with nominal coefficients, from the ninth CLK_S edge after ``rst_s_n`` is released: two edges of the partition's reset synchronizer and seven of the pipeline.
   A ring access that is pending in the bridge when the CLK_S reset asserts, and that the CLK_S side has not completed, is answered with exactly one reply of status ``RESET``.
   One that the CLK_S side had completed is answered ``OK`` with the value read before the reset, because its result is already held on the ring side.
   A ring access to a CLK_S register while CLK_S is in reset is answered with status ``RESET`` at once.
   The ring node learns of a CLK_S reset through a reset synchronizer of ``rst_s_n`` in the CLK_RING domain, which catches a pulse of any width.
   After a CLK_S reset the CLK_S side of the bridge ignores a request that is still raised until it has seen the request low, so a request is never served twice.
 - A ring reset clears the ring node and the ring side of the bridge and leaves calibration running with its last settings.
+  The node takes words from the third CLK_RING edge after ``rst_ring_n`` is released, once its reset synchronizer has let go.
+  A frame whose header came before that is dropped whole, without a reply: after its reset the node takes a word as a header only if no word came on the edge before, until it first sees ``ring_in_valid`` low.
   The request fields (write flag, address, data) are held in flops without reset and change only while no request is raised, so an access that had reached the CLK_S side before the ring reset completes intact, and one that had not is dropped whole.
   A reply lost to the ring reset is not sent.
   The CLK_S side reports that it holds a request on a synchronized busy line, and the ring side starts a new request only when its request, the acknowledge and busy are all low.

@@ -2,7 +2,7 @@
 package batur_pkg;
 
   // calibrated stages per half, 3 to 5
-  localparam int CAL_STAGES = 4;
+  localparam int CAL_STAGES = 3;
 
   localparam int CHANNELS = 4;
   localparam int STAGES = 7;
