@@ -84,7 +84,8 @@
  "spec": "doc/specification.rst",
  "model": "model/batur_model.py",
  "macros": [
-  "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x32_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -344,6 +344,33 @@ Code inputs
 Codes are valid from 1.6 ns before to 1.6 ns after each DCLK falling edge at the pins, so they are constrained with ``set_input_delay -clock DCLK{n} -clock_fall`` with -min 1.6 and -max 6.538 against the pin.
 The input hold needs ``L_D`` below 1.6 ns less the capture flop's hold, which the 1.2 ns insertion limit keeps.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition is constrained at its own pins, with the top's share of each path taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Partition budget
+     - Derivation
+   * - ``DCLK``
+     - rise at 0, fall at 4.069 ns against ``CLK_S`` at the partition pin
+     - nominal rise of 1.7 ns, plus the top's DCLK insertion (0.3 ns planned), less the top's CLK_S insertion to the partition pin (2.0 ns planned)
+   * - ``code_a``, ``code_b``
+     - -min 1.6, -max 6.538 against DCLK fall at the pin
+     - the top's port buffers delay codes and DCLK alike, so the window at the pins holds
+   * - ``word``, ``ovr``
+     - 4.0 ns output delay at the mean register arrival
+     - the top's 3.6 ns plus 0.4 ns that the top's channel wire and buffer take
+   * - link inputs and outputs
+     - 3.5 ns input and output delay at the mean register arrival
+     - the engine lies up to 1.7 mm away in the band; its clock-to-output and the buffered wire take 3.5 ns of the cycle
+   * - ``rst_s_n``
+     - 4.0 ns maximum delay to the first synchronizer stage
+     - asynchronous, released through the partition's own synchronizer
+
 SRAMs
 ~~~~~
 

@@ -2,6 +2,11 @@
 include = "signoff/chan_cal.limits.toml"
 design = "designs/chan_cal.json"
 
+# DCLK comes from the same source as CLK_S and keeps its phase within the
+# specification's offset and duty ranges; the transfer is timed as a
+# synchronous path, with the spread of the DCLK fall as uncertainty.
+related_clocks = [["CLK_S", "DCLK"]]
+
 [files]
 synth = "build/flow/chan_cal/1_synth.v"
 odb = "build/flow/chan_cal/6_final.odb"
@@ -17,6 +22,17 @@ sdc = ["constraints/chan_cal_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_s_n"]
+modes = ["func"]
+reason = "rst_s_n asserts asynchronously and is released through the partition's two-flop reset synchronizer"
+
+# The top's tap store, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Codes: the top's window, against DCLK at the pin
 

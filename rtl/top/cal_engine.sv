@@ -454,10 +454,14 @@ module cal_engine
       chan_blocks <= '0;
     end else if (state == FINISH) begin
       block_count <= block_count + 1'b1;
-      chan_monitor[48*channel +: 48] <= {monitor_high, monitor_low};
-      chan_illegal_a[16*channel +: 16] <= word_data[15:0];
-      chan_illegal_b[16*channel +: 16] <= word_data[31:16];
-      chan_blocks[16*channel +: 16] <= chan_blocks[16*channel +: 16] + 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channel == CHANNEL_BITS'(c)) begin
+          chan_monitor[48*c +: 48] <= {monitor_high, monitor_low};
+          chan_illegal_a[16*c +: 16] <= word_data[15:0];
+          chan_illegal_b[16*c +: 16] <= word_data[31:16];
+          chan_blocks[16*c +: 16] <= chan_blocks[16*c +: 16] + 1'b1;
+        end
+      end
     end
   end
 
