@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one flow run that decided something.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty, with scan flops and clock gates in, and with ideal clocks until a clock tree is built.
+Hold before the tree is read with ideal clocks and is not repaired at that stage.
+Overflow and DRC counts need a routed database; none of these runs was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - ``chan_cal``
+     - detailed placement
+     - -1.18 before fixes, +0.32 after
+     - 0 after
+     - not read
+     - not routed
+     - not routed
+     - 17,166 cells, 52.9% at global placement, die 1885.74 x 631.19 um
+     - first_placement.rst
+   * - 01
+     - ``batur_cal``
+     - detailed placement
+     - -3.54
+     - -109
+     - not read
+     - not routed
+     - not routed
+     - 12,318 cells with the six macros, die 1966.08 x 2914.74 um
+     - first_placement.rst
+   * - 02
+     - ``chan_cal``
+     - detailed placement
+     - -0.009
+     - -0.009
+     - -0.31
+     - not routed
+     - not routed
+     - 14,516 cells, 53.2% at global placement, die 1810.8 x 606.2 um
+     - three_stages.rst
+   * - 02
+     - ``batur_cal``
+     - detailed placement
+     - -0.026
+     - -0.03
+     - -0.43
+     - not routed
+     - not routed
+     - 10,545 cells with the six macros, band 51.0%, die 1890.72 x 2812.32 um
+     - three_stages.rst
