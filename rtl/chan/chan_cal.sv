@@ -113,7 +113,6 @@ module chan_cal
   chan_correct u_correct_a (
     .clk              (clk_s),
     .rst_n            (rst_n),
-    .transfer_valid   (transfer_valid),
     .code             (transfer_a),
     .coefficients     (coefficients_a),
     .inter_half_offset('0),
@@ -126,7 +125,6 @@ module chan_cal
   chan_correct u_correct_b (
     .clk              (clk_s),
     .rst_n            (rst_n),
-    .transfer_valid   (transfer_valid),
     .code             (transfer_b),
     .coefficients     (coefficients_b),
     .inter_half_offset(inter_half_offset),

@@ -12,6 +12,9 @@ module chan_capture
   output logic                 transfer_valid
 );
 
+  // every stage at code 3 and the flash at 8, the middle of the range
+  localparam logic [CODE_BITS-1:0] MIDSCALE = {{STAGES{3'd3}}, 4'd8};
+
   logic [CODE_BITS-1:0] captured_a;
   logic [CODE_BITS-1:0] captured_b;
 
@@ -21,11 +24,13 @@ module chan_capture
     captured_b <= code_b_in;
   end
 
-  // edge 1: transfer to CLK_S
+  // Edge 1: transfer to CLK_S.
+  // The reset value feeds code 3 into the code history, so the first sample
+  // after reset sees a history of code 3 without a select on every code.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      code_a <= '0;
-      code_b <= '0;
+      code_a <= MIDSCALE;
+      code_b <= MIDSCALE;
       transfer_valid <= 1'b0;
     end else begin
       code_a <= captured_a;

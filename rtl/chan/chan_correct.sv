@@ -4,7 +4,6 @@ module chan_correct
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
-  input  logic                                      transfer_valid,
   input  logic [CODE_BITS-1:0]                      code,
   input  logic [CAL_STAGES-1:0][7:0][COEF_BITS-1:0] coefficients,
   input  logic [COEF_BITS-1:0]                      inter_half_offset,
@@ -26,7 +25,6 @@ module chan_correct
   // raw fields
   logic [2:0] raw_code [STAGES];
   logic [2:0] clamped_code [STAGES];
-  logic [2:0] next_code [STAGES];
   logic [3:0] raw_flash;
   logic       any_illegal;
   logic       all_high;
@@ -90,19 +88,11 @@ module chan_correct
     end
   end
 
-  // Hold the newest code until the first real sample arrives, so that the
-  // first sample after reset sees a history of code 3.
-  always_comb begin
-    for (int stage = 0; stage < STAGES; stage++) begin
-      next_code[stage] = transfer_valid ? clamped_code[stage] : code_now[stage];
-    end
-  end
-
   // count the negative centred codes of the new history
   always_comb begin
     next_negative_count = '0;
     for (int stage = 0; stage < CAL_STAGES; stage++) begin
-      stage_negatives[stage] = 2'(next_code[stage] < 3'd3) + 2'(code_now[stage] < 3'd3) + 2'(code_previous[stage] < 3'd3);
+      stage_negatives[stage] = 2'(clamped_code[stage] < 3'd3) + 2'(code_now[stage] < 3'd3) + 2'(code_previous[stage] < 3'd3);
       next_negative_count = next_negative_count + 4'(stage_negatives[stage]);
     end
   end
@@ -123,15 +113,13 @@ module chan_correct
       illegal_now <= 1'b0;
     end else begin
       for (int stage = 0; stage < STAGES; stage++) begin
-        code_now[stage] <= next_code[stage];
+        code_now[stage] <= clamped_code[stage];
       end
       for (int stage = 0; stage < CAL_STAGES; stage++) begin
         code_previous[stage] <= code_now[stage];
         code_before[stage] <= code_previous[stage];
       end
-      if (transfer_valid) begin
-        flash_now <= raw_flash;
-      end
+      flash_now <= raw_flash;
       negative_count <= next_negative_count;
       clipped_now <= all_high | all_low;
       illegal_now <= any_illegal;
