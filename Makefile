@@ -30,12 +30,12 @@ TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOORPLAN_LIB := flow/lib/scan_swap.tcl flow/lib/tracks.tcl flow/lib/routing_layers.tcl flow/lib/check_grid.tcl
 PLACE_LIB := flow/lib/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl \
 	flow/lib/buffer_chains.tcl flow/lib/check_grid.tcl
-ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl
+ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl flow/lib/layer_rc.tcl
 
-# Synthesis, floorplan and placement of one block. The flow's SDC replaces
-# the flow's rewrite of it after each step that writes one, because that
-# rewrite drops case analysis, derates and port drivers. It is the
-# functional SDC with scan_en free.
+# Synthesis, floorplan and placement of one block. The flow's SDC is the
+# functional one with scan_en free, and it replaces ORFS's rewrite of it
+# after each step that writes one, because that rewrite drops case analysis,
+# derates and port drivers.
 define block_rules
 $(eval $(call inputs,$(1),synth,$(2) constraints/$(1)_func.sdc constraints/flow_scan_enable.sdc flow/$(1)/config.mk))
 
@@ -43,6 +43,7 @@ $(BUILD)/$(1)/flow.sdc: constraints/$(1)_func.sdc constraints/flow_scan_enable.s
 	@mkdir -p $$(@D)
 	sed '/^set_case_analysis 0 \[get_ports scan_en\]/d' constraints/$(1)_func.sdc >$$@
 	cat constraints/flow_scan_enable.sdc >>$$@
+
 $(eval $(call inputs,$(1),floorplan,flow/$(1)/config.mk \
 	$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/post_pdn.tcl) $(FLOORPLAN_LIB)))
 $(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(PLACE_LIB)))
@@ -73,7 +74,7 @@ endef
 # SDC is read with the tree marked as built, so that every later step times
 # port budgets from the registers' mean clock arrival.
 define route_rules
-$(eval $(call inputs,$(1),route,flow/$(1)/route.mk $(ROUTE_LIB)))
+$(eval $(call inputs,$(1),route,flow/$(1)/route.mk $(wildcard flow/$(1)/global_route.tcl) $(ROUTE_LIB)))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/route.inputs
 	$$(call orfs,$(1),do-cts,route.mk)
@@ -123,6 +124,7 @@ abstract-chan_cal: $(CHAN)/chan_cal.lef
 # Top level, on the partition's views
 TOP := $(BUILD)/batur_cal
 $(eval $(call block_rules,batur_cal,$(TOP_RTL),$(CHAN)/chan_cal.lef))
+$(eval $(call route_rules,batur_cal))
 
 synth: synth-chan_cal synth-batur_cal
 floorplan: floorplan-chan_cal floorplan-batur_cal
@@ -166,6 +168,18 @@ check-floorplan-bad-input: $(CHAN)/3_place.odb $(TOP)/3_place.odb
 	! CHECK_CONFIG=flow/batur_cal/config.mk CHECK_ODB=$(TOP)/3_2_place_iop.odb \
 		openroad -exit -no_init scripts/check_top_floorplan.tcl >$(BUILD)/scratch/batur_cal_bad.log
 	grep "^FAIL chain 0 " $(BUILD)/scratch/batur_cal_bad.log
+
+# Hold-repair area of the routed partition, by cause
+.PHONY: check-hold-area check-hold-area-bad-input
+check-hold-area: $(CHAN)/6_final.gds
+	CHECK_ODB=$(CHAN)/6_final.odb openroad -exit -no_init scripts/hold_repair_area.tcl
+
+# Show that the check fails on a limit below the repair that was needed.
+check-hold-area-bad-input: $(CHAN)/6_final.gds
+	@mkdir -p $(BUILD)/scratch
+	! HOLD_LIMIT_PERCENT=0.1 CHECK_ODB=$(CHAN)/6_final.odb \
+		openroad -exit -no_init scripts/hold_repair_area.tcl >$(BUILD)/scratch/hold_area_bad.log
+	grep "^FAIL hold repair" $(BUILD)/scratch/hold_area_bad.log
 
 # Tests and checks
 include mk/tests.mk

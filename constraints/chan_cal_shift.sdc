@@ -47,6 +47,14 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_s_n] 16.0
 # A bounded asynchronous input has no hold relation to SCAN_CLK.
 set_false_path -hold -from [get_ports rst_s_n]
 
+# Code capture
+# The capture registers are sg13g2_sdfrbpq_1, whose Liberty function takes
+# SCD when SCE is 1, and SCE is scan_en, which is held at 1 above. Their D
+# pins are therefore not selected in shift, and the codes, which reach only
+# those pins, have no real check against the test clock.
+set_false_path -from [get_ports {code_a[*] code_b[*]}] \
+  -to [get_pins {u_capture.captured_a*/D u_capture.captured_b*/D}]
+
 # DCLK transfer
 # scan_en is held at 1, so the transfer registers' D pins are not selected;
 # their checks against the capture registers, which SCAN_CLK reaches through

@@ -39,17 +39,23 @@ export ABC_AREA = 1
 # Floorplan
 # From the south: u_chan0, a 40 um channel, u_chan1, the band, u_chan2, a
 # 40 um channel and u_chan3, with 40 um channels west and east for the port
-# buffers and 10 um margins south and north. Partitions are 1885.74 x
-# 631.185 um; the band is 290 um high.
+# buffers and 11 to 14 um margins south and north.
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/lib/scan_swap.tcl
-export DIE_AREA = 0 0 1966.08 2914.74
-export CORE_AREA = 0 0 1966.08 2914.74
+# Size the die from the partition's abstract: 39.84 um side channels (83
+# placement sites), 40 um plain channels at most, the 290 um band and 11.34 um
+# margins south and north, rounded up to whole rows of 3.78 um.
+TOP_DIE := $(shell awk '/^ *SIZE/ { width = $$2 + 2 * 39.84; \
+             rows = int((2 * 11.34 + 4 * $$4 + 2 * 40 + 290) / 3.78) + 1; \
+             printf "0 0 %.3f %.2f", width, rows * 3.78; exit }' $(CHANNEL_VIEWS)/chan_cal.lef 2>/dev/null)
+export DIE_AREA = $(TOP_DIE)
+export CORE_AREA = $(TOP_DIE)
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/lib/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/lib/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/batur_cal/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(PROJECT_FLOW_DIR)/batur_cal/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/batur_cal/post_pdn.tcl
 

@@ -25,7 +25,7 @@ if { [llength $partitions] != 4 } {
   utl::error FLW 920 "Expected four partitions, found [llength $partitions]"
 }
 set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
-set left 40.32
+set left 39.84
 set channel 40.0
 set band_height 290.0
 set margin 11.34
@@ -95,7 +95,7 @@ proc place_side_pins { names x first last } {
   set step [expr { ($last - $first) / max([llength $names] - 1, 1) }]
   set position $first
   foreach name $names {
-    place_pin -pin_name $name -layer Metal3 -pin_size {1.0 0.3} \
+    place_pin -pin_name $name -layer Metal3 -pin_size {1.0 0.3} -force_to_die_boundary \
       -location [list $x [expr { round($position / 0.42) * 0.42 }]]
     set position [expr { $position + $step }]
   }

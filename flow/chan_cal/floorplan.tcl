@@ -27,7 +27,10 @@ if { [llength $bin_memories] != 2 } {
 
 set memory_width [ord::dbu_to_microns [[[lindex $bin_memories 0] getMaster] getWidth]]
 set memory_height [ord::dbu_to_microns [[[lindex $bin_memories 0] getMaster] getHeight]]
-set memory_gap 40.0
+# Abut the two memories. A channel between them would hold short rows whose
+# Metal1 rails reach a TopMetal1 strap only where the strap pitch happens to
+# fall inside it.
+set memory_gap 0.0
 set pair_left [expr { ($core_left + $core_right - 2 * $memory_width - $memory_gap) / 2 }]
 set pair_left [expr { round($pair_left / 0.48) * 0.48 }]
 
@@ -35,7 +38,7 @@ set memory_left $pair_left
 foreach inst $bin_memories {
   place_macro -macro_name [$inst getName] -location [list $memory_left $core_bottom] \
     -orientation MX
-  set memory_left [expr { $memory_left + $memory_width + $memory_gap }]
+  set memory_left [expr { ceil(($memory_left + $memory_width + $memory_gap) / 0.48) * 0.48 }]
 }
 
 # Release the tie cells that the floorplan step set beside the memories'
@@ -72,15 +75,18 @@ proc place_edge_pins { names edge first last } {
     switch $edge {
       west {
         set location [list 0 [expr { round($position / 0.42) * 0.42 }]]
-        place_pin -pin_name $name -layer Metal3 -location $location -pin_size {1.0 0.3}
+        place_pin -pin_name $name -layer Metal3 -location $location -pin_size {1.0 0.3} \
+          -force_to_die_boundary
       }
       east {
         set location [list $die_right [expr { round($position / 0.42) * 0.42 }]]
-        place_pin -pin_name $name -layer Metal3 -location $location -pin_size {1.0 0.3}
+        place_pin -pin_name $name -layer Metal3 -location $location -pin_size {1.0 0.3} \
+          -force_to_die_boundary
       }
       north {
         set location [list [expr { round($position / 0.48) * 0.48 }] $die_top]
-        place_pin -pin_name $name -layer Metal4 -location $location -pin_size {0.3 1.0}
+        place_pin -pin_name $name -layer Metal4 -location $location -pin_size {0.3 1.0} \
+          -force_to_die_boundary
       }
     }
     set position [expr { $position + $step }]

@@ -3,6 +3,8 @@
 # Repair setup on the placed netlist; hold waits for the clock tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+source $::env(PROJECT_FLOW_DIR)/lib/buffer_chains.tcl
+remove_buffer_chains
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

@@ -155,23 +155,52 @@ foreach name {scan_mode scan_en} {
   port_buffer_output $name
 }
 
-# Stitch each chain from scan_in. A chain that already continues into a
-# hardened block's scan input ends there; otherwise it ends at scan_out.
+# Follow a net through single-load buffers, such as the port buffers that
+# placement adds, and return the net that the last of them drives.
+proc buffered_net { net } {
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+# Stitch each chain from scan_in. Where scan_in already feeds a hardened
+# block's scan input, the chain runs through this level's flops first and
+# then on into the block; otherwise it ends at scan_out.
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set items [lindex $chains $chain]
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set block_inputs {}
+  set previous ""
   if { $port_net ne "NULL" } {
-    foreach load [$port_net getITerms] {
-      if { [[[$load getInst] getMaster] isBlock] } {
-        lappend block_inputs $load
-      }
+    set previous [buffered_net $port_net]
+  }
+  if { $previous eq "" || $previous eq $port_net } {
+    set previous [port_buffer_output "scan_in\[$chain\]"]
+  }
+
+  # Take the block's scan input off the buffered port net.
+  set block_inputs {}
+  foreach load [$previous getITerms] {
+    if { [[[$load getInst] getMaster] isBlock] } {
+      lappend block_inputs $load
     }
   }
   foreach load $block_inputs {
     $load disconnect
   }
-  set previous [port_buffer_output "scan_in\[$chain\]"]
+
   foreach inst $items {
     [data_input $inst] connect $previous
     set previous [output_net $inst]
@@ -197,13 +226,36 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lassign [location [lindex $items end]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  foreach pin [$old_net getITerms] {
-    if { [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]] } {
-      odb::dbInst_destroy [$pin getInst]
+
+  # Remove the tie and the port buffer that drove scan_out before, working
+  # back from the port while each cell drives nothing else.
+  set net $old_net
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        incr loads
+      }
     }
-  }
-  if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
-    odb::dbNet_destroy $old_net
+    if { $loads || $driver eq "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_tie* $master] } {
+      break
+    }
+    set input [$inst findITerm A]
+    set next "NULL"
+    if { $input ne "NULL" } {
+      set next [$input getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
   }
   puts "Chain $chain: [llength $items] cells"
 }

@@ -1,0 +1,26 @@
+# Calibrator top clock tree, routing and finishing settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Parasitics
+# From the tree on, repair sees the wire capacitance that sign-off uses at
+# each corner.
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/lib/layer_rc.tcl
+
+# Clock tree
+# The tap stores' clock pins join the register tree after it is built.
+# Leaf clusters keep to the kit's fanout limit of 8.
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/lib/pre_clock.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/lib/post_clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/global_route.tcl
+
+# Fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
