@@ -4,7 +4,8 @@ Runs
 Each row is one flow run that decided something.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty, with scan flops and clock gates in, and with ideal clocks until a clock tree is built.
 Hold before the tree is read with ideal clocks and is not repaired at that stage.
-Overflow and DRC counts need a routed database; none of these runs was routed.
+Overflow and DRC counts need a routed database; runs 01 to 03 were not routed.
+Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it with the capacitance scaled by 1.12 at the slow corner, as sign-off extracts it.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,33 @@ Overflow and DRC counts need a routed database; none of these runs was routed.
      - not routed
      - 10,545 cells with the six macros, band 51.0%, die 1890.72 x 2812.32 um
      - three_stages.rst
+   * - 03
+     - ``chan_cal``
+     - detailed placement
+     - +0.11
+     - 0
+     - -0.30
+     - not routed
+     - not routed
+     - 14,369 cells, 53.2% at global placement, 1807.4 x 605.1 um
+     - placed_pipelined.rst
+   * - 03
+     - ``batur_cal``
+     - detailed placement
+     - -0.40
+     - -5.02
+     - -0.41
+     - not routed
+     - not routed
+     - 10,459 cells with the six macros, band 53.7%, die 1887.09 x 2816.10 um
+     - placed_pipelined.rst
+   * - 04
+     - ``chan_cal``
+     - GDS and full sign-off
+     - +0.432 (sign-off, slow)
+     - 0
+     - +0.097 (sign-off, fast)
+     - 0
+     - 0
+     - 17,446 placed cells, 59% final, die 1810.82 x 606.21 um
+     - partition_signoff.rst
