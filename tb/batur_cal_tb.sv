@@ -17,7 +17,13 @@ module batur_cal_tb;
   localparam int CHECK_OFF = 0;
   localparam int CHECK_EXACT = 1;
   localparam int CHECK_LOOSE = 2;
+  localparam int CHECK_DEFER = 3;
+  localparam int LOG_SIZE = 16384;
   localparam int LOOSE_TOLERANCE = 64;
+
+  // Block timing: the start and the bin pipeline, and one channel's drain of 1,027 words with the engine's updates
+  localparam int START_ALLOWANCE = 64;
+  localparam int SERVICE_LIMIT = 1027 + 400;
 
   // Run control
   string test_name;
@@ -172,6 +178,15 @@ module batur_cal_tb;
   real stat_xx [CHANNELS];
   real stat_xw [CHANNELS];
   real stat_ww [CHANNELS];
+
+  // Words logged across a commit, checked once the new set is known
+  logic [24:0] log_a [CHANNELS][LOG_SIZE][3];
+  logic [24:0] log_b [CHANNELS][LOG_SIZE][3];
+  int log_word [CHANNELS][LOG_SIZE];
+  bit log_ovr [CHANNELS][LOG_SIZE];
+  int log_count [CHANNELS];
+  int old_coef [CHANNELS][2][5][8];
+  int old_inter [CHANNELS];
 
   // Latency markers
   bit marker_pending [CHANNELS];
@@ -398,7 +413,7 @@ module batur_cal_tb;
 
   // Reference correction with the copies the partition holds
   function automatic longint correct_half(int channel, int half, logic [24:0] code, logic [24:0] previous1,
-                                          logic [24:0] previous2);
+                                          logic [24:0] previous2, bit old_set = 0);
     longint y = 0;
     for (int stage = 1; stage <= STAGES; stage++) begin
       int d = clamped_code(code, stage) - 3;
@@ -407,11 +422,15 @@ module batur_cal_tb;
         int d1 = clamped_code(previous1, stage) - 3;
         int d2 = clamped_code(previous2, stage) - 3;
         int k = offset_index(d);
-        y = y + (stage_weight(stage) + longint'(copy_coef[channel][half][s][0])) * d;
-        y = y + longint'(copy_coef[channel][half][s][1]) * d1;
-        y = y + longint'(copy_coef[channel][half][s][2]) * d2;
+        int coefficient [8];
+        for (int j = 0; j < 8; j++) begin
+          coefficient[j] = old_set ? old_coef[channel][half][s][j] : copy_coef[channel][half][s][j];
+        end
+        y = y + (stage_weight(stage) + longint'(coefficient[0])) * d;
+        y = y + longint'(coefficient[1]) * d1;
+        y = y + longint'(coefficient[2]) * d2;
         if (k >= 0) begin
-          y = y + longint'(copy_coef[channel][half][s][k]);
+          y = y + longint'(coefficient[k]);
         end
       end else begin
         y = y + stage_weight(stage) * d;
@@ -419,7 +438,7 @@ module batur_cal_tb;
     end
     y = y + 16 * (flash_code(code) - 8);
     if (half == 1) begin
-      y = y + longint'(copy_inter[channel]);
+      y = y + longint'(old_set ? old_inter[channel] : copy_inter[channel]);
     end
     return y;
   endfunction
@@ -504,8 +523,26 @@ module batur_cal_tb;
       fail($sformatf("channel %0d has no sample captured before edge %0d", channel, capture));
       return;
     end
-    match = (actual == value) && (ovr[channel] == overrange);
     checked_words = checked_words + 1;
+
+    // Hold words for the check across a commit
+    if (check_mode[channel] == CHECK_DEFER) begin
+      int position = log_count[channel];
+      if (position == LOG_SIZE) begin
+        fail($sformatf("channel %0d word log full", channel));
+      end
+      if (position < LOG_SIZE) begin
+        for (int age = 0; age < 3; age++) begin
+          log_a[channel][position][age] = captured_a[channel][int'((capture - age) % HISTORY)];
+          log_b[channel][position][age] = captured_b[channel][int'((capture - age) % HISTORY)];
+        end
+        log_word[channel][position] = actual;
+        log_ovr[channel][position] = ovr[channel];
+      end
+      log_count[channel] = position + 1;
+      return;
+    end
+    match = (actual == value) && (ovr[channel] == overrange);
 
     if (check_mode[channel] == CHECK_EXACT) begin
       if (match && overrange && !is_clipped(captured_a[channel][index]) && !is_clipped(captured_b[channel][index])) begin
@@ -840,6 +877,80 @@ module batur_cal_tb;
     copy_inter[channel] = coefficient_copy(candidate_inter);
   endfunction
 
+  function automatic void keep_old_set(int channel);
+    for (int half = 0; half < 2; half++) begin
+      for (int s = 0; s < 5; s++) begin
+        for (int j = 0; j < 8; j++) begin
+          old_coef[channel][half][s][j] = copy_coef[channel][half][s][j];
+        end
+      end
+    end
+    old_inter[channel] = copy_inter[channel];
+  endfunction
+
+  // Check the logged words: each half takes its new set on one sample and keeps it, and half B's inter-half offset
+  // changes with half B's set
+  task automatic check_across_commit(int channel);
+    bit switched [2];
+    int switch_word [2];
+    int errors = 0;
+    int logged = (log_count[channel] < LOG_SIZE) ? log_count[channel] : LOG_SIZE;
+    switched[0] = 0;
+    switched[1] = 0;
+    switch_word[0] = -1;
+    switch_word[1] = -1;
+    for (int position = 0; position < logged; position++) begin
+      longint y [2][2];
+      bit clipped = is_clipped(log_a[channel][position][0]) || is_clipped(log_b[channel][position][0]);
+      bit any = 0;
+      bit old_used [2];
+      old_used[0] = 0;
+      old_used[1] = 0;
+      for (int old_set = 0; old_set < 2; old_set++) begin
+        y[0][old_set] = correct_half(channel, 0, log_a[channel][position][0], log_a[channel][position][1],
+                                     log_a[channel][position][2], old_set[0]);
+        y[1][old_set] = correct_half(channel, 1, log_b[channel][position][0], log_b[channel][position][1],
+                                     log_b[channel][position][2], old_set[0]);
+      end
+      for (int old_a = 0; old_a < 2; old_a++) begin
+        for (int old_b = 0; old_b < 2; old_b++) begin
+          if ((old_a == 0 || !switched[0]) && (old_b == 0 || !switched[1])) begin
+            bit overrange = word_saturates(y[0][old_a], y[1][old_b]) || clipped;
+            if (average_word(y[0][old_a], y[1][old_b]) == log_word[channel][position] &&
+                overrange == log_ovr[channel][position]) begin
+              any = 1;
+              old_used[0] = old_used[0] || (old_a == 1);
+              old_used[1] = old_used[1] || (old_b == 1);
+            end
+          end
+        end
+      end
+      if (!any) begin
+        errors++;
+        if (errors <= 5) begin
+          fail($sformatf("channel %0d word %0d of %0d across the commit is %0d ovr %0d, matching neither set (codes %h %h)",
+                         channel, position, logged, log_word[channel][position], log_ovr[channel][position],
+                         log_a[channel][position][0], log_b[channel][position][0]));
+        end else begin
+          failures = failures + 1;
+        end
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          if (!old_used[half] && !switched[half]) begin
+            switched[half] = 1;
+            switch_word[half] = position;
+          end
+        end
+      end
+    end
+    note($sformatf("channel %0d: %0d words across the commit, half A on its new set from word %0d, half B from word %0d",
+                   channel, logged, switch_word[0], switch_word[1]));
+    log_count[channel] = 0;
+    check_mode[channel] = CHECK_EXACT;
+    exact_until[channel] = 32'hFFFF_FFFF;
+    check_from[channel] = s_edge + 1;
+  endtask
+
   function automatic logic [9:0] coef_address(int channel, int half, int s, int j);
     return REG_COEF + 10'(256 * half + 40 * channel + 8 * s + j);
   endfunction
@@ -909,36 +1020,113 @@ module batur_cal_tb;
       end
       $display("  inter-half offset reads %0d, phase 0 expects %0d", $signed(readback_inter),
                $signed(16'(candidate_inter >>> 16)));
+      if (check_mode[channel] == CHECK_DEFER) begin
+        check_mode[channel] = CHECK_OFF;
+      end
     end else begin
       simulate_block(channel, s, matched_phase[channel], 1 << block_log2);
       engine_step(channel, s, block_log2);
+      keep_old_set(channel);
       commit_candidate(channel, s);
       note($sformatf("channel %0d block %0d stage index %0d: COEF, monitor %0d and illegal counts exact (phase %0d of %0d, %0d matching)",
                      channel, blocks_done[channel] + 1, s, monitor, matched_phase[channel], pattern_length[channel],
                      matching));
+      if (check_mode[channel] == CHECK_DEFER) begin
+        check_across_commit(channel);
+      end
     end
     blocks_done[channel] = blocks_done[channel] + 1;
   endtask
 
-  // Let every partition run one block, then stop starts
-  task automatic run_one_block();
-    int blocks;
-    bit done = 0;
-    write_reg(REG_CTRL, 16'h0001);
-    wait_cycles(24);
-    write_reg(REG_CTRL, 16'h0000);
-    for (int attempt = 0; attempt < 2000 && !done; attempt++) begin
-      done = 1;
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        read_blocks(channel, blocks);
-        if (blocks != ((blocks_done[channel] + 1) & 16'hFFFF)) begin
-          done = 0;
+  // Follow the engine through one block of every channel. The channels finish together, so the engine must serve
+  // them in round-robin order, and each one within its drain of one word a cycle and the engine's two updates.
+  task automatic watch_blocks(int unsigned enabled_edge, int block_log2);
+    int order [CHANNELS];
+    int unsigned finished_after [CHANNELS];
+    int unsigned finished_by [CHANNELS];
+    bit finished [CHANNELS];
+    int served = 0;
+    int last_total;
+    int unsigned last_poll;
+    logic [15:0] value;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      finished[channel] = 0;
+    end
+    read_reg(REG_ENGINE_STATUS, value);
+    last_total = int'(value[15:8]);
+    last_poll = s_edge;
+    for (int attempt = 0; attempt < 4000 && served < CHANNELS; attempt++) begin
+      read_reg(REG_ENGINE_STATUS, value);
+      if (int'(value[15:8]) != last_total) begin
+        int unsigned seen_at = s_edge;
+        int counted = int'(value[15:8] - 8'(last_total));
+        int found = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          int blocks;
+          if (!finished[channel]) begin
+            read_blocks(channel, blocks);
+            if (blocks == ((blocks_done[channel] + 1) & 16'hFFFF)) begin
+              finished[channel] = 1;
+              order[served] = channel;
+              finished_after[served] = last_poll;
+              finished_by[served] = seen_at;
+              served++;
+              found++;
+            end
+          end
         end
+        if (found != counted) begin
+          fail($sformatf("ENGINE_STATUS counted %0d more blocks while %0d channels finished", counted, found));
+        end
+        last_total = int'(value[15:8]);
+      end
+      last_poll = s_edge;
+    end
+    if (served < CHANNELS) begin
+      fail("a block did not finish");
+      return;
+    end
+    note($sformatf("blocks finished in the order %0d %0d %0d %0d, by edges %0d %0d %0d %0d after the start", order[0],
+                   order[1], order[2], order[3], finished_by[0] - enabled_edge, finished_by[1] - enabled_edge,
+                   finished_by[2] - enabled_edge, finished_by[3] - enabled_edge));
+    if (finished_after[0] - enabled_edge > (1 << block_log2) + START_ALLOWANCE + SERVICE_LIMIT) begin
+      fail($sformatf("first block of %0d samples took over %0d cycles", 1 << block_log2,
+                     finished_after[0] - enabled_edge));
+    end
+    for (int rank = 1; rank < CHANNELS; rank++) begin
+      if (order[rank] != (order[rank - 1] + 1) % CHANNELS) begin
+        fail($sformatf("channel %0d served after channel %0d while every channel waited", order[rank],
+                       order[rank - 1]));
+      end
+      if (finished_after[rank] - finished_by[rank - 1] > SERVICE_LIMIT) begin
+        fail($sformatf("channel %0d took over %0d cycles to drain and update", order[rank],
+                       finished_after[rank] - finished_by[rank - 1]));
       end
     end
-    if (!done) begin
-      fail("a block did not finish");
+  endtask
+
+  // Let every partition run one block, then stop starts. With a word check across the commit, the sources turn to
+  // random codes once every block has its samples, and the words are logged until the new sets are known.
+  task automatic run_one_block(int block_log2, bit across_commit);
+    int unsigned enabled_edge;
+    if (across_commit) begin
+      set_checks(CHECK_EXACT);
     end
+    write_reg(REG_CTRL, 16'h0001);
+    enabled_edge = s_edge;
+    wait_cycles(24);
+    write_reg(REG_CTRL, 16'h0000);
+    if (across_commit) begin
+      while (s_edge < enabled_edge + (1 << block_log2) + START_ALLOWANCE) begin
+        @(posedge CLK_S);
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        source_mode[channel] = SOURCE_RANDOM;
+        log_count[channel] = 0;
+        check_mode[channel] = CHECK_DEFER;
+      end
+    end
+    watch_blocks(enabled_edge, block_log2);
     wait_cycles(200);
   endtask
 
@@ -1351,8 +1539,7 @@ module batur_cal_tb;
       source_mode[channel] = SOURCE_PATTERN;
     end
     wait_cycles(20);
-    set_checks(CHECK_OFF);
-    run_one_block();
+    run_one_block(8, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_pattern_block(channel, 8);
     end
@@ -1461,6 +1648,44 @@ module batur_cal_tb;
       fail($sformatf("next access after the ring reset: replied %0d status %0d value %h", replied, status, value));
     end
     expect_reg(REG_CTRL, 16'h0001, "CTRL after the access in the first ring cycle");
+
+    // The engine's clear pass after a CLK_S reset holds a COEF read at the CLK_S side, so the ring reset finds it
+    // there, and the next request must wait for the busy line
+    note("phase ring reset while a COEF read waits for the engine");
+    @(negedge CLK_S);
+    rst_s_n = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_from[channel] = 32'hFFFF_FFFF;
+    end
+    wait_cycles(4);
+    release_clk_s_reset();
+    value = 16'h0002;
+    for (int attempt = 0; attempt < 20 && value[1]; attempt++) begin
+      read_reg(REG_RING_STATUS, value);
+    end
+    release_cycle = ring.cycle;
+    start_frames = ring.frames;
+    fork
+      ring.send_frame({1'b0, 5'b00000, REG_COEF + 10'h105}, 16'h0000);
+    join_none
+    repeat (8) @(posedge CLK_RING);
+    #(3.0);
+    rst_ring_n = 0;
+    repeat (2) @(negedge CLK_RING);
+    rst_ring_n = 1;
+    repeat (3) @(negedge CLK_RING);
+    ring.access(1, REG_MU_GAIN, 16'h000B, status, value, replied);
+    if (!replied || status != STATUS_OK) begin
+      fail($sformatf("write after the ring reset: replied %0d status %0d", replied, status));
+    end
+    if (ring.frames != start_frames + 1) begin
+      fail($sformatf("%0d replies to the COEF read cut by the ring reset and the write after it", ring.frames -
+                     start_frames));
+    end
+    note($sformatf("write after the ring reset answered %0d ring cycles after the COEF read began",
+                   ring.last_frame_cycle - release_cycle));
+    expect_reg(REG_MU_GAIN, 16'h000B, "MU_GAIN written after the ring reset");
+    expect_reg(REG_CTRL, 16'h0001, "CTRL after the ring reset");
   endtask
 
   // Count the block ends that leave bins 1 and 0 last in half A
@@ -1530,9 +1755,8 @@ module batur_cal_tb;
         source_mode[channel] = SOURCE_PATTERN;
       end
       wait_cycles(20 + 3 * round);
-      set_checks(CHECK_OFF);
       note($sformatf("phase bins round %0d, distances 1 to 3 on stage %0d", round + 1, stage));
-      run_one_block();
+      run_one_block(8, 1);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         check_pattern_block(channel, 8);
         count_block_ends(channel);
@@ -1548,9 +1772,8 @@ module batur_cal_tb;
         source_mode[channel] = SOURCE_PATTERN;
       end
       wait_cycles(20 + 5 * extra);
-      set_checks(CHECK_OFF);
       note($sformatf("phase bins round %0d, block ends on stage %0d", CAL_STAGES + extra + 1, stage));
-      run_one_block();
+      run_one_block(8, 1);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         check_pattern_block(channel, 8);
         count_block_ends(channel);
@@ -1561,6 +1784,28 @@ module batur_cal_tb;
                    ends_one, ends_one_zero));
     if (ends_zero == 0 || ends_one == 0 || ends_one_zero == 0) begin
       fail("the block ends on bins 0 and 1 were not all reached");
+    end
+
+    // Mixed codes give every coefficient an uneven value, then odd differences reach the monitor
+    for (int round = 0; round < 2 * CAL_STAGES; round++) begin
+      int stage = (blocks_done[0] % CAL_STAGES) + 1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        set_pattern_length(channel, 16);
+        for (int position = 0; position < 16; position++) begin
+          logic [24:0] code = random_code(channel);
+          logic [24:0] other = random_code(channel);
+          pattern_a[channel][position] = code;
+          pattern_b[channel][position] = {code[24:16], other[15:0]};
+        end
+        source_mode[channel] = SOURCE_PATTERN;
+      end
+      wait_cycles(20);
+      note($sformatf("phase bins round %0d, mixed codes on stage %0d", round + 1, stage));
+      run_one_block(8, 1);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_pattern_block(channel, 8);
+      end
+      check_learned_words(300);
     end
     check_learned_words(2000);
   endtask
@@ -1633,7 +1878,7 @@ module batur_cal_tb;
     blocks_done[2] = 1;
     blocks_done[3] = 1;
     write_reg(REG_BLOCK_LOG2, 16'h0008);
-    run_one_block();
+    run_one_block(8, 0);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       expect_reg(channel_reg(channel, REG_ILLEGAL_A), 16'h0000, "ILLEGAL_A after a clean block");
       expect_reg(channel_reg(channel, REG_ILLEGAL_B), 16'h0000, "ILLEGAL_B after a clean block");
@@ -1672,6 +1917,27 @@ module batur_cal_tb;
       end
     end
 
+    // One stage off the rail in either half, opposite halves near opposite rails, so only a wrong clip sets ovr
+    note("phase codes one stage short of clipping");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      set_pattern_length(channel, 14);
+      for (int position = 0; position < 7; position++) begin
+        int stage = position + 1;
+        int below_high = (position + channel) % 6;
+        int above_low = 1 + (position + 2 * channel) % 6;
+        pattern_a[channel][position] = set_stage(extreme_code(0), stage, below_high);
+        pattern_b[channel][position] = set_stage(extreme_code(2), stage, above_low);
+        pattern_a[channel][position + 7] = set_stage(extreme_code(2), stage, above_low);
+        pattern_b[channel][position + 7] = set_stage(extreme_code(0), stage, below_high);
+      end
+    end
+    wait_cycles(200);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel_errors[channel] == 0) begin
+        note($sformatf("channel %0d near-clip words exact without ovr", channel));
+      end
+    end
+
     note("phase coefficient saturation with zero shifts");
     write_reg(REG_MU_GAIN, 16'h0000);
     write_reg(REG_MU_OFFSET, 16'h0000);
@@ -1696,8 +1962,7 @@ module batur_cal_tb;
     pattern_a[3][0] = make_code(2, 3, 3, 3, 3, 3, 6, 12);
     pattern_b[3][0] = make_code(2, 3, 3, 3, 3, 3, 1, 5);
     wait_cycles(20);
-    set_checks(CHECK_OFF);
-    run_one_block();
+    run_one_block(8, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_pattern_block(channel, 8);
     end
@@ -1750,20 +2015,26 @@ module batur_cal_tb;
       source_mode[channel] = SOURCE_PATTERN;
     end
     wait_cycles(20);
-    set_checks(CHECK_OFF);
-    run_one_block();
+    run_one_block(8, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_pattern_block(channel, 8);
     end
     note("phase one 512-sample block");
     write_reg(REG_BLOCK_LOG2, 16'h0009);
-    run_one_block();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      source_mode[channel] = SOURCE_PATTERN;
+    end
+    run_one_block(9, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_pattern_block(channel, 9);
     end
 
     note("phase continuous 256-sample blocks and block counting");
     write_reg(REG_BLOCK_LOG2, 16'h0008);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      source_mode[channel] = SOURCE_PATTERN;
+    end
+    set_checks(CHECK_OFF);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       seen[channel] = blocks_done[channel];
     end
@@ -1826,8 +2097,7 @@ module batur_cal_tb;
       source_mode[channel] = SOURCE_PATTERN;
     end
     wait_cycles(20);
-    set_checks(CHECK_OFF);
-    run_one_block();
+    run_one_block(8, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_pattern_block(channel, 8);
     end
@@ -1856,9 +2126,12 @@ module batur_cal_tb;
     pattern_a[3][2] = make_code(1, 4, 6, 0, 5, 2, 3, 9);
     pattern_b[3][2] = extreme_code(2);
     wait_cycles(20);
-    set_checks(CHECK_EXACT);
     for (int round = 0; round < CAL_STAGES; round++) begin
-      run_one_block();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        source_mode[channel] = SOURCE_PATTERN;
+      end
+      wait_cycles(20);
+      run_one_block(8, 1);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         check_pattern_block(channel, 8);
       end
@@ -1882,6 +2155,81 @@ module batur_cal_tb;
     end
     note("learned coefficients unchanged after clipped blocks");
     check_learned_words(1500);
+  endtask
+
+  // Wait for the engine to finish the next block of any channel
+  int watched_blocks [CHANNELS];
+
+  task automatic wait_next_block(input int unsigned deadline, output int channel, output int unsigned finished_after,
+                                 output int unsigned finished_by);
+    logic [15:0] value;
+    int first_total;
+    channel = -1;
+    read_reg(REG_ENGINE_STATUS, value);
+    first_total = int'(value[15:8]);
+    finished_after = s_edge;
+    finished_by = s_edge;
+    while (channel < 0 && finished_after < deadline) begin
+      read_reg(REG_ENGINE_STATUS, value);
+      finished_by = s_edge;
+      if (int'(value[15:8]) != first_total) begin
+        for (int candidate = 0; candidate < CHANNELS; candidate++) begin
+          int blocks;
+          read_blocks(candidate, blocks);
+          if (blocks != watched_blocks[candidate]) begin
+            if (channel >= 0 || blocks != ((watched_blocks[candidate] + 1) & 16'hFFFF)) begin
+              fail($sformatf("channel %0d BLOCKS went from %0d to %0d in one block time", candidate,
+                             watched_blocks[candidate], blocks));
+            end
+            watched_blocks[candidate] = blocks;
+            channel = candidate;
+          end
+        end
+      end else begin
+        finished_after = finished_by;
+      end
+    end
+  endtask
+
+  // Give one channel a short block while the others run long ones. It then asks for the bin link alone, straight
+  // after the engine served it, and must be served again within its block and one drain.
+  task automatic test_served_alone();
+    int channel;
+    int alone;
+    int unsigned finished_after;
+    int unsigned finished_by;
+    int unsigned alone_from;
+    note("phase one channel served alone twice in a row");
+    write_reg(REG_CTRL, 16'h0000);
+    wait_cycles(6000);
+    for (int candidate = 0; candidate < CHANNELS; candidate++) begin
+      read_blocks(candidate, watched_blocks[candidate]);
+    end
+    write_reg(REG_CTRL, 16'h0001);
+    write_reg(REG_BLOCK_LOG2, 16'h000F);
+    for (int rank = 0; rank < CHANNELS; rank++) begin
+      wait_next_block(s_edge + 4 * SERVICE_LIMIT + 2048, channel, finished_after, finished_by);
+      if (channel < 0) begin
+        fail("the first round of blocks did not finish");
+        return;
+      end
+      if (rank == CHANNELS - 2) begin
+        write_reg(REG_BLOCK_LOG2, 16'h0008);
+      end
+      if (rank == CHANNELS - 1) begin
+        alone = channel;
+        alone_from = finished_by;
+        write_reg(REG_CTRL, 16'h0000);
+      end
+    end
+    wait_next_block(alone_from + 256 + START_ALLOWANCE + SERVICE_LIMIT, channel, finished_after, finished_by);
+    if (channel != alone) begin
+      fail($sformatf("channel %0d with a 256-sample block alone not served within %0d cycles", alone,
+                     256 + START_ALLOWANCE + SERVICE_LIMIT));
+    end else begin
+      note($sformatf("channel %0d served alone again by %0d cycles after its previous block", alone,
+                     finished_by - alone_from));
+    end
   endtask
 
   task automatic test_ring();
@@ -1975,6 +2323,8 @@ module batur_cal_tb;
     write_reg(REG_RING_STATUS, 16'h0000);
     expect_reg(REG_RING_STATUS, 16'h0000, "RING_STATUS after a write of 0");
 
+    test_served_alone();
+
     note("phase COEF reads while the engine runs");
     for (int index = 0; index < 16; index++) begin
       expect_reg(REG_COEF + 10'(index * 37 % 512), 16'h0000, "COEF with no difference");
@@ -2050,6 +2400,7 @@ module batur_cal_tb;
       matched_last[channel] = -1;
       matched_second[channel] = -1;
       matched_count[channel] = 0;
+      log_count[channel] = 0;
       clear_stats(channel);
     end
     block_last_address = -1;
