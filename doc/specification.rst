@@ -389,6 +389,7 @@ Flops of the DCLK tree (in a partition) and of the CLK_RING tree (in the top) ar
 No chain ends on a synchronizer's first stage.
 In ``shift`` both ends of a functional path between trees (the DCLK transfer and the ring bridge) are clocked by SCAN_CLK through trees up to about 2.5 ns apart, and the kit's Liberty does not condition the D-pin checks on SCE.
 Those D pins, and only those, get a ``shift`` false path, because ``scan_en`` is held at 1 and D is not selected.
+The capture registers' D pins also get one from the code ports, for the same reason: in ``shift`` the codes are timed against SCAN_CLK, and their hold of about -1.15 ns at the slow corner cannot be repaired without breaking the functional input window.
 Capture is not a signed-off mode.
 ATPG must mask those endpoints in every capture (see the integration notes).
 

@@ -20,7 +20,7 @@ The tests in tests/model run with ``python3 -m pytest tests/model``.
      - an error in half A alone, then in half B alone, is removed block by block, judged from the monitor power; an engine with the half-B sign flipped fails the same test
      - R1
    * - gain settling and drift
-     - a one-half gain error settles within 1 LSB of the 16-bit copy; noise-only bins move no coefficient
+     - a one-half gain error settles within 1 LSB of the 16-bit copy (a listed miss, below); noise-only bins move no coefficient
      - R5
    * - large stage gains
      - with +/-5% stage gain errors the converged word matches an ideal converter within +/-0.5 LSB
@@ -34,6 +34,11 @@ The tests in tests/model run with ``python3 -m pytest tests/model``.
    * - clipping
      - clipped samples set ``ovr`` and leave learned coefficients unchanged
      - S2
+
+The gain-settling test fails and stays in the suite, marked as an expected failure.
+After 3,000 blocks of 256 samples with a +1% stage 1 gain error in half A, the copies of both halves carry a shared gain error of about -0.46%.
+That shared gain of the calibrated stages against the uncalibrated stages and the flash is seen only through the halves' back-end difference, and in model runs it settles with a time constant of roughly a million blocks.
+Neither a smaller step nor holding the offsets of levels 0 and +1 in place of 0 and +3 removed it in the model; an added back-end gain term per channel is the likely cure and is not built.
 
 Testbench
 ---------
@@ -61,7 +66,7 @@ The runs and their plusargs are listed in design.json.
      - ring reset alone in mid-traffic, a ring reset during a pending write, an access in the first cycle after
      - S3
    * - ``bins``
-     - same-bin updates at distance 1, 2 and 3, block ends with a constant input and on bins 0 and 1, checked through the COEF window
+     - same-bin updates at distance 1, 2 and 3, block ends with a constant input and on bins 0 and 1, checked through the COEF window; words checked exactly across each commit and with the learned coefficients on all four channels; round-robin service order and block time (also in ``reset_s``, ``illegal``, ``saturate``, ``min_block`` and ``clip``)
      - R4
    * - ``illegal``
      - illegal codes counted and read back over the ring
@@ -73,10 +78,10 @@ The runs and their plusargs are listed in design.json.
      - the block length at its minimum, and the clamp of ``BLOCK_LOG2``
      - 
    * - ``clip``
-     - clipped samples set ``ovr`` and leave coefficients unchanged
+     - clipped samples set ``ovr`` and leave coefficients unchanged; samples one step off the rail are not clipped
      - S2
    * - ``ring``
-     - identifier, decode errors, read-only writes and overrun
+     - identifier, decode errors, read-only writes and overrun; a channel that asks for the bin link alone, right after it was served, is served again within one block
      - 
 
 Sign-off checks
