@@ -15,7 +15,7 @@ Placement figures come from run 03 on the tree of commit 9df9889, and routed par
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Words per cycle, per channel | at least 1.0 | 1.0 | bench `workload` (sign-off `bench`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 19 of 20; `batur_cal` 28 of 30, 17 of 20 | sign-off `mutants` in CI |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 18 of 20; `batur_cal` 28 of 30, 17 of 20 | sign-off `mutants` in CI |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 | bench `workload` |
 | Size | about 69,500 cells and ten SRAMs | 67,929 cells at synthesis (4 x 14,369 + 10,453), ten SRAMs | runs/placed_pipelined.rst |
 | Setup, slow corner, 5% OCV, 250 ps | no negative slack at sign-off | placed, ideal clocks: `chan_cal` +0.11 ns, `batur_cal` -0.40 ns (TNS -5.02 ns); `chan_cal` routed, on the RTL before commit 5d39f40: +0.432 ns at sign-off | runs/placed_pipelined.rst, runs/partition_signoff.rst |
