@@ -158,7 +158,7 @@ A partition runs CLEAR after reset, then WAIT, then for every block ACCUMULATE, 
      - nothing is binned
      - the last update has been written
    * - DRAIN
-     - the bins, the monitor sum and the illegal counts are sent on the bin link; each bin read is followed two edges later by a zero write to the same word, in the slot of an update's write
+     - the bins, the monitor sum and the illegal counts are sent on the bin link, one word every cycle while ``bin_ready`` is 1; each bin read is followed two edges later by a zero write to the same word, in the slot of an update's write
      - the last word has been taken by the top
 
 A start command carries ``s_A``, ``s_B`` and the block length exponent ``L`` (8 to 15, so 256 to 32,768 samples).
@@ -261,7 +261,7 @@ The word then carries a small straight gain error and a step of that relative si
 The rounding keeps the offsets from walking by half an LSB of ``w`` per block.
 The clamp keeps a saturated coefficient from wrapping when it is rounded.
 
-The engine takes half A's 512 words, holds ``bin_ready`` low while it updates half A's eight coefficients, takes half B's words, updates half B's eight coefficients and the inter-half offset, and takes the last three words.
+The engine takes half A's 512 words, holds ``bin_ready`` low while it updates half A's eight coefficients (at most 100 cycles), takes half B's words, updates half B's eight coefficients and the inter-half offset, and takes the last three words.
 Each copy is written to the partition's staging registers, and a commit then makes the half-stage's set current on one edge.
 The inter-half offset is committed with half B's set.
 The engine then sends the next start to the partition, with the stage index advanced by one (modulo ``S``) for both halves, and serves the next channel.
@@ -310,6 +310,7 @@ What each reset does alone:
 
 - A CLK_S reset returns the partitions, the engine, the register file and the CLK_S side of the bridge to their reset state, and the bins are cleared again.
   The words keep flowing, with nominal coefficients, from the ninth CLK_S edge after ``rst_s_n`` is released: two edges of the partition's reset synchronizer and seven of the pipeline.
+  Until then ``word`` and ``ovr`` are 0.
   A ring access that is pending in the bridge when the CLK_S reset asserts, and that the CLK_S side has not completed, is answered with exactly one reply of status ``RESET``.
   One that the CLK_S side had completed is answered ``OK`` with the value read before the reset, because its result is already held on the ring side.
   A ring access to a CLK_S register while CLK_S is in reset is answered with status ``RESET`` at once.

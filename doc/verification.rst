@@ -63,7 +63,7 @@ The runs and their plusargs are listed in design.json.
      - CLK_S reset alone in mid-traffic, an access in the first cycle after, an access during the reset, and a 25 ns reset pulse during a pending read
      - R2, S3
    * - ``reset_ring``
-     - ring reset alone in mid-traffic, a ring reset during a pending write, an access in the first cycle after
+     - ring reset alone in mid-traffic, a ring reset during a pending write, an access in the first cycle after, and a ring reset while a COEF read waits at the CLK_S side behind the engine's clear pass
      - S3
    * - ``bins``
      - same-bin updates at distance 1, 2 and 3, block ends with a constant input and on bins 0 and 1, checked through the COEF window; words checked exactly across each commit and with the learned coefficients on all four channels; round-robin service order and block time (also in ``reset_s``, ``illegal``, ``saturate``, ``min_block`` and ``clip``)
@@ -72,7 +72,7 @@ The runs and their plusargs are listed in design.json.
      - illegal codes counted and read back over the ring
      - R9
    * - ``saturate``
-     - saturation of words and coefficients
+     - saturation of words and coefficients; each stage one step off the clip rail in either half, which must leave ``ovr`` at 0
      - R10
    * - ``min_block``
      - the block length at its minimum, and the clamp of ``BLOCK_LOG2``

@@ -90,3 +90,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - 17,446 placed cells, 59% final, die 1810.82 x 606.21 um
      - partition_signoff.rst
+   * - 05
+     - ``chan_cal``
+     - GDS and full sign-off
+     - -0.078 (sign-off, slow)
+     - -0.078
+     - see record
+     - 0
+     - see record
+     - 1807.4 x 605.1 um
+     - partition_signoff_midscale.rst
