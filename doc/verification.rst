@@ -78,7 +78,7 @@ The runs and their plusargs are listed in design.json.
      - the block length at its minimum, and the clamp of ``BLOCK_LOG2``
      - 
    * - ``clip``
-     - clipped samples set ``ovr`` and leave coefficients unchanged; samples one step off the rail are not clipped
+     - clipped samples set ``ovr`` and leave coefficients unchanged
      - S2
    * - ``ring``
      - identifier, decode errors, read-only writes and overrun; a channel that asks for the bin link alone, right after it was served, is served again within one block
