@@ -6,8 +6,8 @@ Each channel has two half-converters, A and B, that sample the same input with d
 The block corrects both halves with its current coefficients, sends their average out as the 14-bit word, and uses their difference to learn the coefficients of one stage per half in each block of samples.
 It is built in IHP SG13G2 at 122.88 MHz as one top level, ``batur_cal``, that holds four copies of one hardened partition, ``chan_cal``.
 
-The ports, registers and link protocols are specified in the interface description (doc/interface.rst), which you should read beside this document.
-The reference model (model/batur_model.py) implements the arithmetic of this document bit for bit.
+The ports, registers and link protocols are specified in the Batur-CAL interface description, which you should read beside this document.
+The Python reference model implements the arithmetic of this document bit for bit.
 
 Levels and units
 ----------------
@@ -423,4 +423,4 @@ Verification
 The Python reference model is bit-exact for correction, binning and the engine.
 The self-checking top-level testbench drives all four channels from a half-converter model with gain, memory and offset errors, with DCLK offset and duty swept over their ranges.
 Its workload run prints ``FIGURE words_per_cycle`` (lowest over the channels, in a steady window) and ``FIGURE latency_cycles`` (largest, counted as above).
-The test plan is in doc/verification.rst.
+The test plan is in the Batur-CAL verification plan.
