@@ -95,8 +95,8 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - GDS and full sign-off
      - -0.078 (sign-off, slow)
      - -0.078
-     - see record
+     - +0.105 (sign-off, fast)
      - 0
-     - see record
+     - 10 markers (NBL.c, NBL.d, NW.b1)
      - 1807.4 x 605.1 um
      - partition_signoff_midscale.rst
