@@ -45,7 +45,7 @@ $(BUILD)/$(1)/flow.sdc: constraints/$(1)_func.sdc constraints/flow_scan_enable.s
 	cat constraints/flow_scan_enable.sdc >>$$@
 
 $(eval $(call inputs,$(1),floorplan,flow/$(1)/config.mk \
-	$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/post_pdn.tcl) $(FLOORPLAN_LIB)))
+	$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/tapcell.tcl flow/$(1)/pdn.tcl flow/$(1)/post_pdn.tcl) $(FLOORPLAN_LIB)))
 $(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(PLACE_LIB)))
 
 $(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.inputs $(BUILD)/$(1)/flow.sdc $(3)
@@ -84,8 +84,16 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb
 	$$(call orfs,$(1),do-5_1_grt,route.mk)
 	cp $(BUILD)/$(1)/4_cts.sdc $(BUILD)/$(1)/5_1_grt.sdc
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_grt.odb
+$(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/5_1_grt.odb
 	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.mk)
+
+# Repair what extraction of the routed wires shows, and route the touched
+# nets again.
+$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl))
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/eco.inputs
+	$$(call orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,route.mk)
+	grep -q "^Repaired, extracted" $(BUILD)/$(1)/logs/5_4_eco.log
+	test $(BUILD)/$(1)/5_route.odb -nt $(BUILD)/$(1)/5_3_fillcell.odb
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb
 	$$(call orfs,$(1),do-finish,route.mk)
@@ -105,31 +113,40 @@ CHAN := $(BUILD)/chan_cal
 $(eval $(call block_rules,chan_cal,$(CHAN_RTL)))
 $(eval $(call route_rules,chan_cal))
 
-# Write the partition's views in one session a corner, so that each view
-# keeps its own corner's delays, and from an SDC without the port driving
-# cell, which the timing model would count into every arc.
-CHAN_VIEW_SOURCE ?= 3_place
-$(CHAN)/chan_cal.lef: $(CHAN)/$(CHAN_VIEW_SOURCE).odb flow/chan_cal/abstract.tcl constraints/chan_cal_func.sdc
-	sed '/^set_driving_cell/d' constraints/chan_cal_func.sdc >$(CHAN)/views.sdc
+# Write a block's views in one session a corner, so that each view keeps
+# its own corner's delays, and from an SDC without the port driving cell,
+# which the timing model would count into every arc. Views of the routed
+# block also keep the extracted parasitics of each corner.
+define view_rules
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(2).odb flow/lib/views.tcl flow/lib/extract.tcl constraints/$(1)_func.sdc
+	sed '/^set_driving_cell/d' constraints/$(1)_func.sdc >$(BUILD)/$(1)/views.sdc
 	for corner in slow fast typ; do \
-		$(call orfs,chan_cal,CORNERS=$$corner ABSTRACT_SOURCE=$(CHAN_VIEW_SOURCE) \
-			RUN_SCRIPT=$(CURDIR)/flow/chan_cal/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run) || exit 1; \
-		test -s $(CHAN)/chan_cal_$$corner.lib || exit 1; \
+		$$(call orfs,$(1),CORNERS=$$$$corner ABSTRACT_SOURCE=$(2) \
+			RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner run,$(3)) || exit 1; \
+		test -s $(BUILD)/$(1)/$(1)_$$$$corner.lib || exit 1; \
 	done
-	test -s $@
+	test -s $$@
 
-.PHONY: abstract-chan_cal
-abstract-chan_cal: $(CHAN)/chan_cal.lef
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).lef
+endef
+
+# The top is built on the routed partition's views; placed views serve to
+# try the top early.
+CHAN_VIEW_SOURCE ?= 6_final
+$(eval $(call view_rules,chan_cal,$(CHAN_VIEW_SOURCE),$(if $(filter 3_place,$(CHAN_VIEW_SOURCE)),config.mk,route.mk)))
+abstract-chan_cal: views-chan_cal
 
 # Top level, on the partition's views
 TOP := $(BUILD)/batur_cal
 $(eval $(call block_rules,batur_cal,$(TOP_RTL),$(CHAN)/chan_cal.lef))
 $(eval $(call route_rules,batur_cal))
+$(eval $(call view_rules,batur_cal,6_final,route.mk))
 
 synth: synth-chan_cal synth-batur_cal
 floorplan: floorplan-chan_cal floorplan-batur_cal
 place: place-chan_cal place-batur_cal
-abstract: abstract-chan_cal
+abstract: views-chan_cal
 
 # Small layout pictures of the placed levels
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -180,6 +197,28 @@ check-hold-area-bad-input: $(CHAN)/6_final.gds
 	! HOLD_LIMIT_PERCENT=0.1 CHECK_ODB=$(CHAN)/6_final.odb \
 		openroad -exit -no_init scripts/hold_repair_area.tcl >$(BUILD)/scratch/hold_area_bad.log
 	grep "^FAIL hold repair" $(BUILD)/scratch/hold_area_bad.log
+
+# Sign-off of both routed levels, with the project's own checks
+.PHONY: signoff handoff
+signoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds
+	scripts/signoff_all.sh
+
+# Hand-off views of both levels: GDS, abstract, Liberty and extracted
+# parasitics by corner, netlist, and the constraints of each mode
+HANDOFF := $(CURDIR)/build/handoff
+handoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds $(TOP)/batur_cal.lef
+	for level in chan_cal batur_cal; do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/ && \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
+		for corner in slow typ fast; do \
+			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ && \
+			cp $(BUILD)/$$level/views/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
+		done || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
 
 # Tests and checks
 include mk/tests.mk

@@ -401,8 +401,12 @@ From south to north the die holds ``u_chan0`` (R0), a plain channel, ``u_chan1``
 Mirroring turns every partition's band-facing edge toward the band.
 Plain channels, including the west and east channels that hold the top's port buffers, are at most 40 um wide.
 
-In a partition the two bin SRAMs lie side by side along the edge away from the band, with their pins facing the logic and the bin logic of each half above its macro.
-Code capture sits at the west edge, the correction paths in the west and middle, the output registers at the east edge, and the link and scan pins on the band-facing edge.
+In a partition the two bin SRAMs lie side by side along the edge away from the band, 8.16 um apart, with their pins facing the logic and the bin logic of each half above its macro.
+The gap clears the 3.2 um that their n-buried layers need, and the rows are cut 10 um around each macro, so no short row is left between them.
+Code capture sits at the west edge, the correction paths in the west and middle, and the output registers at the east edge.
+The band-facing edge carries two pin groups at its ends: CLK_S, ``rst_s_n``, ``scan_mode`` and the coefficient link within 47 um of the west corner, and the bin link and scan within 69 um of the east corner.
+An outer partition's groups therefore run along the plain channel and up the side channel beside its neighbour to the band.
+The top obstructs TopMetal1 over the partitions, so that no top net crosses one.
 The top band holds the CLK_S root and the ring node at the west, the engine with its two tap stores in the middle, and the scan ports at the east.
 
 Partitions are 3:1 with the long side east-west, at 53% utilization, measured at global placement of the netlist with scan flops and before the clock tree and repairs.

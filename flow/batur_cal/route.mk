@@ -7,6 +7,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # each corner.
 export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/lib/layer_rc.tcl
 
+# Electrical repair
+# Extraction of long routed nets reads more slew than the estimate, so repair
+# leaves 20% of the limits free.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 # The tap stores' clock pins join the register tree after it is built.
 # Leaf clusters keep to the kit's fanout limit of 8.

@@ -44,6 +44,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/chan_cal/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/chan_cal/tapcell.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/chan_cal/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/lib/check_grid.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/lib/post_detail_place.tcl

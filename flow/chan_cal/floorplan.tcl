@@ -27,10 +27,10 @@ if { [llength $bin_memories] != 2 } {
 
 set memory_width [ord::dbu_to_microns [[[lindex $bin_memories 0] getMaster] getWidth]]
 set memory_height [ord::dbu_to_microns [[[lindex $bin_memories 0] getMaster] getHeight]]
-# Abut the two memories. A channel between them would hold short rows whose
-# Metal1 rails reach a TopMetal1 strap only where the strap pitch happens to
-# fall inside it.
-set memory_gap 0.0
+# Keep the two memories 8 um apart: their n-buried layers need 3.2 um of
+# p-well between them, and the gap stays under the two 10 um row cuts of
+# the tapcell step, so no short row without a strap is left between them.
+set memory_gap 8.16
 set pair_left [expr { ($core_left + $core_right - 2 * $memory_width - $memory_gap) / 2 }]
 set pair_left [expr { round($pair_left / 0.48) * 0.48 }]
 
@@ -108,12 +108,16 @@ place_edge_pins $west_pins west [expr { $core_bottom + $memory_height / 2 }] [ex
 set east_pins [concat [bus word 14] ovr]
 place_edge_pins $east_pins east [expr { $core_top - 200 }] [expr { $core_top - 20 }]
 
-# Put CLK_S at the middle of the band edge, between the coefficient link to
-# its west and the bin link to its east.
-set north_pins [concat rst_s_n scan_mode coef_valid coef_ready [bus coef_addr 8] [bus coef_data 16] \
-  CLK_S bin_valid bin_ready bin_last [bus bin_data 32] scan_en [bus scan_in 4] [bus scan_out 4]]
-set middle [expr { $die_right / 2 }]
-set clock_index [lsearch $north_pins CLK_S]
-set pitch 6.72
-set first [expr { $middle - $clock_index * $pitch }]
-place_edge_pins $north_pins north $first [expr { $first + ([llength $north_pins] - 1) * $pitch }]
+# The band-facing edge carries two groups at its ends, beside the side
+# channels of the top: CLK_S, reset, test mode and the coefficient link at
+# the west end, the bin link and scan at the east end. An outer partition's
+# group then runs along the plain channel and up the side channel beside its
+# neighbour to the band, as the floorplan of the architecture plans, rather
+# than over its neighbour.
+set pitch 1.44
+set end_gap 6.0
+set west_group [concat CLK_S rst_s_n scan_mode coef_valid coef_ready [bus coef_addr 8] [bus coef_data 16]]
+place_edge_pins $west_group north $end_gap [expr { $end_gap + ([llength $west_group] - 1) * $pitch }]
+set east_group [concat [bus scan_out 4] [bus scan_in 4] scan_en bin_valid bin_ready bin_last [bus bin_data 32]]
+set east_last [expr { $die_right - $end_gap }]
+place_edge_pins $east_group north [expr { $east_last - ([llength $east_group] - 1) * $pitch }] $east_last

@@ -1,0 +1,103 @@
+# Repair on extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set ::block [ord::get_db_block]
+set ::tech [ord::get_db_tech]
+
+source $::env(PROJECT_FLOW_DIR)/lib/extract.tcl
+set ::spef_dir $::env(RESULTS_DIR)/eco
+file mkdir $::spef_dir
+
+proc report_state { label } {
+  puts "$label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Read the routed layout
+extract_corners $::spef_dir/before
+report_state "Routed, extracted"
+
+# Record each net's pins, to count the nets that repair touches
+proc net_pins { } {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Repair slew, capacitance, setup and hold
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Route every signal net again from its guide. The router can't read back
+# its own jogs to off-grid macro and port pins (DRT-1010), so a partial
+# reroute on the routed database stops.
+set after [net_pins]
+set touched 0
+dict for { name pins } $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    incr touched
+  }
+}
+puts "Nets touched by repair: $touched"
+if { !$touched } {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "Repaired, extracted: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+foreach net [$::block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# Route and check antennas
+set route_args {-verbose 1}
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+if { [repair_antennas] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+}
+check_antennas
+if { ![design_is_routed] } {
+  utl::error FLW 940 "The repair left unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Read the result again
+extract_corners $::spef_dir/after
+report_state "Repaired, extracted"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
