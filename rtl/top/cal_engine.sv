@@ -45,6 +45,7 @@ module cal_engine
   // block sequence
   logic [7:0]              clear_address;
   logic [CHANNEL_BITS-1:0] channel;
+  logic [CHANNELS-1:0]     serving;
   logic                    half;
   logic                    tail;
   logic [2:0]              block_stage;
@@ -129,6 +130,7 @@ module cal_engine
       state <= CLEAR;
       clear_address <= '0;
       channel <= '0;
+      serving <= '0;
       half <= 1'b0;
       tail <= 1'b0;
       block_stage <= '0;
@@ -175,6 +177,7 @@ module cal_engine
         IDLE: begin
           if (found) begin
             channel <= grant;
+            serving <= CHANNELS'(1) << grant;
             half <= 1'b0;
             tail <= 1'b0;
             word_count <= '0;
@@ -444,7 +447,9 @@ module cal_engine
     end
   end
 
-  // publish the channel status in one cycle
+  // Publish the channel status in one cycle. Each channel's update is
+  // selected by its own bit of the one-hot copy of the channel, so synthesis
+  // keeps four block counters rather than one behind a channel mux.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_count <= '0;
@@ -455,7 +460,7 @@ module cal_engine
     end else if (state == FINISH) begin
       block_count <= block_count + 1'b1;
       for (int c = 0; c < CHANNELS; c++) begin
-        if (channel == CHANNEL_BITS'(c)) begin
+        if (serving[c]) begin
           chan_monitor[48*c +: 48] <= {monitor_high, monitor_low};
           chan_illegal_a[16*c +: 16] <= word_data[15:0];
           chan_illegal_b[16*c +: 16] <= word_data[31:16];
