@@ -89,4 +89,49 @@ Sign-off checks
 
 The installed ``signoff`` command runs the testbench on the RTL and the netlists, coverage, mutants, equivalence, crossings, timing, layout, DRC and LVS.
 The partition is tested where it stands in the top's testbench.
-Scan shift through every chain, a four-state reset run, flat timing across the hierarchy, clock insertion and skew, and hold-repair area by cause are the project's own scripts, built with the full layout pass.
+CI runs the testbench, coverage and mutants at both levels on every landing.
+
+Own checks
+----------
+
+``make signoff`` runs the command on both routed levels and then the project's own checks below, through scripts/signoff_all.sh, and ends with a count of passed and failed steps.
+Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't read its input, and each is run once more on a bad input, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Limit
+     - Bad input
+   * - Scan shift through every chain of the final netlist, in Verilator with cells from the kit's Liberty
+     - scripts/scan_shift.sh
+     - every ``scan_out`` repeats its ``scan_in`` after exactly the chain's count of scan cells
+     - ``BREAK_CHAIN=1`` ties one flop's scan input low in a copy of the netlist
+   * - Four-state reset run of the RTL in Icarus, with the kit's SRAM models left uninitialised
+     - scripts/four_state.sh, tb/four_state_tb.sv
+     - no word, ``ovr``, ring, scan or link output is X or Z after reset, over two blocks per channel
+     - ``SKIP_CLEAR=1`` holds channel 2's clear pass off
+   * - Flat timing across the hierarchy in OpenSTA, one session per mode and corner
+     - scripts/timing_run.py flat
+     - every loaded net annotated; slack printed and compared with sign-off's
+     - a missing SPEF folder
+   * - Clock insertion and skew per clock and corner, and L_S - L_D at the transfer registers
+     - scripts/timing_run.py clocks
+     - CLK_S 5.1 ns, skew 0.5 ns in a partition and 0.8 ns across; DCLK 1.2 ns, skew 0.5 ns; the transfer window
+     - a CLK_S skew limit of 0.01 ns
+   * - Utilization at global placement and on the final layout, and channel widths
+     - scripts/utilization.tcl
+     - 53% at placement in a partition and in the band; channels at most 40 um
+     - a tolerance of 0.1 points
+   * - Hold-repair cell area by cause (DCLK transfer, SRAM pins, scan, ring, other)
+     - scripts/hold_repair_area.tcl
+     - 8% of cell area in each partition and in the top's own logic
+     - a limit of 0.1%
+   * - Static IR drop per level against its share of the 3% rail budget
+     - scripts/ir_split.py
+     - 2% in a partition, 1% in the top, 3% summed
+     - a partition share of 0.01%
+
+The scan shift run is two-state, with random initial values standing for X, and has no delays, so it shows chain order and clocking but not lockup-latch timing.
+The four-state run catches a missing clear pass only at the bin links, since the engine saturates an unknown sum to a known coefficient.

@@ -6,21 +6,7 @@ out=build/ci
 mkdir -p "$out"
 rm -f "$out"/*.status
 
-# run one named step, keep its log and record its result
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "== $name: start"
-  if "$@" >"$out/$name.log" 2>&1; then
-    echo pass >"$out/$name.status"
-    echo "== $name: pass ($((SECONDS - start)) s)"
-  else
-    echo fail >"$out/$name.status"
-    echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -n 30 "$out/$name.log"
-  fi
-}
+source scripts/lib/steps.sh
 
 # run signoff, which exits non-zero on SIGNOFF FAIL or ERROR
 verdict() {
@@ -30,9 +16,9 @@ verdict() {
 # function checks at both levels, beside the flow
 function_checks() {
   step function_chan verdict signoff/chan_cal.toml -j 5 \
-    --only lock,design,bench,mutants --out build/signoff_ci/chan_cal_function
+    --only lock,design,bench,coverage,mutants --out build/signoff_ci/chan_cal_function
   step function_top verdict signoff/batur_cal.toml -j 5 \
-    --only lock,design,bench,mutants --out build/signoff_ci/batur_cal_function
+    --only lock,design,bench,coverage,mutants --out build/signoff_ci/batur_cal_function
 }
 
 # flow through placement and the checks on its results
@@ -40,11 +26,11 @@ flow_checks() {
   step place_chan make place-chan_cal NUM_CORES=4
   step early_chan verdict signoff/chan_cal.toml -j 4 \
     --early build/flow/chan_cal/3_3_place_gp.odb --out build/signoff_ci/chan_cal_early
-  step place_top make place-batur_cal NUM_CORES=4
+  step place_top make place-batur_cal NUM_CORES=4 CHAN_VIEW_SOURCE=3_place
   step early_top verdict signoff/batur_cal.toml -j 4 \
     --early build/flow/batur_cal/1_synth.v --out build/signoff_ci/batur_cal_early
-  step floorplan make check-floorplan
-  step floorplan_bad_input make check-floorplan-bad-input
+  step floorplan make check-floorplan CHAN_VIEW_SOURCE=3_place
+  step floorplan_bad_input make check-floorplan-bad-input CHAN_VIEW_SOURCE=3_place
 }
 
 step model python3 -m pytest -q tests/model
@@ -52,20 +38,7 @@ function_checks &
 flow_checks &
 wait
 
-# summary
-passed=0
-failed=0
-for status in "$out"/*.status; do
-  name=$(basename "$status" .status)
-  if [ "$(cat "$status")" = pass ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "failed: $name"
-  fi
-done
 for name in function_chan function_top early_chan early_top; do
   [ -f "$out/$name.log" ] && grep -h "^SIGNOFF\|^figures" "$out/$name.log" | sed "s/^/$name: /"
 done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

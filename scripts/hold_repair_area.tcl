@@ -4,6 +4,10 @@ set limit_percent 8.0
 if { [info exists ::env(HOLD_LIMIT_PERCENT)] } {
   set limit_percent $::env(HOLD_LIMIT_PERCENT)
 }
+if { ![string is double -strict $limit_percent] } {
+  puts "FAIL HOLD_LIMIT_PERCENT is not a number: $limit_percent"
+  exit 1
+}
 
 if { ![info exists ::env(CHECK_ODB)] } {
   puts "FAIL set CHECK_ODB to the routed database"
@@ -15,6 +19,10 @@ if { [catch { read_db $::env(CHECK_ODB) } message] } {
   exit 1
 }
 set block [ord::get_db_block]
+if { $block eq "NULL" } {
+  puts "FAIL $::env(CHECK_ODB) holds no design"
+  exit 1
+}
 
 proc area { inst } {
   set master [$inst getMaster]
@@ -61,7 +69,8 @@ proc clock_root { inst } {
 
 # Sort each hold cell by the register and memory pins that it delays,
 # through any logic: memory pins, scan data, the DCLK transfer (data
-# launched from the capture clock's tree), or other logic.
+# launched from the capture clock's tree), the CLK_RING tree at either end,
+# or other logic.
 proc cause { inst } {
   set endpoints {}
   set queue [list $inst]
@@ -96,12 +105,18 @@ proc cause { inst } {
     }
   }
   foreach load $endpoints {
-    if { [[$load getMTerm] getName] in {SCD SCE} || [string match *dllrq* [[[$load getInst] getMaster] getName]] } {
+    set pin [[$load getMTerm] getName]
+    set master [[$load getInst] getMaster]
+    if { $pin in {SCD SCE} || [string match *dllrq* [$master getName]] } {
+      return "scan"
+    }
+    if { [$master isBlock] && [regexp {^scan_(in|en|mode)} $pin] } {
       return "scan"
     }
   }
 
   # Walk back through the hold chain to the register that launches it.
+  set launch_root ""
   set cell $inst
   for { set depth 0 } { $depth < 50 } { incr depth } {
     set input [$cell findITerm A]
@@ -118,19 +133,63 @@ proc cause { inst } {
       break
     }
     if { [$driver findITerm CLK] ne "NULL" } {
-      if { [string match *dclk* [clock_root $driver]] } {
-        return "DCLK transfer"
-      }
+      set launch_root [clock_root $driver]
       break
     }
     set cell $driver
   }
+  if { [string match *dclk* $launch_root] } {
+    return "DCLK transfer"
+  }
+  if { [string match *clk_ring* $launch_root] } {
+    return "CLK_RING"
+  }
+  foreach load $endpoints {
+    if { [string match *clk_ring* [clock_root [$load getInst]]] } {
+      return "CLK_RING"
+    }
+  }
   return "other"
 }
 
+# Find the level
+# A hardened partition is any block that is not a kit memory. At the top the
+# partitions are abstracts, so only the top's own cells are counted.
+set partitions 0
+set repair_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && ![string match RM_IHPSG13_* [$master getName]] } {
+    incr partitions
+  }
+  if { [regexp {^(hold|clkbuf_|clkload)} [$inst getName]] } {
+    incr repair_cells
+  }
+}
+if { $partitions } {
+  puts "Level [$block getName]: the top's own cells, $partitions partitions left out"
+  set causes {"DCLK transfer" "SRAM pins" scan CLK_RING other}
+  set area_name "standard-cell area of the top's own logic"
+} else {
+  puts "Level [$block getName]: a partition"
+  set causes {"DCLK transfer" "SRAM pins" scan other}
+  set area_name "standard-cell area"
+}
+
+# Require a database after the tree and hold repair
+if { !$repair_cells } {
+  puts "FAIL [$block getName] holds no clock tree and no hold cells, so hold has not been repaired on it"
+  exit 1
+}
+
+# Sum the cell area and the hold cells by cause
 set cell_area 0.0
-set by_cause [dict create "DCLK transfer" 0.0 "SRAM pins" 0.0 scan 0.0 other 0.0]
-set counts [dict create "DCLK transfer" 0 "SRAM pins" 0 scan 0 other 0]
+set by_cause [dict create]
+set counts [dict create]
+foreach reason $causes {
+  dict set by_cause $reason 0.0
+  dict set counts $reason 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isFiller] || [$master isBlock] || [$master getType] ne "CORE" } {
@@ -144,6 +203,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+if { $cell_area <= 0.0 } {
+  puts "FAIL [$block getName] holds no standard cells"
+  exit 1
+}
+
+# Report against the limit
 set total 0.0
 dict for {reason value} $by_cause {
   set total [expr { $total + $value }]
@@ -151,9 +216,9 @@ dict for {reason value} $by_cause {
     [expr { 100.0 * $value / $cell_area }]]
 }
 set percent [expr { 100.0 * $total / $cell_area }]
-puts [format "hold repair    %9.1f um2 of %.1f um2 standard-cell area, %.2f%%" $total $cell_area $percent]
+puts [format "hold repair    %9.1f um2 of %.1f um2 %s, %.2f%%" $total $cell_area $area_name $percent]
 if { $percent > $limit_percent } {
-  puts "FAIL hold repair is [format %.2f $percent]% of the cell area, over $limit_percent%"
+  puts "FAIL hold repair is [format %.2f $percent]% of $area_name, over $limit_percent%"
   exit 1
 }
 puts "HOLD REPAIR AREA PASSED"
