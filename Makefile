@@ -46,7 +46,7 @@ $(BUILD)/$(1)/flow.sdc: constraints/$(1)_func.sdc constraints/flow_scan_enable.s
 
 $(eval $(call inputs,$(1),floorplan,flow/$(1)/config.mk \
 	$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/tapcell.tcl flow/$(1)/pdn.tcl flow/$(1)/post_pdn.tcl) $(FLOORPLAN_LIB)))
-$(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(PLACE_LIB)))
+$(eval $(call inputs,$(1),place,flow/$(1)/config.mk $(wildcard flow/$(1)/post_global_place.tcl) $(PLACE_LIB)))
 
 $(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/synth.inputs $(BUILD)/$(1)/flow.sdc $(3)
 	$$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth)
@@ -139,7 +139,10 @@ abstract-chan_cal: views-chan_cal
 
 # Top level, on the partition's views
 TOP := $(BUILD)/batur_cal
-$(eval $(call block_rules,batur_cal,$(TOP_RTL),$(CHAN)/chan_cal.lef))
+CHAN_VIEWS := $(CHAN)/chan_cal.lef $(foreach corner,slow fast typ,$(CHAN)/chan_cal_$(corner).lib)
+$(eval $(call inputs,batur_cal,views,$(CHAN_VIEWS)))
+$(TOP)/views.inputs: $(CHAN)/chan_cal.lef
+$(eval $(call block_rules,batur_cal,$(TOP_RTL),$(TOP)/views.inputs))
 $(eval $(call route_rules,batur_cal))
 $(eval $(call view_rules,batur_cal,6_final,route.mk))
 
@@ -163,8 +166,15 @@ $(BUILD)/%_placed.png: $(BUILD)/%/3_place.odb flow/lib/layout_image.py
 		-rd png=$@ -rd width=900 -rd shape=$(IMAGE_SHAPE_$*)
 	test -s $@
 
+$(BUILD)/%_routed.png: $(BUILD)/%/6_final.odb flow/lib/layout_image.py
+	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD)/$*/6_final.def \
+		-rd "lefs=$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(IMAGE_LEFS_$*)" \
+		-rd png=$@ -rd width=900 -rd shape=$(IMAGE_SHAPE_$*)
+	test -s $@
+
 .PHONY: images
-images: $(BUILD)/chan_cal_placed.png $(BUILD)/batur_cal_placed.png
+images: $(BUILD)/chan_cal_placed.png $(BUILD)/batur_cal_placed.png $(BUILD)/chan_cal_routed.png \
+	$(BUILD)/batur_cal_routed.png
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(CHAN)/3_place.odb $(TOP)/3_place.odb

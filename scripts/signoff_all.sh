@@ -18,16 +18,17 @@ top=build/flow/batur_cal
 chan_signoff=build/signoff/chan_cal
 top_signoff=build/signoff/batur_cal
 
-# partition
+# partition; the timing scripts read the netlist that sign-off wrote
+# beside its parasitics, whose names match them
 step signoff_chan signoff run signoff/chan_cal.toml -j "$jobs" "${signoff_args[@]}"
 step scan_chan env SCAN_WORK=build/scan_shift/chan_cal scripts/scan_shift.sh chan_cal $chan/6_final.v
 step hold_area_chan env CHECK_ODB=$chan/6_final.odb openroad -exit -no_init scripts/hold_repair_area.tcl
 step utilization_chan env CHECK_PLACED_ODB=$chan/3_3_place_gp.odb CHECK_FINAL_ODB=$chan/6_final.odb \
   openroad -exit -no_init scripts/utilization.tcl
 step ir_chan python3 scripts/ir_split.py partition $chan_signoff
-step flat_chan scripts/timing_run.py flat --level chan_cal --netlist $chan/6_final.v \
+step flat_chan scripts/timing_run.py flat --level chan_cal --netlist $chan_signoff/layout/final.v \
   --spef-dir $chan_signoff/parasitics --report $chan_signoff/report.json --jobs 4 --out build/timing/chan_cal
-step clocks_chan scripts/timing_run.py clocks --level chan_cal --netlist $chan/6_final.v \
+step clocks_chan scripts/timing_run.py clocks --level chan_cal --netlist $chan_signoff/layout/final.v \
   --spef-dir $chan_signoff/parasitics --jobs 4 --out build/timing/chan_cal
 
 # top, on the partition's routed views
@@ -37,11 +38,11 @@ step hold_area_top env CHECK_ODB=$top/6_final.odb openroad -exit -no_init script
 step utilization_top env CHECK_PLACED_ODB=$top/3_3_place_gp.odb CHECK_FINAL_ODB=$top/6_final.odb \
   openroad -exit -no_init scripts/utilization.tcl
 step ir_top python3 scripts/ir_split.py top $top_signoff $chan_signoff
-step flat_top scripts/timing_run.py flat --level batur_cal --netlist $top/6_final.v \
-  --spef-dir $top_signoff/parasitics --partition-netlist $chan/6_final.v \
+step flat_top scripts/timing_run.py flat --level batur_cal --netlist $top_signoff/layout/final.v \
+  --spef-dir $top_signoff/parasitics --partition-netlist $chan_signoff/layout/final.v \
   --partition-spef-dir $chan_signoff/parasitics --report $top_signoff/report.json --jobs 4 --out build/timing/batur_cal
-step clocks_top scripts/timing_run.py clocks --level batur_cal --netlist $top/6_final.v \
-  --spef-dir $top_signoff/parasitics --partition-netlist $chan/6_final.v \
+step clocks_top scripts/timing_run.py clocks --level batur_cal --netlist $top_signoff/layout/final.v \
+  --spef-dir $top_signoff/parasitics --partition-netlist $chan_signoff/layout/final.v \
   --partition-spef-dir $chan_signoff/parasitics --jobs 4 --out build/timing/batur_cal
 
 # RTL with the kit's uninitialised memories
@@ -55,10 +56,10 @@ step bad_hold_area expect_fail env HOLD_LIMIT_PERCENT=0.1 CHECK_ODB=$chan/6_fina
 step bad_utilization expect_fail env UTILIZATION_TOLERANCE=0.1 CHECK_PLACED_ODB=$chan/3_3_place_gp.odb \
   CHECK_FINAL_ODB=$chan/6_final.odb openroad -exit -no_init scripts/utilization.tcl
 step bad_ir expect_fail env IR_PARTITION_PCT=0.01 python3 scripts/ir_split.py partition $chan_signoff
-step bad_flat expect_fail scripts/timing_run.py flat --level chan_cal --netlist $chan/6_final.v \
+step bad_flat expect_fail scripts/timing_run.py flat --level chan_cal --netlist $chan_signoff/layout/final.v \
   --spef-dir $bad/no_parasitics --report $chan_signoff/report.json --corners slow --modes func --out $bad/flat
 step bad_clocks expect_fail env CLK_S_PARTITION_SKEW_LIMIT_NS=0.01 scripts/timing_run.py clocks --level chan_cal \
-  --netlist $chan/6_final.v --spef-dir $chan_signoff/parasitics --corners slow --modes func --out $bad/clocks
+  --netlist $chan_signoff/layout/final.v --spef-dir $chan_signoff/parasitics --corners slow --modes func --out $bad/clocks
 step bad_four_state expect_fail env SKIP_CLEAR=1 FOUR_STATE_WORK=$bad/four_state scripts/four_state.sh
 
 for name in signoff_chan signoff_top; do

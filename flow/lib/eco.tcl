@@ -19,7 +19,8 @@ proc report_state { label } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Read the routed layout
+# Read the routed layout. Every signal wire is routed again below, so the
+# patches that extraction drops here come back.
 extract_corners $::spef_dir/before
 report_state "Routed, extracted"
 
@@ -62,10 +63,8 @@ dict for { name pins } $after {
 }
 puts "Nets touched by repair: $touched"
 if { !$touched } {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
   puts "Repaired, extracted: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 foreach net [$::block getNets] {
@@ -96,8 +95,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Read the result again
+# Write the result, then read it again. Extraction drops the router's
+# minimum-area patches, so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 extract_corners $::spef_dir/after
 report_state "Repaired, extracted"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,4 +1,4 @@
-# Layout picture from a placed DEF
+# Layout picture from a DEF
 import pya
 
 options = pya.LoadLayoutOptions()
