@@ -31,7 +31,6 @@ module cal_update (
   logic [GRADIENT_BITS-1:0]          select_gradient;
   logic                              select_negate;
   logic [5:0]                        select_shift;
-  logic [INCREMENT_BITS-1:0]         select_round;
 
   logic                              low_valid;
   logic [ROUND_LOW_BITS-1:0]         low_gradient;
@@ -64,34 +63,35 @@ module cal_update (
   logic signed [16:0]                copy_rounded;
   logic signed [15:0]                copy_next;
 
-  // add half of the last kept bit; below a shift of 17 it falls into the zero fraction
-  always_comb begin
-    round_bit = '0;
-    if (shift > 6'd16) begin
-      round_bit = INCREMENT_BITS'(1) << (shift - 6'd17);
-    end
-  end
-
-  // select the gradient, its shift and its rounding bit; half B takes -G as ~G + 1
+  // select the gradient and its shift; half B takes -G as ~G + 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
       select_gradient <= '0;
       select_negate <= 1'b0;
       select_shift <= '0;
-      select_round <= '0;
     end else begin
       select_valid <= issue;
       select_gradient <= GRADIENT_BITS'(gradient) ^ {GRADIENT_BITS{negate}};
       select_negate <= negate;
       select_shift <= shift;
-      select_round <= round_bit;
+    end
+  end
+
+  // Add half of the last kept bit; below a shift of 17 it falls into the zero
+  // fraction. The bit is decoded from the registered shift: a registered copy
+  // of it would equal the shift's top bit for every shift the engine issues,
+  // and synthesis would merge the two registers.
+  always_comb begin
+    round_bit = '0;
+    if (select_shift > 6'd16) begin
+      round_bit = INCREMENT_BITS'(1) << (select_shift - 6'd17);
     end
   end
 
   // add the rounding bit and the +1 of the negation to the lower part; the low bit pair carries the +1
   assign round_low_sum = {1'b0, select_gradient[ROUND_LOW_BITS-1:0], 1'b1}
-                       + {1'b0, ROUND_LOW_BITS'(select_round), select_negate};
+                       + {1'b0, ROUND_LOW_BITS'(round_bit), select_negate};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
