@@ -242,8 +242,8 @@ proc clock_root { iterm } {
   return ""
 }
 
-# Trace each chain from scan_in through the top's segment and the four
-# partitions to scan_out.
+# Trace each chain from scan_in through the four partitions and then the
+# top's segment to scan_out.
 set scan_flops {}
 foreach inst $cells {
   if { [$inst findITerm SCD] ne "NULL" } {
@@ -287,6 +287,7 @@ while { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
   set ended 0
   set message ""
   set count 0
+  set ahead 0
   while { $net ne "NULL" && $count < 100000 } {
     incr count
     set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -310,10 +311,11 @@ while { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
           break
         }
         dict set scan_flops [$inst getName] 1
+        lappend segment $inst
         if { ![llength $visited] } {
-          lappend segment $inst
+          incr ahead
         }
-      } elseif { [string match *dllrq* [[$inst getMaster] getName]] && ![llength $visited] } {
+      } elseif { [string match *dllrq* [[$inst getMaster] getName]] } {
         lappend segment $inst
       }
       set output [$inst findITerm Q]
@@ -342,6 +344,8 @@ while { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
     fail "chain $chain passes [join $visited {, }], not u_chan0 to u_chan3 in order"
   } elseif { ![llength $flops] } {
     fail "chain $chain has no top segment"
+  } elseif { $ahead } {
+    fail "chain $chain has $ahead top flops ahead of u_chan0, which rewires the partition's scan input"
   } else {
     set first [lindex $flops 0]
     set last [lindex $flops end]
@@ -370,7 +374,7 @@ while { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
       if { $bad ne "" } {
         fail "chain $chain enters the $main_root tree at $bad with no lockup latch"
       } else {
-        pass "chain $chain: [llength $flops] top flops, then u_chan0 to u_chan3, ends at scan_out\[$chain\]"
+        pass "chain $chain: u_chan0 to u_chan3, then [llength $flops] top flops, ends at scan_out\[$chain\]"
       }
     }
   }

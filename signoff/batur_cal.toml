@@ -28,6 +28,48 @@ lef = "build/flow/chan_cal/chan_cal.lef"
 gds = "build/flow/chan_cal/6_final.gds"
 lib = { slow = "build/flow/chan_cal/chan_cal_slow.lib", typical = "build/flow/chan_cal/chan_cal_typ.lib", fast = "build/flow/chan_cal/chan_cal_fast.lib" }
 
+# Crossings between CLK_S and CLK_RING, and the resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_ring.request", "u_bridge_sample.acknowledge", "u_bridge_sample.busy"]
+modes = ["func"]
+reason = "four-phase handshake of the ring bridge: request into CLK_S, acknowledge and busy back into CLK_RING, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_ring.request_data", "u_bridge_ring.request_write", "u_bridge_ring.request_address"]
+to = ["u_bridge_sample.access_write_data", "u_bridge_sample.access_write", "u_bridge_sample.access_address"]
+modes = ["func"]
+reason = "request fields load only as the request is raised from idle and hold until it is acknowledged; the CLK_S side samples them after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_sample.reply_data"]
+to = ["u_bridge_ring.read_data"]
+modes = ["func"]
+reason = "reply data is loaded before acknowledge rises and held until the request falls; the ring side takes it after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+modes = ["func"]
+reason = "rst_ring_n asserts asynchronously and is released through the ring domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_s_n"]
+to = ["u_clk_s_reset_ring_sync.stage1", "u_clk_s_reset_ring_sync.stage2", "u_rst_s_sync.stage1", "u_rst_s_sync.stage2"]
+modes = ["func"]
+reason = "rst_s_n asserts asynchronously and is released through the CLK_S reset synchronizer, and a second synchronizer tells the ring side of a CLK_S reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_s_n"]
+to = ["u_chan*.rst_s_n"]
+modes = ["func"]
+reason = "each partition releases rst_s_n through its own two-flop reset synchronizer, which the partition's sign-off checks as a reset crossing"
+
 # Scan chain ends in the functional mode
 
 [[timing.port]]

@@ -62,5 +62,5 @@ export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/batur_cal/post_pdn.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/lib/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/lib/post_detail_place.tcl
