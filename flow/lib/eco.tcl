@@ -41,62 +41,81 @@ proc net_pins { } {
   return $pins
 }
 
-# Repair slew, capacitance, setup and hold
-remove_fillers
-set before [net_pins]
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
+# Repair slew, capacitance, setup and hold in rounds: the new wiring of a
+# round is extracted again, and a round follows while a miss remains.
+proc clean { } {
+  return [expr { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 }]
+}
 
-# Route every signal net again from its guide. The router can't read back
-# its own jogs to off-grid macro and port pins (DRT-1010), so a partial
-# reroute on the routed database stops.
-set after [net_pins]
-set touched 0
-dict for { name pins } $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    incr touched
-  }
+set rounds 3
+if { [env_var_exists_and_non_empty ECO_ROUNDS] } {
+  set rounds $::env(ECO_ROUNDS)
 }
-puts "Nets touched by repair: $touched"
-if { !$touched } {
-  puts "Repaired, extracted: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
-foreach net [$::block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
+for { set round 1 } { $round <= $rounds } { incr round } {
+  remove_fillers
+  set before [net_pins]
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+  check_placement -verbose
 
-# Route and check antennas
-set route_args {-verbose 1}
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-if { [repair_antennas] } {
+  set after [net_pins]
+  set touched 0
+  dict for { name pins } $after {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      incr touched
+    }
+  }
+  puts "Round $round, nets touched by repair: $touched"
+  if { !$touched && $round == 1 } {
+    puts "Repaired, extracted: nothing to repair"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    exit
+  }
+  if { !$touched } {
+    break
+  }
+
+  # Route every signal net again from its guide. The router can't read back
+  # its own jogs to off-grid macro and port pins (DRT-1010), so a partial
+  # reroute on the routed database stops.
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # Route and check antennas
+  set route_args {-verbose 1}
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-}
-check_antennas
-if { ![design_is_routed] } {
-  utl::error FLW 940 "The repair left unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+  if { [repair_antennas] } {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+  }
+  check_antennas
+  if { ![design_is_routed] } {
+    utl::error FLW 940 "The repair left unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
 
-# Write the result, then read it again. Extraction drops the router's
-# minimum-area patches, so the database is written first.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-extract_corners $::spef_dir/after
-report_state "Repaired, extracted"
+  # Write the result, then read it again. Extraction drops the router's
+  # minimum-area patches, so the database is written first.
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  extract_corners $::spef_dir/round_$round
+  report_state "Repaired, extracted (round $round)"
+  if { [clean] } {
+    break
+  }
+}
