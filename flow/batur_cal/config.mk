@@ -30,7 +30,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(TAP_SRAM)_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/chan_cal_slow.lib
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TAP_SRAM).lef $(CHANNEL_VIEWS)/chan_cal.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TAP_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TAP_SRAM).gds $(CHANNEL_VIEWS)/6_final.gds
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang

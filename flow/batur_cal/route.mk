@@ -13,6 +13,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/lib/layer_rc.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Each round of the extracted-parasitics repair routes every net again, and
+# on the top later rounds moved the long nets into worse paths (setup -0.115,
+# -0.519, -0.978 ns after rounds 1 to 3), so the top takes one round.
+export ECO_ROUNDS = 1
+
 # Clock tree
 # The tap stores' clock pins join the register tree after it is built.
 # Leaf clusters keep to the kit's fanout limit of 8.
