@@ -100,3 +100,23 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 10 markers (NBL.c, NBL.d, NW.b1)
      - 1807.4 x 605.1 um
      - partition_signoff_midscale.rst
+   * - 06
+     - ``chan_cal``
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.140 (sign-off, slow)
+     - 0
+     - +0.130 (sign-off, fast, shift)
+     - 0
+     - 0
+     - 1807.4 x 605.1 um, 53.2% at placement, 58.4% final
+     - partition_eco_signoff.rst
+   * - 06
+     - ``batur_cal``
+     - GDS; first sign-off failed 10 checks (see README)
+     - -0.115 (flow extraction, slow)
+     - -0.146
+     - +0.049 (flow extraction)
+     - 0
+     - not run
+     - die 1887.09 x 2816.10 um, band 54.5% at placement
+     - README.md (open items)

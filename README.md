@@ -4,48 +4,50 @@ Batur-CAL is the split-ADC background calibrator of a quad-channel 14-bit, 122.8
 Each channel's two half-converters sample one input with different residue thresholds; the block corrects both halves, sends their rounded average out as the 14-bit word, and learns the gain, memory and offset coefficients of one stage per half in every block from the difference of the halves.
 The top level `batur_cal` holds four copies of the hardened partition `chan_cal` (two 512x32 bin SRAMs each), the register-ring node and the shared LMS engine with its two 256x32 tap stores.
 
-![batur_cal placed](runs/batur_cal_placed.png)
+![batur_cal routed](runs/batur_cal_routed.png)
 
-The design is **not signed off**. Both levels are synthesized at full size and placed on their designed floorplans. The partition has been routed to GDS once and passed every check of a full `signoff run` but `record`, on its RTL before commit 5d39f40; the top is not routed yet.
+The design is **not signed off**. The partition `chan_cal` is routed to GDS and `signoff run signoff/chan_cal.toml` gives **SIGNOFF PASS** (run 06, tree of commit 4b1b3c0, partition RTL unchanged since commit 9df9889; runs/signoff.csv holds its figures). The top `batur_cal` is routed to GDS on the partition's routed views; its full sign-off is not yet recorded (see the open items).
 
 ## Targets and results
 
-Placement figures come from run 03 on the tree of commit 9df9889, and routed partition figures from run 04 on the partition RTL of commit 6c5a19e (runs/). The bench figures come from the CI run of commit 5e54b6e (`signoff run --only lock,design,bench,mutants`).
+Partition figures come from run 06 (runs/partition_eco_signoff.rst); the sign-off items come from the machine's `signoff`, the clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts on the same layout. Top figures come from the first routed top (tree of commit 367280b, sign-off run that failed, see below) and from the flow's extraction of the layout of commit 4b1b3c0. CI figures come from `.ci/run` on a clean clone of commit 4b1b3c0 (9 passed, 0 failed, 13.5 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Words per cycle, per channel | at least 1.0 | 1.0 | bench `workload` (sign-off `bench`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 18 of 20; `batur_cal` 28 of 30, 17 of 20 | sign-off `mutants` in CI |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 | bench `workload` |
-| Size | about 69,500 cells and ten SRAMs | 67,929 cells at synthesis (4 x 14,369 + 10,453), ten SRAMs | runs/placed_pipelined.rst |
-| Setup, slow corner, 5% OCV, 250 ps | no negative slack at sign-off | placed, ideal clocks: `chan_cal` +0.11 ns, `batur_cal` -0.40 ns (TNS -5.02 ns); `chan_cal` routed, on the RTL before commit 5d39f40: +0.432 ns at sign-off | runs/placed_pipelined.rst, runs/partition_signoff.rst |
-| Hold at slow, typical and fast, 50 ps | no negative slack | `chan_cal` routed: +0.097 ns at the fast corner in both modes; top not routed | runs/partition_signoff.rst |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` routed: 3.8% (SRAM pins 1.4%, scan 2.0%, other 0.45%, DCLK transfer 0); top not routed | flow report of run 04's layout |
-| CLK_S insertion and skew | 5.1 ns; 0.5 ns in a partition, 0.8 ns across | `chan_cal`: mean arrival 1.52 ns at slow, skew 0.457 ns (sign-off's figures); across the block not measured | runs/partition_signoff.rst |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | `chan_cal`: mean arrival 0.62 ns at slow; the top's share not measured | runs/partition_signoff.rst |
-| Partition outline | 3:1, long side east-west, 53% | 1807.4 x 605.1 um, 53.2% at global placement | runs/placed_pipelined.rst |
-| Top band | stacked between channels 1 and 2, plain channels at most 40 um | band 287.15 um at 53.7%; plain channels 37.53 um, side channels 39.84 and 39.64 um | runs/placed_pipelined.rst |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal`: 0.10%; top not measured | runs/partition_signoff.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 18 of 20 | run 06 |
+| Coverage | 90% of lines and branches | `chan_cal` 99.3% lines, 97.1% branches; both levels pass in CI | run 06, CI |
+| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,453 cells at synthesis, ten SRAMs | run 06, run 03 |
+| Setup, slow corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.140 ns; `batur_cal` -0.115 ns (TNS -0.146 ns) in the flow's extraction | run 06; 5_4_eco log of the top |
+| Hold, every corner | no negative slack | `chan_cal` +0.148 ns `func`, +0.130 ns `shift` (fast); `batur_cal` +0.049 ns in the flow's extraction | run 06 |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.52% (SRAM pins 1.46%, scan 2.23%, other 0.84%, DCLK transfer 0); top's own logic 1.38% on its first routed layout | scripts/hold_repair_area.tcl |
+| CLK_S insertion and skew | 5.1 ns; 0.5 ns in a partition, 0.8 ns across | `chan_cal` 1.756 ns, skew 0.308 ns (slow); across the block not measured on a signed-off top | scripts/timing_run.py clocks |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | `chan_cal` 0.804 ns, skew 0.083 ns (slow); transfer L_S - L_D 0.899 ns in a window of -1.715 to 3.336 ns | scripts/timing_run.py clocks |
+| Partition outline | 3:1, long side east-west, 53% | 1807.4 x 605.1 um, 53.2% at global placement, 58.4% final | scripts/utilization.tcl |
+| Top band and channels | plain channels at most 40 um | band 287.15 um, 54.5% at placement; plain channels 37.52 um, side channels 39.84 um; die 1887.09 x 2816.10 um | scripts/utilization.tcl |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.100%, VSS 0.088% | scripts/ir_split.py, run 06 |
+| DRC, LVS | clean | `chan_cal` clean; top not yet run to the end | run 06 |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface description, review table and integration notes (doc/).
-- Reference model, bit-exact to the specification, with its tests (model/, tests/model).
-- RTL of both levels at `CAL_STAGES` = 3, the value that brings the first synthesis nearest the planned size.
-- Top-level testbench with eleven runs, all passing on the RTL under `signoff run --only bench` at both levels.
-- Constraints for `func` and `shift` at both levels; `signoff run --early` gives SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing at both levels.
-- Flow through placement at both levels on designed floorplans, with scan flops, clock gates and stitched chains, and a CI check of the floorplan and scan targets.
+- Specification, interface description, review table, integration notes and verification plan (doc/).
+- Reference model with its tests (model/, tests/model).
+- Top-level testbench with eleven runs, passing on the RTL at both levels.
+- The partition, signed off: SIGNOFF PASS on its routed layout, recorded in runs/signoff.csv.
+- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split), each seen to fail on a bad input, run from `make signoff`. On the partition all pass; on the top, scan shift (four chains of 3,382, 3,082, 3,082 and 3,076 scan cells), hold area and utilization pass on its first routed layout.
+- Coverage in CI beside the bench and mutants.
 
 Open:
 
-- One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the 16-bit copy, because the gain shared by every calibrated stage of both halves is seen only through the halves' back-end difference and settles with a time constant of about a million blocks. The word keeps a small straight gain error and a step of that size at each transition of the last calibrated stage. A back-end gain term per channel would remove it; it is not built.
-- The locked planned sizes (30,000 cells per partition, 19,000 in the top) are twice the specification's estimates (15,000 and 9,500); the counts above are compared with the specification's.
-- The partition's layout and sign-off on the current RTL, the record of its figures, and the top's routing, which overflowed in global routing on TopMetal1 over the inner partitions (see below), GDS and sign-off.
-- The top's placed setup has no margin (-0.40 ns against the -0.41 ns aim); its worst paths are in the engine's control (status update of the channel in service, link message select).
-- The project's own scripts for scan shift, the four-state reset run, flat timing, clock insertion and skew, hold-repair area by cause, and IR drop.
-- Coverage and RTL freeze.
+- **Top sign-off.** The first routed top failed crossings, equiv, rtl, antenna, electrical, slack (shift output hold at the ring ports, -0.99 ns) and clocks (shift port skew 1.494 ns against 1.2 ns), and gatesim; commits 6e39109 and 367280b fix all but gatesim and slack. The layout of commit 4b1b3c0 misses setup by 0.115 ns at the slow corner after one round of the extracted-parasitics repair; further rounds made it worse (-0.519 and -0.978 ns), since each round routes every net again. Its full sign-off had not finished when these figures were written.
+- **Top gatesim.** The top's netlist simulation fails on one channel from random power-up values. The cause is found: when a partition's reset synchronizer powers up low, the simulator sees no reset edge, and the coefficient registers behind their closed clock gates keep random values until the engine's first broadcast; the RTL bench fails the same way from random starts and passes from the zero start that sign-off's bench check uses. A simulation-only power-up pulse in rtl/lib/reset_sync.sv passed every test from three random starts and from all ones in a trial build; it is not applied, since it needs both levels rebuilt.
+- **RTL freeze** is not declared: the reset synchronizer change above is still due.
+- One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
+- The locked planned sizes are twice the specification's estimates (signoff/pending `lock_planned_cells`).
+- runs/signoff.csv holds only the partition's figures; the top's rows from its failed first run were removed and are written again by the next `--record` run.
 
 ## Using the repository
 
@@ -55,7 +57,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` at both levels, the flow through placement of both levels, `signoff run --early` on the placed partition and on the synthesized top, and the floorplan checks together with their runs on bad inputs, and ends with a count of passed and failed steps. On a clean clone it took about 14 minutes (commit 5e54b6e: 9 passed, 0 failed).
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow through placement of both levels (the top on the partition's placed views), `signoff run --early` on the placed partition and on the synthesized top, and the floorplan checks together with their runs on bad inputs, and ends with a count of passed and failed steps.
+
+The sign-off command, which takes both levels to GDS first if they are not built:
+
+    make signoff
+
+It runs `signoff run` on `chan_cal` and then on `batur_cal`, each level's own checks (scan shift through every chain, hold-repair area by cause, utilization and channels, IR drop against each level's share, flat timing across the hierarchy, clock insertion and skew), the four-state reset run, and every own check once more on a bad input, where it must fail (scripts/signoff_all.sh, described in the verification plan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 Misses that are not yet fixed stand in signoff/pending with their figures.
 
@@ -63,9 +71,10 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make synth-chan_cal`, `make place-chan_cal` | the partition through synthesis or placement, in build/flow/chan_cal |
-| `make abstract-chan_cal` | the partition's LEF and Liberty views, one corner per session |
-| `make synth-batur_cal`, `make place-batur_cal` | the top on the partition's views |
+| `make synth-chan_cal`, `make place-chan_cal`, `make final-chan_cal` | the partition through synthesis, placement or GDS, in build/flow/chan_cal |
+| `make views-chan_cal` | the partition's LEF, and Liberty and SPEF for each corner, one corner per session, from the routed partition (`CHAN_VIEW_SOURCE=3_place` for placed views) |
+| `make place-batur_cal`, `make final-batur_cal` | the top on the partition's views |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and the SDC of each mode for both levels, in build/handoff |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make images` | the layout pictures |
 | `make test-model` | the model tests |
