@@ -10,7 +10,7 @@ The design is **not signed off**. The partition `chan_cal` is routed to GDS and 
 
 ## Targets and results
 
-Partition figures come from run 06 (runs/partition_eco_signoff.rst); the sign-off items come from the machine's `signoff`, the clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts on the same layout. Top figures come from the first routed top (tree of commit 367280b, sign-off run that failed, see below) and from the flow's extraction of the layout of commit 4b1b3c0. CI figures come from `.ci/run` on a clean clone of commit 4b1b3c0 (9 passed, 0 failed, 13.5 minutes).
+Partition figures come from run 06 (runs/partition_eco_signoff.rst); the sign-off items come from the machine's `signoff`, the clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts on the same layout. Top figures come from the first routed top (tree of commit 367280b, sign-off run that failed, see below) and from the flow's extraction of the layout of commit 88f44bd. CI figures come from `.ci/run` on a clean clone of commit 88f44bd (9 passed, 0 failed, 13.5 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Closed:
 
 Open:
 
-- **Top sign-off.** The first routed top failed crossings, equiv, rtl, antenna, electrical, slack (shift output hold at the ring ports, -0.99 ns) and clocks (shift port skew 1.494 ns against 1.2 ns), and gatesim; commits 6e39109 and 367280b fix all but gatesim and slack. The layout of commit 4b1b3c0 misses setup by 0.115 ns at the slow corner after one round of the extracted-parasitics repair; further rounds made it worse (-0.519 and -0.978 ns), since each round routes every net again. Its full sign-off had not finished when these figures were written.
+- **Top sign-off.** The first routed top failed crossings, equiv, rtl, antenna, electrical, slack (shift output hold at the ring ports, -0.99 ns) and clocks (shift port skew 1.494 ns against 1.2 ns), and gatesim; commits 6e39109 and 367280b fix all but gatesim and slack. The layout of commit 88f44bd misses setup by 0.115 ns at the slow corner after one round of the extracted-parasitics repair; further rounds made it worse (-0.519 and -0.978 ns), since each round routes every net again. Its full sign-off had not finished when these figures were written.
 - **Top gatesim.** The top's netlist simulation fails on one channel from random power-up values. The cause is found: when a partition's reset synchronizer powers up low, the simulator sees no reset edge, and the coefficient registers behind their closed clock gates keep random values until the engine's first broadcast; the RTL bench fails the same way from random starts and passes from the zero start that sign-off's bench check uses. A simulation-only power-up pulse in rtl/lib/reset_sync.sv passed every test from three random starts and from all ones in a trial build; it is not applied, since it needs both levels rebuilt.
 - **RTL freeze** is not declared: the reset synchronizer change above is still due.
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
