@@ -40,6 +40,7 @@ module batur_cal_tb;
   logic [3:0] dclk;
   logic rst_s_n;
   logic rst_ring_n;
+  bit   ring_master_armed;
   real dclk_offset_ns [CHANNELS];
   real dclk_duty [CHANNELS];
   int unsigned s_edge;
@@ -98,7 +99,7 @@ module batur_cal_tb;
 
   ring_master ring (
     .clk(CLK_RING),
-    .rst_n(rst_ring_n),
+    .rst_n(rst_ring_n && ring_master_armed),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),
     .out_valid(ring_out_valid),
@@ -740,9 +741,21 @@ module batur_cal_tb;
     end
   endtask
 
+  // Power-up: the resets start high and the clocks run for a few edges, so
+  // that every reset synchronizer's output is high before the reset falls.
+  // The reset then reaches every register as a falling edge. A two-state
+  // simulator may start a synchronizer's output low, and the registers behind
+  // it then see no edge, so those behind a closed clock gate keep their
+  // start values.
   task automatic power_on_reset();
+    wait_cycles(3);
+    repeat (3) @(posedge CLK_RING);
     rst_s_n = 0;
     rst_ring_n = 0;
+    // arm the ring master and the design's assertions, which would read the
+    // random state before reset as errors
+    ring_master_armed = 1;
+    $asserton;
     wait_cycles(12);
     @(negedge CLK_RING);
     rst_ring_n = 1;
@@ -2349,8 +2362,10 @@ module batur_cal_tb;
     clocks_ready = 0;
     reset_settle = LATENCY + 2;
     $timeformat(-9, 1, " ns", 12);
-    rst_s_n = 0;
-    rst_ring_n = 0;
+    rst_s_n = 1;
+    rst_ring_n = 1;
+    ring_master_armed = 0;
+    $assertoff;
     scan_mode = 0;
     scan_en = 0;
     scan_in = 4'b0000;
