@@ -69,6 +69,7 @@ module cal_engine
 
   logic                    take;
   logic                    phase_end;
+  logic                    last_word;
   logic [3:0]              last_coefficient;
   logic                    found;
   logic [CHANNEL_BITS-1:0] grant;
@@ -104,12 +105,13 @@ module cal_engine
   logic [31:0] store_write_data;
   logic [31:0] store_read_data [2];
   logic [1:0]  store_claimed;
+  logic [31:0] stored_data;
   logic [1:0]  ring_issue;
   logic [7:0]  ring_address;
 
-  // end each half after 512 words and the tail on the word flagged last
+  // end each half after 512 words, flagged one take ahead, and the tail on the word flagged last
   assign take = bin_valid[channel] && bin_ready[channel];
-  assign phase_end = tail ? bin_last[channel] : word_count == LAST_HALF_WORD;
+  assign phase_end = tail ? bin_last[channel] : last_word;
   assign last_coefficient = half ? LAST_COEFFICIENT_B : LAST_COEFFICIENT_A;
   assign commit_address = {3'b100, half, 1'b0, block_stage};
   assign all_free = &link_free;
@@ -136,6 +138,7 @@ module cal_engine
       block_stage <= '0;
       coefficient <= '0;
       word_count <= '0;
+      last_word <= 1'b0;
       coefficient_base <= '0;
       coefficient_address <= '0;
       bin_ready <= '0;
@@ -181,6 +184,7 @@ module cal_engine
             half <= 1'b0;
             tail <= 1'b0;
             word_count <= '0;
+            last_word <= 1'b0;
             block_stage <= stage[grant];
             coefficient_base <= {5'(grant) * 5'd5 + 5'(stage[grant]), 3'b000};
             bin_ready[grant] <= 1'b1;
@@ -191,6 +195,7 @@ module cal_engine
         ACCEPT: begin
           if (take) begin
             word_count <= word_count + 1'b1;
+            last_word <= word_count == LAST_HALF_WORD - 1'b1;
             if (phase_end) begin
               bin_ready[channel] <= 1'b0;
               state <= FLUSH;
@@ -227,6 +232,7 @@ module cal_engine
         COMMIT: begin
           if (engine_load) begin
             word_count <= '0;
+            last_word <= 1'b0;
             half <= 1'b1;
             tail <= half;
             bin_ready[channel] <= 1'b1;
@@ -287,6 +293,20 @@ module cal_engine
 
   assign issue_address = coefficient == INTER_HALF ? INTER_HALF_BASE + 8'(channel) : coefficient_base + 8'(coefficient);
 
+  // Register the stored word of the coefficient in service. The engine issues
+  // one coefficient at a time and holds the claimed store's read register
+  // until the update is written, so the word is stable from the cycle after
+  // ISSUE and this register holds it two cycles before the subtraction
+  // reads it. It takes the store's read-data wires and the half select off
+  // the subtraction's path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_data <= '0;
+    end else begin
+      stored_data <= store_read_data[half];
+    end
+  end
+
   cal_update u_update (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -294,7 +314,7 @@ module cal_engine
     .gradient     (gradient),
     .negate       (half),
     .shift        (shift),
-    .stored       (store_read_data[half]),
+    .stored       (stored_data),
     .updated_valid(updated_valid),
     .updated      (updated),
     .copy_valid   (copy_valid),
