@@ -45,6 +45,9 @@ Testbench
 
 tb/batur_cal_tb.sv drives all four channels from a half-converter model with gain, memory and offset errors, sweeps the DCLK offset (1.0 to 2.4 ns) and duty (45 to 55%) across channels and runs, and talks to the register ring as the ring master would.
 Each run ends with ``BENCH PASS`` only when every check held.
+Each run powers up with both resets high and the clocks running for three edges, and then asserts the resets, so that every reset synchronizer's output falls and every register sees a reset edge from any start state.
+The ring master and the design's assertions are armed with that reset, since the random state before it is not judged.
+All runs pass from three random starts and from all ones.
 The runs and their plusargs are listed in design.json.
 
 .. list-table::

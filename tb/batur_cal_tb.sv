@@ -45,6 +45,7 @@ module batur_cal_tb;
   real dclk_duty [CHANNELS];
   int unsigned s_edge;
   int unsigned release_edge;
+  bit          released;
   int reset_settle;
 
   // Ports
@@ -513,6 +514,13 @@ module batur_cal_tb;
       end
     end
 
+    // Words and ovr stay 0 until the ninth edge after a release
+    if (released && now_edge > release_edge && now_edge < release_edge + reset_settle
+        && (actual != 0 || ovr[channel])) begin
+      fail($sformatf("channel %0d edge %0d after the release: word %0d ovr %0d before the ninth edge", channel,
+                     now_edge - release_edge, actual, ovr[channel]));
+    end
+
     if (check_mode[channel] == CHECK_OFF || now_edge < check_from[channel]) begin
       return;
     end
@@ -734,6 +742,7 @@ module batur_cal_tb;
     @(negedge CLK_S);
     rst_s_n = 1;
     release_edge = s_edge;
+    released = 1;
     reset_expected_state();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_from[channel] = release_edge + reset_settle;
@@ -2355,6 +2364,7 @@ module batur_cal_tb;
     checked_words = 0;
     s_edge = 0;
     release_edge = 0;
+    released = 0;
     latency_max = 0;
     markers_seen = 0;
     saturated_high = 0;
