@@ -8,10 +8,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/lib/layer_rc.tcl
 
 # Electrical repair
-# Extraction of long routed nets reads more slew than the estimate, so repair
-# leaves 20% of the limits free.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# Extraction of the top's long routed nets reads far more slew than the
+# global-route estimate (a 1 mm net from a small gate, repaired to 80% of the
+# limit of 2.51 ns, reached 3.59 ns), so repair leaves half of the limits free.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
 
 # Each round of the extracted-parasitics repair routes every net again, and
 # on the top later rounds moved the long nets into worse paths (setup -0.115,
@@ -27,8 +28,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.1
+# The flow repairs hold on the functional SDC. In shift the ring inputs are
+# timed from the test clock's mean arrival, and with a margin of 0.05 ns
+# ring_in_valid missed hold there by 0.005 ns at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+# Routed and extracted, the top's setup came out up to 0.56 ns below the
+# global-route estimate, so repair leaves 0.25 ns.
+export SETUP_SLACK_MARGIN = 0.25
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/global_route.tcl

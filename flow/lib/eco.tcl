@@ -99,7 +99,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-  if { [repair_antennas] } {
+  # A rerouted long net can break the antenna rule again after its diode is
+  # placed, so repair and route up to three times.
+  for { set pass 1 } { $pass <= 3 && [repair_antennas] } { incr pass } {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
   }
   check_antennas
