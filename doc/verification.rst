@@ -135,6 +135,12 @@ Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't
      - scripts/ir_split.py
      - 2% in a partition, 1% in the top, 3% summed
      - a partition share of 0.01%
+   * - Shift-mode false paths to D pins, proved on the final netlist in OpenSTA with the shift constraints
+     - scripts/shift_exceptions.tcl
+     - every D pin that a false path of the shift SDC ends on belongs to an sg13g2_sdfrbpq cell whose Liberty function takes SCD when SCE is 1, and its SCE pin is held at 1 by case analysis
+     - ``BREAK_SCAN_ENABLE=1`` holds ``scan_en`` at 0
 
+The shift-mode false paths are exceptions inside one clock (SCAN_CLK), and the last check is their proof: a D pin that is not selected in shift has no real check there.
+Flat timing of the top reads its port budgets against the mean SCAN_CLK or CLK_S arrival over every sink, the partitions' flops included, where sign-off's abstract-based timing sees only the top's own sinks and the partition pins, so the two can differ on port paths.
 The scan shift run is two-state, with random initial values standing for X, and has no delays, so it shows chain order and clocking but not lockup-latch timing.
 The four-state run catches a missing clear pass only at the bin links, since the engine saturates an unknown sum to a known coefficient.

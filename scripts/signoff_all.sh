@@ -30,6 +30,9 @@ step flat_chan scripts/timing_run.py flat --level chan_cal --netlist $chan_signo
   --spef-dir $chan_signoff/parasitics --report $chan_signoff/report.json --jobs 4 --out build/timing/chan_cal
 step clocks_chan scripts/timing_run.py clocks --level chan_cal --netlist $chan_signoff/layout/final.v \
   --spef-dir $chan_signoff/parasitics --jobs 4 --out build/timing/chan_cal
+step exceptions_chan env TIMING_LEVEL=chan_cal TIMING_CORNER=slow TIMING_MODE=shift \
+  TIMING_OUT=build/timing/chan_cal/exceptions TIMING_NETLISTS=$chan_signoff/layout/final.v \
+  TIMING_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
 
 # top, on the partition's routed views
 step signoff_top signoff run signoff/batur_cal.toml -j "$jobs" "${signoff_args[@]}"
@@ -44,6 +47,12 @@ step flat_top scripts/timing_run.py flat --level batur_cal --netlist $top_signof
 step clocks_top scripts/timing_run.py clocks --level batur_cal --netlist $top_signoff/layout/final.v \
   --spef-dir $top_signoff/parasitics --partition-netlist $chan_signoff/layout/final.v \
   --partition-spef-dir $chan_signoff/parasitics --jobs 4 --out build/timing/batur_cal
+step exceptions_top env TIMING_LEVEL=batur_cal TIMING_CORNER=slow TIMING_MODE=shift \
+  TIMING_OUT=build/timing/batur_cal/exceptions \
+  TIMING_NETLISTS="$top_signoff/layout/final.v $chan_signoff/layout/final.v" \
+  TIMING_SPEF=$top_signoff/parasitics/slow_1p08V_125C.spef \
+  TIMING_PARTITION_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef \
+  sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
 
 # RTL with the kit's uninitialised memories
 step four_state scripts/four_state.sh
@@ -60,6 +69,9 @@ step bad_flat expect_fail scripts/timing_run.py flat --level chan_cal --netlist 
   --spef-dir $bad/no_parasitics --report $chan_signoff/report.json --corners slow --modes func --out $bad/flat
 step bad_clocks expect_fail env CLK_S_PARTITION_SKEW_LIMIT_NS=0.01 scripts/timing_run.py clocks --level chan_cal \
   --netlist $chan_signoff/layout/final.v --spef-dir $chan_signoff/parasitics --corners slow --modes func --out $bad/clocks
+step bad_exceptions expect_fail env BREAK_SCAN_ENABLE=1 TIMING_LEVEL=chan_cal TIMING_CORNER=slow \
+  TIMING_MODE=shift TIMING_OUT=$bad/exceptions TIMING_NETLISTS=$chan_signoff/layout/final.v \
+  TIMING_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
 step bad_four_state expect_fail env SKIP_CLEAR=1 FOUR_STATE_WORK=$bad/four_state scripts/four_state.sh
 
 for name in signoff_chan signoff_top; do
