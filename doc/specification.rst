@@ -411,6 +411,7 @@ The top band holds the CLK_S root and the ring node at the west, the engine with
 
 Partitions are 3:1 with the long side east-west, at 53% utilization, measured at global placement of the netlist with scan flops and before the clock tree and repairs.
 The outlines are derived from the first synthesis in the README and fixed at RTL freeze.
+The RTL is frozen at commit 3ab1ca3, with the partition at 1807.4 x 605.1 um (53.2% at global placement) and the top die at 1887.09 x 2816.10 um, whose 287.15 um band is at 54.7% at global placement.
 
 Power
 -----

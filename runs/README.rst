@@ -120,3 +120,23 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - not run
      - die 1887.09 x 2816.10 um, band 54.5% at placement
      - README.md (open items)
+   * - 07
+     - ``chan_cal``
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.140 (sign-off, slow)
+     - 0
+     - +0.130 (sign-off, fast, shift)
+     - 0
+     - 0
+     - 1807.4 x 605.1 um, 53.2% at placement, 58.4% final
+     - top_signoff.rst
+   * - 07
+     - ``batur_cal``
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.099 (sign-off, slow)
+     - 0
+     - +0.011 (sign-off, fast, shift)
+     - 0
+     - 0
+     - die 1887.09 x 2816.10 um, band 54.7% at placement, 62.7% final
+     - top_signoff.rst

@@ -6,28 +6,36 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 
 ![batur_cal routed](runs/batur_cal_routed.png)
 
-The design is **not signed off**. The partition `chan_cal` is routed to GDS and `signoff run signoff/chan_cal.toml` gives **SIGNOFF PASS** (run 06, tree of commit 4b1b3c0, partition RTL unchanged since commit 9df9889; runs/signoff.csv holds its figures). The top `batur_cal` is routed to GDS on the partition's routed views; its full sign-off is not yet recorded (see the open items).
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for the partition `chan_cal` and for the top `batur_cal` on the layouts built from the tree of commit cef8ae4 (run 07, runs/top_signoff.rst; runs/signoff.csv holds the recorded figures).
+One of the project's own checks misses its target: CLK_S skew across the block is 0.852 ns at the slow corner against 0.8 ns (see the open items).
+
+The RTL is frozen at commit 3ab1ca3.
+From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+At freeze the partition is 1807.4 x 605.1 um at 53.2% utilization at global placement, and the top die is 1887.09 x 2816.10 um with its band at 54.7% at global placement.
 
 ## Targets and results
 
-Partition figures come from run 06 (runs/partition_eco_signoff.rst); the sign-off items come from the machine's `signoff`, the clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts on the same layout. Top figures come from the first routed top (tree of commit 367280b, sign-off run that failed, see below) and from the flow's extraction of the layout of commit 88f44bd. CI figures come from `.ci/run` on a clean clone of commit 88f44bd (9 passed, 0 failed, 13.5 minutes).
+Figures come from run 07 (`make signoff SIGNOFF_ARGS=--record` on the layouts of the tree of commit cef8ae4): sign-off items from the machine's `signoff`, and the clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts in the same run.
+CI figures come from `.ci/run` on a clean clone of commit cef8ae4 with an empty HOME (9 passed, 0 failed, 13.8 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Words per cycle, per channel | at least 1.0 | 1.0 | bench `workload` (sign-off `bench`) |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 | bench `workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 18 of 20 | run 06 |
-| Coverage | 90% of lines and branches | `chan_cal` 99.3% lines, 97.1% branches; both levels pass in CI | run 06, CI |
-| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,453 cells at synthesis, ten SRAMs | run 06, run 03 |
-| Setup, slow corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.140 ns; `batur_cal` -0.115 ns (TNS -0.146 ns) in the flow's extraction | run 06; 5_4_eco log of the top |
-| Hold, every corner | no negative slack | `chan_cal` +0.148 ns `func`, +0.130 ns `shift` (fast); `batur_cal` +0.049 ns in the flow's extraction | run 06 |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.52% (SRAM pins 1.46%, scan 2.23%, other 0.84%, DCLK transfer 0); top's own logic 1.38% on its first routed layout | scripts/hold_repair_area.tcl |
-| CLK_S insertion and skew | 5.1 ns; 0.5 ns in a partition, 0.8 ns across | `chan_cal` 1.756 ns, skew 0.308 ns (slow); across the block not measured on a signed-off top | scripts/timing_run.py clocks |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | `chan_cal` 0.804 ns, skew 0.083 ns (slow); transfer L_S - L_D 0.899 ns in a window of -1.715 to 3.336 ns | scripts/timing_run.py clocks |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 19 of 20; `batur_cal` 93.3%, 85.0% | run 07 |
+| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.1%; `batur_cal` 98.8%, 97.0% | run 07, CI |
+| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs | run 07 |
+| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.140 ns; `batur_cal` +0.099 ns (both slow, `func`) | run 07 |
+| Hold, every corner | no negative slack | `chan_cal` +0.130 ns; `batur_cal` +0.011 ns (both fast, `shift`) | run 07 |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.52% (SRAM pins 1.46%, scan 2.23%, other 0.84%, DCLK transfer 0); top's own logic 1.89% (SRAM pins 0.67%, scan 0.94%, CLK_RING 0.01%, other 0.27%) | scripts/hold_repair_area.tcl |
+| CLK_S insertion | at most 5.1 ns | 3.591 ns at the slow corner (partition alone 1.756 ns) | scripts/timing_run.py clocks |
+| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.308 ns in each partition; across the block **0.852 ns (slow)**, 0.467 ns (typ), 0.314 ns (fast) | scripts/timing_run.py clocks |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.820 to 0.830 ns, skew 0.085 to 0.086 ns (slow, at the top); transfer L_S - L_D 2.175 to 2.384 ns, centred windows of about 0.06 to 4.96 ns | scripts/timing_run.py clocks |
 | Partition outline | 3:1, long side east-west, 53% | 1807.4 x 605.1 um, 53.2% at global placement, 58.4% final | scripts/utilization.tcl |
-| Top band and channels | plain channels at most 40 um | band 287.15 um, 54.5% at placement; plain channels 37.52 um, side channels 39.84 um; die 1887.09 x 2816.10 um | scripts/utilization.tcl |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.100%, VSS 0.088% | scripts/ir_split.py, run 06 |
-| DRC, LVS | clean | `chan_cal` clean; top not yet run to the end | run 06 |
+| Top band and channels | 53% in the band; plain channels at most 40 um | band 54.7% at placement, 62.7% final; plain channels 37.52 um, side channels 39.84 um | scripts/utilization.tcl |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.100%, VSS 0.088%; top 0.155%; summed VDD 0.256%, VSS 0.205% | scripts/ir_split.py |
+| Power on the workload | reported | `chan_cal` 46.94 mW; `batur_cal` 205.77 mW | run 07 |
+| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations | run 07 |
 
 ## What is closed and what is open
 
@@ -35,19 +43,19 @@ Closed:
 
 - Specification, interface description, review table, integration notes and verification plan (doc/).
 - Reference model with its tests (model/, tests/model).
-- Top-level testbench with eleven runs, passing on the RTL at both levels.
-- The partition, signed off: SIGNOFF PASS on its routed layout, recorded in runs/signoff.csv.
-- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split), each seen to fail on a bad input, run from `make signoff`. On the partition all pass; on the top, scan shift (four chains of 3,382, 3,082, 3,082 and 3,076 scan cells), hold area and utilization pass on its first routed layout.
+- Top-level testbench with eleven runs, passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
+- Both levels signed off, recorded in runs/signoff.csv, with the hand-off views (`make handoff`).
+- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, and the proof of the shift-mode false paths), each seen to fail on a bad input, run from `make signoff`.
 - Coverage in CI beside the bench and mutants.
+- RTL freeze, at commit 3ab1ca3.
 
 Open:
 
-- **Top sign-off.** The first routed top failed crossings, equiv, rtl, antenna, electrical, slack (shift output hold at the ring ports, -0.99 ns) and clocks (shift port skew 1.494 ns against 1.2 ns), and gatesim; commits 6e39109 and 367280b fix all but gatesim and slack. The layout of commit 88f44bd misses setup by 0.115 ns at the slow corner after one round of the extracted-parasitics repair; further rounds made it worse (-0.519 and -0.978 ns), since each round routes every net again. Its full sign-off had not finished when these figures were written.
-- **Top gatesim.** The top's netlist simulation fails on one channel from random power-up values. The cause is found: when a partition's reset synchronizer powers up low, the simulator sees no reset edge, and the coefficient registers behind their closed clock gates keep random values until the engine's first broadcast; the RTL bench fails the same way from random starts and passes from the zero start that sign-off's bench check uses. A simulation-only power-up pulse in rtl/lib/reset_sync.sv passed every test from three random starts and from all ones in a trial build; it is not applied, since it needs both levels rebuilt.
-- **RTL freeze** is not declared: the reset synchronizer change above is still due.
+- **CLK_S skew across the block** is 0.852 ns at the slow corner against the specification's 0.8 ns; `make signoff` ends with its `clocks_top` step failed (21 passed, 1 failed). The top's tree reaches the partition pins about 0.45 ns before its own registers (top flops at a mean of 3.48 ns, partition flops at 2.91 to 3.12 ns). Typical and fast corners pass (0.467 and 0.314 ns). It stands in signoff/pending as `clk_s_block_skew`.
+- **Flat timing of the top in `shift`** reads hold misses of up to -0.249 ns (slow) and -0.105 ns (fast) from `ring_in_data` to the ring node's request registers, where sign-off reads +0.011 ns at worst. The port budgets count from the mean SCAN_CLK arrival, which in the flat session includes the partitions' flops. Sign-off's figure is the one signed off; this one is listed as a weakness of the budget's reference.
+- Surviving mutants: `chan_cal` the DCLK mux test input stuck at 1 and a condition of the block control's held stage; `batur_cal` the drain buffer's unreset data, the DCLK mux test input, the ring bridge's request-data load condition, the monitor's valid and the arbiter's found. None has a better test yet.
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
 - The locked planned sizes are twice the specification's estimates (signoff/pending `lock_planned_cells`).
-- runs/signoff.csv holds only the partition's figures; the top's rows from its failed first run were removed and are written again by the next `--record` run.
 
 ## Using the repository
 
@@ -63,7 +71,7 @@ The sign-off command, which takes both levels to GDS first if they are not built
 
     make signoff
 
-It runs `signoff run` on `chan_cal` and then on `batur_cal`, each level's own checks (scan shift through every chain, hold-repair area by cause, utilization and channels, IR drop against each level's share, flat timing across the hierarchy, clock insertion and skew), the four-state reset run, and every own check once more on a bad input, where it must fail (scripts/signoff_all.sh, described in the verification plan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+It runs `signoff run` on `chan_cal` and then on `batur_cal`, each level's own checks (scan shift through every chain, hold-repair area by cause, utilization and channels, IR drop against each level's share, flat timing across the hierarchy, clock insertion and skew, the proof of the shift-mode false paths), the four-state reset run, and every own check once more on a bad input, where it must fail (scripts/signoff_all.sh, described in the verification plan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 Misses that are not yet fixed stand in signoff/pending with their figures.
 
