@@ -135,6 +135,53 @@ $test_input connect $tap
 puts "Ring mux test input moved from $old_tap to [$tap getName]: branch at [format %.3f $tap_time] ns,\
   wanted [format %.3f $wanted] ns (ring tree [format %.3f $ring_tree] ns, mux [format %.3f $mux_delay] ns)"
 
+# Partition clock pins
+# The tree reaches each partition's CLK_S pin about 0.45 ns (slow) before
+# the top's own registers once the partition's own insertion is added, which
+# puts CLK_S skew across the block over 0.8 ns. Delay each partition's pin
+# with a chain of buffers until its flops' mean arrival, taken as the pin's
+# arrival plus the middle of the view's clock-tree path, lies 0.2 ns before
+# the top registers' mean.
+set view ""
+foreach lib $::env(ADDITIONAL_LIBS) {
+  if { [string match *chan_cal_slow.lib $lib] } {
+    set view $lib
+  }
+}
+set channel [open $view]
+set liberty [read $channel]
+close $channel
+set start [string first {pin("CLK_S")} $liberty]
+if { $start < 0 || ![regexp -start $start {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $liberty -> tree_min]
+     || ![regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $liberty -> tree_max] } {
+  utl::error FLW 962 "No clock-tree path for CLK_S in $view"
+}
+set inside [expr { ($tree_min + $tree_max) / 2 }]
+set top_mean [expr { $main_sum / $main_count }]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach partition $partitions {
+  set name [$partition getName]
+  set pin [$partition findITerm CLK_S]
+  set count 0
+  while { [arrival $name/CLK_S] + $inside < $top_mean - 0.2 && $count < 8 } {
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_partition_${count}_$name"]
+    set delayed [odb::dbNet_create $block "clk_s_partition_${count}_$name"]
+    $delayed setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed
+    $pin connect $delayed
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+  }
+  puts "$name CLK_S: $count buffers, flops at [format %.3f [expr { [arrival $name/CLK_S] + $inside }]] ns,\
+    top registers at [format %.3f $top_mean] ns"
+}
+
 # Partition outputs
 # The partition's abstract carries no antenna data, so a long top wire from
 # one of its outputs to a top gate is judged without the driver's diffusion.
