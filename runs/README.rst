@@ -140,3 +140,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.09 x 2816.10 um, band 54.7% at placement, 62.7% final
      - top_signoff.rst
+   * - 08
+     - ``batur_cal``
+     - GDS and full sign-off, SIGNOFF PASS, partition clock pins delayed
+     - +0.061 (sign-off, slow)
+     - 0
+     - +0.015 (sign-off, fast, shift)
+     - 0
+     - 0
+     - die 1887.09 x 2816.10 um, band 54.7% at placement, 62.7% final
+     - top_signoff.rst

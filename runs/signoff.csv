@@ -6,19 +6,19 @@ batur_cal,bench_steady_end_ns,268875
 batur_cal,bench_steady_start_ns,8459
 batur_cal,bench_word_residual_ratio,0.6651
 batur_cal,bench_words_per_cycle,1
-batur_cal,cell_area_um2,245071
+batur_cal,cell_area_um2,245020
 batur_cal,core_area_um2,5.31364e+06
 batur_cal,die_area_um2,5.31422e+06
-batur_cal,excepted_endpoints,4014
+batur_cal,excepted_endpoints,4048
 batur_cal,exceptions,16
-batur_cal,hold_slack_ns,0.010805
+batur_cal,hold_slack_ns,0.014704
 batur_cal,max_delays_ns,28
 batur_cal,period_ns,8.138
-batur_cal,power_mw,205.769
-batur_cal,setup_slack_ns,0.098594
+batur_cal,power_mw,205.78
+batur_cal,setup_slack_ns,0.0612
 batur_cal,synth_cells,10551
-batur_cal,timed_endpoints,12559
-batur_cal,wire_length_um,952968
+batur_cal,timed_endpoints,12576
+batur_cal,wire_length_um,952744
 chan_cal,bench_cycles,39826
 chan_cal,bench_latency_cycles,7
 chan_cal,bench_monitor_ratio,0.078

@@ -6,8 +6,8 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 
 ![batur_cal routed](runs/batur_cal_routed.png)
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for the partition `chan_cal` and for the top `batur_cal` on the layouts built from the tree of commit cef8ae4 (run 07, runs/top_signoff.rst; runs/signoff.csv holds the recorded figures).
-One of the project's own checks misses its target: CLK_S skew across the block is 0.852 ns at the slow corner against 0.8 ns (see the open items).
+Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for the partition `chan_cal` (run 07, layout of the tree of commit cef8ae4) and for the top `batur_cal` (run 08, layout of the tree that adds the partition clock-pin delay to commit 872ef1f); runs/top_signoff.rst describes both runs and runs/signoff.csv holds the recorded figures.
+Every target of the project's own checks is met on those layouts.
 
 The RTL is frozen at commit 3ab1ca3.
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -15,8 +15,8 @@ At freeze the partition is 1807.4 x 605.1 um at 53.2% utilization at global plac
 
 ## Targets and results
 
-Figures come from run 07 (`make signoff SIGNOFF_ARGS=--record` on the layouts of the tree of commit cef8ae4): sign-off items from the machine's `signoff`, and the clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts in the same run.
-CI figures come from `.ci/run` on a clean clone of commit cef8ae4 with an empty HOME (9 passed, 0 failed, 13.8 minutes).
+Partition figures come from run 07 (`make signoff SIGNOFF_ARGS=--record` on the tree of commit cef8ae4) and top figures from run 08 (`signoff run signoff/batur_cal.toml --record` and each own top check of scripts/signoff_all.sh, run one by one on the same layout): sign-off items from the machine's `signoff`, clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
+CI figures come from `.ci/run` on a clean clone of commit 872ef1f with an empty HOME (9 passed, 0 failed, 14.9 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,17 +25,17 @@ CI figures come from `.ci/run` on a clean clone of commit cef8ae4 with an empty 
 | Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 19 of 20; `batur_cal` 93.3%, 85.0% | run 07 |
 | Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.1%; `batur_cal` 98.8%, 97.0% | run 07, CI |
 | Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs | run 07 |
-| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.140 ns; `batur_cal` +0.099 ns (both slow, `func`) | run 07 |
-| Hold, every corner | no negative slack | `chan_cal` +0.130 ns; `batur_cal` +0.011 ns (both fast, `shift`) | run 07 |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.52% (SRAM pins 1.46%, scan 2.23%, other 0.84%, DCLK transfer 0); top's own logic 1.89% (SRAM pins 0.67%, scan 0.94%, CLK_RING 0.01%, other 0.27%) | scripts/hold_repair_area.tcl |
-| CLK_S insertion | at most 5.1 ns | 3.591 ns at the slow corner (partition alone 1.756 ns) | scripts/timing_run.py clocks |
-| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.308 ns in each partition; across the block **0.852 ns (slow)**, 0.467 ns (typ), 0.314 ns (fast) | scripts/timing_run.py clocks |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.820 to 0.830 ns, skew 0.085 to 0.086 ns (slow, at the top); transfer L_S - L_D 2.175 to 2.384 ns, centred windows of about 0.06 to 4.96 ns | scripts/timing_run.py clocks |
+| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.140 ns; `batur_cal` +0.061 ns (both slow, `func`) | runs 07, 08 |
+| Hold, every corner | no negative slack | `chan_cal` +0.130 ns; `batur_cal` +0.015 ns (both fast, `shift`) | runs 07, 08 |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.52% (SRAM pins 1.46%, scan 2.23%, other 0.84%, DCLK transfer 0); top's own logic 1.81% (SRAM pins 0.67%, scan 0.97%, CLK_RING 0.01%, other 0.16%) | scripts/hold_repair_area.tcl |
+| CLK_S insertion | at most 5.1 ns | 3.721 ns at the slow corner (partition alone 1.756 ns) | scripts/timing_run.py clocks |
+| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.308 ns in each partition; across the block 0.663 ns (slow), 0.388 ns (typ), 0.280 ns (fast) | scripts/timing_run.py clocks |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.820 to 0.830 ns, skew 0.085 to 0.086 ns (slow, at the top); transfer L_S - L_D 2.494 to 2.791 ns, in windows of about 0.08 to 4.94 ns | scripts/timing_run.py clocks |
 | Partition outline | 3:1, long side east-west, 53% | 1807.4 x 605.1 um, 53.2% at global placement, 58.4% final | scripts/utilization.tcl |
 | Top band and channels | 53% in the band; plain channels at most 40 um | band 54.7% at placement, 62.7% final; plain channels 37.52 um, side channels 39.84 um | scripts/utilization.tcl |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.100%, VSS 0.088%; top 0.155%; summed VDD 0.256%, VSS 0.205% | scripts/ir_split.py |
-| Power on the workload | reported | `chan_cal` 46.94 mW; `batur_cal` 205.77 mW | run 07 |
-| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations | run 07 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.100%, VSS 0.088%; top 0.153%; summed VDD 0.253%, VSS 0.205% | scripts/ir_split.py |
+| Power on the workload | reported | `chan_cal` 46.94 mW; `batur_cal` 205.78 mW | runs 07, 08 |
+| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations | runs 07, 08 |
 
 ## What is closed and what is open
 
@@ -51,8 +51,8 @@ Closed:
 
 Open:
 
-- **CLK_S skew across the block** is 0.852 ns at the slow corner against the specification's 0.8 ns; `make signoff` ends with its `clocks_top` step failed (21 passed, 1 failed). The top's tree reaches the partition pins about 0.45 ns before its own registers (top flops at a mean of 3.48 ns, partition flops at 2.91 to 3.12 ns). Typical and fast corners pass (0.467 and 0.314 ns). It stands in signoff/pending as `clk_s_block_skew`.
-- **Flat timing of the top in `shift`** reads hold misses of up to -0.249 ns (slow) and -0.105 ns (fast) from `ring_in_data` to the ring node's request registers, where sign-off reads +0.011 ns at worst. The port budgets count from the mean SCAN_CLK arrival, which in the flat session includes the partitions' flops. Sign-off's figure is the one signed off; this one is listed as a weakness of the budget's reference.
+- **Flat timing of the top in `shift`** reads hold misses of up to -0.065 ns (fast) from `ring_in_data` to the ring node's registers, where sign-off reads +0.015 ns at worst. The port budgets count from the mean SCAN_CLK arrival, which in the flat session includes the partitions' flops. Sign-off's figure is the one signed off; this one is listed as a weakness of the budget's reference.
+- `make signoff` was run end to end on run 07's layouts (65.5 minutes; it failed only the across-block skew, fixed in run 08). On run 08's top the command and each own check were run one by one, not through `make signoff`.
 - Surviving mutants: `chan_cal` the DCLK mux test input stuck at 1 and a condition of the block control's held stage; `batur_cal` the drain buffer's unreset data, the DCLK mux test input, the ring bridge's request-data load condition, the monitor's valid and the arbiter's found. None has a better test yet.
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
 - The locked planned sizes are twice the specification's estimates (signoff/pending `lock_planned_cells`).
