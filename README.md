@@ -16,7 +16,7 @@ At freeze the partition is 1807.4 x 605.1 um at 53.2% utilization at global plac
 ## Targets and results
 
 Partition figures come from run 07 (`make signoff SIGNOFF_ARGS=--record` on the tree of commit cef8ae4) and top figures from run 08 (`signoff run signoff/batur_cal.toml --record` and each own top check of scripts/signoff_all.sh, run one by one on the same layout): sign-off items from the machine's `signoff`, clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
-CI figures come from `.ci/run` on a clean clone of commit 872ef1f with an empty HOME (9 passed, 0 failed, 14.9 minutes).
+CI figures come from `.ci/run` on a clean clone of commit 7fa409a with an empty HOME (9 passed, 0 failed, 14.6 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
