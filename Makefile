@@ -183,15 +183,15 @@ check-floorplan: $(CHAN)/3_place.odb $(TOP)/3_place.odb
 	CHECK_CONFIG=flow/batur_cal/config.mk CHECK_ODB=$(TOP)/3_3_place_gp.odb \
 		openroad -exit -no_init scripts/check_top_floorplan.tcl
 
-# Show that the checks fail on a configuration with the wrong utilization,
-# and on the top before its chains are stitched.
+# Show that the checks fail on a configuration with another outline, and on
+# the top before its chains are stitched.
 check-floorplan-bad-input: $(CHAN)/3_place.odb $(TOP)/3_place.odb
 	@mkdir -p $(BUILD)/scratch
-	sed 's/^export CORE_UTILIZATION = .*/export CORE_UTILIZATION = 60/' flow/chan_cal/config.mk \
+	sed 's/^export DIE_AREA = .*/export DIE_AREA = 0 0 1700.0 580.0/' flow/chan_cal/config.mk \
 		>$(BUILD)/scratch/chan_cal_bad.mk
 	! CHECK_CONFIG=$(BUILD)/scratch/chan_cal_bad.mk CHECK_ODB=$(CHAN)/3_3_place_gp.odb \
 		openroad -exit -no_init scripts/check_floorplan.tcl >$(BUILD)/scratch/chan_cal_bad.log
-	grep "^FAIL CORE_UTILIZATION is 60" $(BUILD)/scratch/chan_cal_bad.log
+	grep "^FAIL DIE_AREA is '0 0 1700.0 580.0'" $(BUILD)/scratch/chan_cal_bad.log
 	! CHECK_CONFIG=flow/batur_cal/config.mk CHECK_ODB=$(TOP)/3_2_place_iop.odb \
 		openroad -exit -no_init scripts/check_top_floorplan.tcl >$(BUILD)/scratch/batur_cal_bad.log
 	grep "^FAIL chain 0 " $(BUILD)/scratch/batur_cal_bad.log

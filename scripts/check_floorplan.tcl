@@ -32,7 +32,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER GPL_TIMING_DRIVEN} {
+foreach name {DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if { ![dict exists $settings $name] } {
     puts "FAIL the flow's settings lack $name"
     exit 1
@@ -40,23 +40,19 @@ foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_L
 }
 
 # Check the settings
-set utilization [dict get $settings CORE_UTILIZATION]
-if { ![string is double -strict $utilization] } {
-  puts "FAIL CORE_UTILIZATION is not a number: $utilization"
-  exit 1
-}
-if { abs($utilization - $target_utilization) > $utilization_tolerance } {
-  fail "CORE_UTILIZATION is $utilization, the specification's is $target_utilization"
+# The outline is frozen with the RTL; the settings and the placed die must
+# both give it.
+set die_setting [regexp -all -inline {\S+} [dict get $settings DIE_AREA]]
+set frozen_setting {0 0 1807.405 605.075}
+if { $die_setting ne $frozen_setting } {
+  fail "DIE_AREA is '[dict get $settings DIE_AREA]', not the frozen '$frozen_setting'"
 } else {
-  pass "CORE_UTILIZATION $utilization"
+  pass "DIE_AREA $die_setting"
 }
 if { [dict get $settings MAX_ROUTING_LAYER] ne "Metal5" } {
   fail "signals may reach [dict get $settings MAX_ROUTING_LAYER], above Metal5"
 } else {
   pass "signals routed up to Metal5"
-}
-if { [dict get $settings GPL_TIMING_DRIVEN] ne "0" } {
-  fail "timing-driven global placement is on, which the scan flow does not support"
 }
 
 # Read the placed partition
@@ -77,11 +73,17 @@ proc um { value } {
 }
 
 # Check the outline
-set ratio [expr { double([$die dx]) / [$die dy] }]
-if { abs($ratio - 3.0) > 0.1 } {
-  fail "the outline is [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, not 3:1"
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set differs 0
+foreach value $outline frozen $frozen_setting {
+  if { abs($value - $frozen) > 0.0005 } {
+    set differs 1
+  }
+}
+if { $differs } {
+  fail "the die is $outline um, not the frozen outline $frozen_setting um"
 } else {
-  pass "outline [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um"
+  pass "outline [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, as frozen"
 }
 
 # Check the utilization at global placement

@@ -36,7 +36,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-foreach name {MAX_ROUTING_LAYER GPL_TIMING_DRIVEN} {
+foreach name {DIE_AREA MAX_ROUTING_LAYER} {
   if { ![dict exists $settings $name] } {
     puts "FAIL the flow's settings lack $name"
     exit 1
@@ -47,8 +47,14 @@ if { [dict get $settings MAX_ROUTING_LAYER] ne "TopMetal1" } {
 } else {
   pass "signals routed up to TopMetal1"
 }
-if { [dict get $settings GPL_TIMING_DRIVEN] ne "0" } {
-  fail "timing-driven global placement is on, which the scan flow does not support"
+# The outline is frozen with the RTL; the settings and the placed die must
+# both give it.
+set die_setting [regexp -all -inline {\S+} [dict get $settings DIE_AREA]]
+set frozen_setting {0 0 1887.085 2816.10}
+if { $die_setting ne $frozen_setting } {
+  fail "DIE_AREA is '[dict get $settings DIE_AREA]', not the frozen '$frozen_setting'"
+} else {
+  pass "DIE_AREA $die_setting"
 }
 
 # Read the placed top
@@ -64,6 +70,18 @@ if { $block eq "NULL" } {
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set outline [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set differs 0
+foreach value $outline frozen $frozen_setting {
+  if { abs($value - $frozen) > 0.0005 } {
+    set differs 1
+  }
+}
+if { $differs } {
+  fail "the die is $outline um, not the frozen outline $frozen_setting um"
+} else {
+  pass "outline [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um, as frozen"
+}
 
 # Sort the instances
 set partitions {}

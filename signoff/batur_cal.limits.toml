@@ -97,3 +97,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 1887.09 x 2816.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 5315000

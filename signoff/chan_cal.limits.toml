@@ -27,3 +27,8 @@ name = "SCAN_CLK"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 1807.4 x 605.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 1094000

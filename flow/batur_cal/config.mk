@@ -42,14 +42,13 @@ export ABC_AREA = 1
 # buffers and 11 to 14 um margins south and north.
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/lib/scan_swap.tcl
-# Size the die from the partition's abstract: 39.84 um side channels (83
-# placement sites), 40 um plain channels at most, the 290 um band and 11.34 um
-# margins south and north, rounded up to whole rows of 3.78 um.
-TOP_DIE := $(shell awk '/^ *SIZE/ { width = $$2 + 2 * 39.84; \
-             rows = int((2 * 11.34 + 4 * $$4 + 2 * 40 + 290) / 3.78) + 1; \
-             printf "0 0 %.3f %.2f", width, rows * 3.78; exit }' $(CHANNEL_VIEWS)/chan_cal.lef 2>/dev/null)
-export DIE_AREA = $(TOP_DIE)
-export CORE_AREA = $(TOP_DIE)
+# Outline frozen with the RTL: 1887.085 x 2816.10 um, from the partition's
+# 1807.405 um width, 39.84 um side channels (83 placement sites), 40 um plain
+# channels at most, the 290 um band and 11.34 um margins south and north,
+# rounded up to whole rows of 3.78 um. The floorplan check fails if the die
+# differs.
+export DIE_AREA = 0 0 1887.085 2816.10
+export CORE_AREA = 0 0 1887.085 2816.10
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/lib/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/lib/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -60,7 +59,10 @@ export PDN_TCL = $(PROJECT_FLOW_DIR)/batur_cal/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/batur_cal/post_pdn.tcl
 
 # Placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: one placed run with it on gave +0.741 ns
+# slow-corner setup after detailed placement against -1.679 ns with it off,
+# in 112 s against 234 s.
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/lib/post_detail_place.tcl

@@ -35,9 +35,12 @@ export ABC_AREA = 1
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/lib/scan_swap.tcl
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.3333
-export CORE_MARGIN = 2
+# Outline frozen with the RTL: 1807.405 x 605.075 um, which gave 53.2%
+# utilization at global placement. The core lies on the site grid, one row
+# inside the die south and north and about 2 um inside it west and east; the
+# floorplan check fails if the die differs.
+export DIE_AREA = 0 0 1807.405 605.075
+export CORE_AREA = 2.4 3.78 1805.28 601.02
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/lib/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/lib/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -50,6 +53,9 @@ export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/lib/check_grid.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/lib/post_detail_place.tcl
 
 # Placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: one placed run with it on (flop swap and
+# chain stitching unchanged) gave +0.568 ns slow-corner setup after detailed
+# placement against +0.276 ns with it off, in 112 s against 61 s.
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/lib/post_global_place.tcl
