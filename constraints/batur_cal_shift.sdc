@@ -41,6 +41,27 @@ set_input_delay {*}$outside -min 0.0 $data_inputs
 set_output_delay {*}$outside -max 16.0 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
+# Ring inputs
+# ring_in_valid and ring_in_data reach only D pins of the ring node's
+# registers, which are sg13g2_sdfrbpq_1 flops whose Liberty function takes SCD
+# when SCE is 1; SCE is scan_en, held at 1 above. Those D pins are therefore
+# not selected in shift, and the ring inputs have no real check against the
+# test clock there. The tester may hold them at any level during shift.
+set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] \
+  -to [get_pins {u_ring_node.*/D}]
+
+# Partition inputs in flat timing
+# The partition's shift constraints declare its code inputs and its DCLK
+# transfer false to the D pins that scan_en deselects. Its timing view keeps
+# those pins hidden, so the top's sign-off needs nothing here; flat timing of
+# both netlists sees them, and takes the same false paths.
+if { [llength [get_pins -quiet {u_chan*/u_capture.captured_a*/D}]] } {
+  set_false_path -from [get_ports {ch*_code_a[*] ch*_code_b[*]}] \
+    -to [get_pins {u_chan*/u_capture.captured_a*/D u_chan*/u_capture.captured_b*/D}]
+  set_false_path -from [get_cells {u_chan*/u_capture.captured_a* u_chan*/u_capture.captured_b*}] \
+    -to [get_pins {u_chan*/u_capture.code_a*/D u_chan*/u_capture.code_b*/D}]
+}
+
 # Resets
 # In shift both resets bypass their synchronizers and reach every reset pin.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_s_n rst_ring_n}] 16.0

@@ -67,6 +67,12 @@ step bad_utilization expect_fail env UTILIZATION_TOLERANCE=0.1 CHECK_PLACED_ODB=
 step bad_ir expect_fail env IR_PARTITION_PCT=0.01 python3 scripts/ir_split.py partition $chan_signoff
 step bad_flat expect_fail scripts/timing_run.py flat --level chan_cal --netlist $chan_signoff/layout/final.v \
   --spef-dir $bad/no_parasitics --report $chan_signoff/report.json --corners slow --modes func --out $bad/flat
+# a netlist that really misses: every sg13g2_buf_* swapped for a delay cell
+# with the same pins, on the partition's own parasitics
+mkdir -p $bad/slow_buffers
+sed -E 's/\bsg13g2_buf_[0-9]+ /sg13g2_dlygate4sd3_1 /' $chan_signoff/layout/final.v >$bad/slow_buffers/final.v
+step bad_flat_slack expect_fail_with "FAIL NEGATIVE SLACK setup func slow" scripts/timing_run.py flat --level chan_cal --netlist $bad/slow_buffers/final.v \
+  --spef-dir $chan_signoff/parasitics --corners slow --modes func --out $bad/flat_slack
 step bad_clocks expect_fail env CLK_S_PARTITION_SKEW_LIMIT_NS=0.01 scripts/timing_run.py clocks --level chan_cal \
   --netlist $chan_signoff/layout/final.v --spef-dir $chan_signoff/parasitics --corners slow --modes func --out $bad/clocks
 step bad_exceptions expect_fail env BREAK_SCAN_ENABLE=1 TIMING_LEVEL=chan_cal TIMING_CORNER=slow \

@@ -200,11 +200,15 @@ def flat_summary(options, sessions):
             line += (f" {row['signoff_setup_ns']:14.3f} {row['signoff_hold_ns']:8.3f} "
                      f"{row['setup_difference_ns']:+10.3f} {row['hold_difference_ns']:+9.3f}")
         print(line)
+    # Any negative setup or hold WNS in any mode and corner fails the check
     for row in rows:
         for check in ("setup", "hold"):
             if row[f"{check}_wns_ns"] < 0:
-                print(f"NEGATIVE SLACK {check} {row['mode']} {row['corner']}: WNS {row[f'{check}_wns_ns']:.3f} ns, "
-                      f"TNS {row[f'{check}_tns_ns']:.3f} ns over {row[f'{check}_failing_endpoints']:.0f} endpoints")
+                errors.append(f"NEGATIVE SLACK {check} {row['mode']} {row['corner']}: "
+                              f"WNS {row[f'{check}_wns_ns']:.3f} ns, TNS {row[f'{check}_tns_ns']:.3f} ns "
+                              f"over {row[f'{check}_failing_endpoints']:.0f} endpoints")
+    if not rows:
+        errors.append("no session gave figures")
     for error in errors:
         print(f"FAIL {error}")
     return not errors
@@ -274,7 +278,7 @@ def main():
 
     if options.task == "flat":
         passed = flat_summary(options, sessions)
-        verdict = "COMPLETE" if passed else "FAILED"
+        verdict = "PASSED" if passed else "FAILED"
         print(f"FLAT TIMING {options.level} {verdict} in {time.time() - start:.0f} s")
     else:
         passed = clocks_summary(options, sessions)

@@ -49,3 +49,23 @@ expect_fail() {
   rm -f "$log"
   return $found
 }
+
+# Run a check on a bad input: it must exit non-zero and print the given line.
+expect_fail_with() {
+  local wanted=$1
+  shift
+  local log
+  log=$(mktemp)
+  if "$@" >"$log" 2>&1; then
+    echo "the check passed on a bad input"
+    cat "$log"
+    rm -f "$log"
+    return 1
+  fi
+  cat "$log"
+  grep -q -- "$wanted" "$log"
+  local found=$?
+  [ $found -eq 0 ] || echo "the check failed without printing '$wanted'"
+  rm -f "$log"
+  return $found
+}
