@@ -209,26 +209,10 @@ check-hold-area-bad-input: $(CHAN)/6_final.gds
 	grep "^FAIL hold repair" $(BUILD)/scratch/hold_area_bad.log
 
 # Sign-off of both routed levels, with the project's own checks
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds
 	scripts/signoff_all.sh
 
-# Hand-off views of both levels: GDS, abstract, Liberty and extracted
-# parasitics by corner, netlist, and the constraints of each mode
-HANDOFF := $(CURDIR)/build/handoff
-handoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds $(TOP)/batur_cal.lef
-	for level in chan_cal batur_cal; do \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
-		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/ && \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ && \
-		for corner in slow typ fast; do \
-			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ && \
-			cp $(BUILD)/$$level/views/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
-		done || exit 1; \
-	done
-	ls -l $(HANDOFF)/*
-
 # Tests and checks
 include mk/tests.mk
+include mk/handoff.mk

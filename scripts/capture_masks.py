@@ -14,8 +14,8 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARTITION = "chan_cal"
 CELL_CORNER = "typ_1p20V_25C"
 
-# Test constants: scan_mode selects the test clocks. scan_en stays free,
-# because capture runs with it at 0.
+# scan_mode is 1 in every test mode. scan_en is left free, since it is 1 in
+# shift and 0 in capture.
 TEST_CONSTANTS = {"scan_mode": 1}
 
 # Classes of endpoint, by the functional clocks of the capture and launch
@@ -28,7 +28,7 @@ CLASSES = (
 )
 EXPECTED = {PARTITION: ["partition_transfer"], "batur_cal": ["partition_transfer", "bridge_request", "bridge_reply"]}
 
-LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s{}():;,"]+|[{}():;,]')
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s{}():;,"]+|[{}():;,\n]')
 FUNCTION_TOKEN = re.compile(r"[A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[()!'*&+|^]")
 
 
@@ -68,13 +68,14 @@ def liberty_groups(path):
             stack.pop()
             position += 1
             continue
-        if token == ";":
+        if token in (";", "\n"):
             position += 1
             continue
         following = tokens[position + 1] if position + 1 < count else None
+        # A simple attribute may end at the line's end without a semicolon.
         if following == ":":
             end = position + 2
-            while end < count and tokens[end] not in (";", "}"):
+            while end < count and tokens[end] not in (";", "}", "\n"):
                 end += 1
             stack[-1].attributes[token] = unquote(" ".join(tokens[position + 2:end]))
             position = end
@@ -86,11 +87,13 @@ def liberty_groups(path):
         while end < count and tokens[end] != ")":
             if tokens[end] == ",":
                 args.append("")
-            else:
+            elif tokens[end] != "\n":
                 args[-1] += unquote(tokens[end])
             end += 1
         args = [arg for arg in args if arg != ""]
         position = end + 1
+        while position < count and tokens[position] == "\n":
+            position += 1
         if position < count and tokens[position] == "{":
             group = Group(token, args)
             stack[-1].groups.append(group)
@@ -119,21 +122,21 @@ def compile_function(text):
         position += 1
         return tokens[position - 1]
 
-    def either():
-        left = exclusive()
+    def or_terms():
+        left = xor_terms()
         while peek() in ("+", "|"):
             take()
-            left = f"({left}|{exclusive()})"
+            left = f"({left}|{xor_terms()})"
         return left
 
-    def exclusive():
-        left = both()
+    def xor_terms():
+        left = and_terms()
         while peek() == "^":
             take()
-            left = f"({left}^{both()})"
+            left = f"({left}^{and_terms()})"
         return left
 
-    def both():
+    def and_terms():
         left = unary()
         while peek() is not None and peek() not in ("+", "|", "^", ")"):
             if peek() in ("*", "&"):
@@ -147,7 +150,7 @@ def compile_function(text):
             return f"(1^{unary()})"
         token = take()
         if token == "(":
-            value = either()
+            value = or_terms()
             if take() != ")":
                 raise TraceError(f"unbalanced brackets in '{text}'")
         elif token in ("0", "1"):
@@ -163,7 +166,7 @@ def compile_function(text):
             value = f"(1^{value})"
         return value
 
-    source = either()
+    source = or_terms()
     if position != len(tokens):
         raise TraceError(f"can't read the function '{text}'")
     return names, eval(f"lambda v: {source}")
@@ -581,7 +584,7 @@ class Analysis:
 
 
 # Class an endpoint by its trees and place, or return None
-def class_of(level, endpoint, capture, launch):
+def class_of(endpoint, capture, launch):
     partition = endpoint[:endpoint.rfind("/") + 1]
     local = endpoint[len(partition):]
     capture_kind = re.sub(r"\d+$", "", capture[0])
@@ -589,20 +592,21 @@ def class_of(level, endpoint, capture, launch):
     for name, capture_clock, launch_clock, place in CLASSES:
         if capture_kind != capture_clock or launch_kind != launch_clock or not place.match(local):
             continue
-        if name == "partition_transfer":
-            if level == PARTITION and partition:
-                continue
-            if level != PARTITION and (not partition or launch[2] != partition):
-                continue
+        if name == "partition_transfer" and launch[2] != partition:
+            continue
         return name
     return None
+
+
+def natural_key(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
 def tree_text(label):
     return f"{label[0]}:{label[1]}"
 
 
-def find_endpoints(level, design, analysis):
+def find_endpoints(design, analysis):
     endpoints = []
     unclassed = []
     scan_flops = 0
@@ -624,7 +628,7 @@ def find_endpoints(level, design, analysis):
         capture_label = analysis.label(capture)
         classes = set()
         for root in others:
-            classes.add(class_of(level, name, capture_label, analysis.label(root)))
+            classes.add(class_of(name, capture_label, analysis.label(root)))
         launch_text = ",".join(tree_text(analysis.label(root)) for root in others)
         entry = (f"{name}/D", classes.pop() if len(classes) == 1 else None, launch_text, tree_text(capture_label))
         if entry[1] is None:
@@ -649,7 +653,7 @@ def break_design(mode, design, analysis):
             design.pins[index][(design.masters[index].clock_pins[0], None)] = sample_clock
         print(f"Break: {len(by_kind['DCLK'])} flops of the DCLK trees moved onto the CLK_S tree")
     else:
-        _, endpoints, _ = find_endpoints(design.level, design, analysis)
+        _, endpoints, _ = find_endpoints(design, analysis)
         transfers = [entry for entry in endpoints if entry[1] == "partition_transfer"]
         if not transfers:
             raise TraceError("the break needs a partition transfer register")
@@ -717,7 +721,6 @@ def main():
             models[PARTITION] = partition_module
         netlist = Netlist(modules[level], models)
         design = Design(cells, partition)
-        design.level = level
         design.top(netlist)
         print(f"{level}: {len(design.instances)} cells with the partitions expanded", flush=True)
 
@@ -728,7 +731,7 @@ def main():
         print(f"{len(analysis.values)} nets constant in test with {', '.join(f'{k} = {v}' for k, v in TEST_CONSTANTS.items())}",
               flush=True)
 
-        scan_flops, endpoints, unclassed = find_endpoints(level, design, analysis)
+        scan_flops, endpoints, unclassed = find_endpoints(design, analysis)
     except TraceError as error:
         print(f"FAIL {level}: {error}")
         return 2
@@ -778,9 +781,9 @@ def main():
         "# gates begin, or a port.",
         "# Columns: D pin, class, launch tree, capture tree",
     ]
-    width = max(len(entry[0]) for entry in endpoints)
-    for entry in sorted(endpoints):
-        lines.append(f"{entry[0]:<{width}}  {entry[1]:<18}  {entry[2]}  {entry[3]}")
+    widths = [max(len(entry[column]) for entry in endpoints) for column in range(3)]
+    for entry in sorted(endpoints, key=lambda entry: natural_key(entry[0])):
+        lines.append("  ".join(field.ljust(width) for field, width in zip(entry, widths + [0])).rstrip())
     for name, *_ in CLASSES:
         if name in counts:
             lines.append(f"# count {name} {counts[name]}")
