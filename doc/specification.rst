@@ -384,13 +384,15 @@ Scan
 ~~~~
 
 Each partition has four chains and the top four.
-Top chain ``i`` runs from ``scan_in[i]`` through the top's own segment and then through chain ``i`` of ``u_chan0`` to ``u_chan3`` to ``scan_out[i]``.
+Top chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of ``u_chan0`` to ``u_chan3`` and then through the top's own segment to ``scan_out[i]``, so that each partition's ``scan_in[i]`` is driven from the top's port or the partition below.
 Every chain begins and ends on CLK_S-tree flops.
 Flops of the DCLK tree (in a partition) and of the CLK_RING tree (in the top) are stitched into CLK_S chains as segments, with an sg13g2_dllrq_1 lockup latch where a chain passes from an earlier tree to a later one.
 No chain ends on a synchronizer's first stage.
 In ``shift`` both ends of a functional path between trees (the DCLK transfer and the ring bridge) are clocked by SCAN_CLK through trees up to about 2.5 ns apart, and the kit's Liberty does not condition the D-pin checks on SCE.
 Those D pins, and only those, get a ``shift`` false path, because ``scan_en`` is held at 1 and D is not selected.
 The capture registers' D pins also get one from the code ports, for the same reason: in ``shift`` the codes are timed against SCAN_CLK, and their hold of about -1.15 ns at the slow corner cannot be repaired without breaking the functional input window.
+The ring node's D pins get one from ``ring_in_valid`` and ``ring_in_data`` for the same reason: those inputs reach only ring node flops, whose D is not selected in ``shift``.
+The tester may hold the codes and the ring inputs at any level during shift.
 Capture is not a signed-off mode.
 ATPG must mask those endpoints in every capture (see the integration notes).
 

@@ -8,12 +8,24 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("chan_cal", "batur_cal")
 PARTITION = "chan_cal"
 CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
 SRAM_PREFIX = "RM_IHPSG13_"
+
+# Resolve the constraints at the typical corner only. Their port budgets refer
+# to the register nearest the mean arrival of its clock, and the delay to that
+# register follows the corner that the integrator times, so the corner only
+# chooses the register. The one chosen at the typical corner stays close to
+# the mean at the slow and fast corners too.
+SDC_CORNER = "typ"
+SDC_PARASITICS = "typ_1p20V_25C.spef"
+SDC_SCRIPT = os.path.join(REPOSITORY, "scripts", "write_handoff_sdc.tcl")
+SDC_TIMEOUT = 1800
 
 # GDS record types
 GDS_ENDLIB = 0x04
@@ -65,10 +77,19 @@ def sources(build, level):
     for corner in CORNERS:
         views.append((f"{level}_{corner}.spef", os.path.join(flow, "views", f"{level}_{corner}.spef"),
                       f"SPEF {corner}"))
-    for mode in ("func", "shift"):
-        views.append((f"{level}_{mode}.sdc", os.path.join(REPOSITORY, "constraints", f"{level}_{mode}.sdc"),
-                      f"SDC {mode}"))
+    for mode in MODES:
+        views.append((f"{level}_{mode}_source.sdc", os.path.join(REPOSITORY, "constraints", f"{level}_{mode}.sdc"),
+                      f"source SDC {mode}"))
     return views
+
+
+# Name the sign-off's netlist and parasitics of a level
+def signoff_views(build, level):
+    signoff = os.path.join(build, "signoff", level)
+    return [
+        (os.path.join(signoff, "layout", "final.v"), f"{level} sign-off netlist"),
+        (os.path.join(signoff, "parasitics", SDC_PARASITICS), f"{level} sign-off SPEF {SDC_CORNER}"),
+    ]
 
 
 # Refuse views cut from an older layout than the one beside them
@@ -80,6 +101,7 @@ def check_age(build, level):
     derived = [os.path.join(flow, "6_final.gds"), os.path.join(flow, f"{level}.lef")]
     derived += [os.path.join(flow, f"{level}_{corner}.lib") for corner in CORNERS]
     derived += [os.path.join(flow, "views", f"{level}_{corner}.spef") for corner in CORNERS]
+    derived += [path for path, _ in signoff_views(build, level)]
     stale = [shown(path) for path in derived if os.path.isfile(path) and os.path.getmtime(path) < written]
     if stale:
         raise HandoffError(f"older than {shown(database)}: {', '.join(stale)}")
@@ -239,6 +261,54 @@ def check_netlists(level, with_cells, without_cells, physical):
     print(f"{level} netlist: {sum(plain.values())} cells in both netlists")
 
 
+# Time the level from the sign-off's views with its constraints, and have
+# OpenSTA write them back as plain SDC
+def write_resolved_sdc(build, level, mode, work, folder):
+    session = os.path.join(work, f"{level}_{mode}")
+    if os.path.isdir(session):
+        shutil.rmtree(session)
+    os.makedirs(session)
+    netlist, spef = [path for path, _ in signoff_views(build, level)]
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    environment.update({
+        "TIMING_LEVEL": level,
+        "TIMING_MODE": mode,
+        "TIMING_CORNER": SDC_CORNER,
+        "TIMING_OUT": session,
+        "TIMING_NETLISTS": netlist,
+        "TIMING_SPEF": spef,
+    })
+    if level != PARTITION:
+        partition_netlist, partition_spef = [path for path, _ in signoff_views(build, PARTITION)]
+        environment["TIMING_NETLISTS"] = f"{partition_netlist} {netlist}"
+        environment["TIMING_PARTITION_SPEF"] = partition_spef
+    log_path = os.path.join(session, "session.log")
+    print(f"{level}: resolved SDC {mode} at {SDC_CORNER}, log {shown(log_path)}", flush=True)
+    start = time.time()
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", SDC_SCRIPT], cwd=session,
+                                    env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=SDC_TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            status = f"time-out after {SDC_TIMEOUT} s"
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    for line in lines:
+        if line.startswith(("Written:", "Warning", "FAIL", "Error")):
+            print(f"   {line}")
+    done = any(line.startswith(f"HANDOFF SDC DONE {level} {mode}") for line in lines)
+    if status != 0 or not done:
+        failures = [line for line in lines if line.startswith(("FAIL", "Error"))]
+        reason = failures[-1] if failures else f"exit {status}"
+        raise HandoffError(f"{level} {mode} SDC session failed ({reason}), log {shown(log_path)}")
+    name = f"{level}_{mode}.sdc"
+    shutil.copyfile(os.path.join(session, name), os.path.join(folder, name))
+    print(f"{level}: resolved SDC {mode} written in {time.time() - start:.0f} s", flush=True)
+    return name
+
+
 def git_state():
     describe = subprocess.run(["git", "-C", REPOSITORY, "describe", "--always", "--tags"],
                               capture_output=True, text=True)
@@ -251,11 +321,14 @@ def git_state():
 
 def main():
     parser = argparse.ArgumentParser(description="Build the hand-off views of both levels and their manifest.")
-    parser.add_argument("--build", default=os.path.join(REPOSITORY, "build"), help="build folder that holds flow/")
+    parser.add_argument("--build", default=os.path.join(REPOSITORY, "build"), help="build folder that holds flow/ and signoff/")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "build", "handoff"), help="hand-off folder")
+    parser.add_argument("--work", help="folder for the timing sessions that resolve the SDCs"
+                        " (default BUILD/timing/handoff)")
     arguments = parser.parse_args()
     build = os.path.abspath(arguments.build)
     out = os.path.abspath(arguments.out)
+    work = os.path.abspath(arguments.work or os.path.join(build, "timing", "handoff"))
     manifest_path = os.path.join(out, "MANIFEST.txt")
     entries = []
 
@@ -270,7 +343,11 @@ def main():
             for _, source, view in sources(build, level):
                 require(source, f"{level} {view}")
             require(os.path.join(build, "flow", level, "6_final.odb"), f"{level} final database")
+            for path, view in signoff_views(build, level):
+                require(path, view)
             check_age(build, level)
+        if shutil.which("sta") is None:
+            raise HandoffError("sta is not on PATH")
 
         for level in LEVELS:
             flow = os.path.join(build, "flow", level)
@@ -284,6 +361,11 @@ def main():
                 print(f"{level}: {view} from {shown(source)}", flush=True)
                 shutil.copyfile(source, os.path.join(folder, name))
                 entries.append((level, name, shown(source)))
+
+            # Write the resolved constraints of each mode
+            for mode in MODES:
+                name = write_resolved_sdc(build, level, mode, work, folder)
+                entries.append((level, name, shown(SDC_SCRIPT)))
 
             # Write the netlist with physical cells
             database = os.path.join(flow, "6_final.odb")
@@ -329,6 +411,9 @@ def main():
         "# Batur-CAL hand-off manifest",
         "# Files are relative to this folder and sources to the repository root.",
         f"# Written by scripts/handoff.py from the build folder {shown(build)}",
+        f"# LEVEL_MODE.sdc was written by OpenSTA at the {SDC_CORNER} corner from the sign-off's final.v"
+        f" and {SDC_PARASITICS} of the level.",
+        "# LEVEL_MODE_source.sdc is the constraint file that the project's flows read.",
         "# Columns: level, file, size in bytes, sha256, source, commit, tree state",
     ]
     for row in rows:
