@@ -102,7 +102,8 @@
    "+test=saturate",
    "+test=min_block",
    "+test=clip",
-   "+test=ring"
+   "+test=ring",
+   "+test=scan_capture"
   ]
  },
  "spec": "doc/specification.rst",

@@ -77,7 +77,8 @@
    "+test=saturate",
    "+test=min_block",
    "+test=clip",
-   "+test=ring"
+   "+test=ring",
+   "+test=scan_capture"
   ],
   "instance": "dut.u_chan0"
  },

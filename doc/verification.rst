@@ -86,6 +86,9 @@ The runs and their plusargs are listed in design.json.
    * - ``ring``
      - identifier, decode errors, read-only writes and overrun; a channel that asks for the bin link alone, right after it was served, is served again within one block
      - 
+   * - ``scan_capture``
+     - test mode (``scan_mode`` 1, ``scan_en`` 0, SCAN_CLK the only clock): every word and ``ovr`` of all four channels exactly, through each DCLK mux's test-clock input; ring resets during a pending write, as in ``reset_ring``, with both sides on SCAN_CLK
+     - S3
 
 Sign-off checks
 ---------------
@@ -117,8 +120,8 @@ Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't
      - ``SKIP_CLEAR=1`` holds channel 2's clear pass off
    * - Flat timing across the hierarchy in OpenSTA, one session per mode and corner
      - scripts/timing_run.py flat
-     - every loaded net annotated; slack printed and compared with sign-off's
-     - a missing SPEF folder
+     - every loaded net annotated; no negative setup or hold WNS in any mode and corner; slack compared with sign-off's
+     - a missing SPEF folder; the partition's netlist with every sg13g2_buf_* swapped for sg13g2_dlygate4sd3_1
    * - Clock insertion and skew per clock and corner, and L_S - L_D at the transfer registers
      - scripts/timing_run.py clocks
      - CLK_S 5.1 ns, skew 0.5 ns in a partition and 0.8 ns across; DCLK 1.2 ns, skew 0.5 ns; the transfer window
@@ -142,5 +145,16 @@ Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't
 
 The shift-mode false paths are exceptions inside one clock (SCAN_CLK), and the last check is their proof: a D pin that is not selected in shift has no real check there.
 Flat timing of the top reads its port budgets against the mean SCAN_CLK or CLK_S arrival over every sink, the partitions' flops included, where sign-off's abstract-based timing sees only the top's own sinks and the partition pins, so the two can differ on port paths.
+The top's shift constraints repeat the partition's own false paths (codes to the capture registers, and the DCLK transfer) for flat timing, where the partition's pins are visible; the top's sign-off reads the partition as its timing view and does not see them.
+
+Mutants that no test reaches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutants check draws its mutants from the RTL's text. Four survivors of the closure run's draw change nothing that a port shows, by the reasoning below; they stay listed as survivors, since the check counts them so.
+
+- ``chan_drain_buffer.sv``: ``data_q`` never reset. An entry is read only while the write pointer differs from the read pointer, and both reset to 0, so every entry read was written after the reset. A k-induction proof of the drain buffer against the mutant, with free inputs and resets at any time, passed (run by hand with sby; not part of ``make signoff``).
+- ``chan_monitor.sv``: the accumulate condition ``s3_valid_q`` stuck at 1. The stage-1 difference is forced to zero unless an update passes, so ``s3_square_q`` is nonzero only while ``s3_valid_q`` is 1 and the mutant adds only zeros. A proof of the same kind passed (by hand, not in ``make signoff``).
+- ``cal_engine.sv``: ``found`` stuck at 1 as the load condition of ``serving``. ``serving`` is read only in FINISH, and every path from IDLE to FINISH passes IDLE with ``found`` set, which writes the same value in both versions (reasoning on the state machine, not proved by a tool).
+- ``chan_block_control.sv``: the load condition of ``held_stage_b_q`` inverted. It differs only if a start arrives in the last cycle before WAIT with another stage than the previous start; the engine sends a start three cycles after the partition is back in WAIT, and the first start after a reset carries stage 0, equal to the reset value (reasoning, not proved). The partition's check treats the coefficient link as free inputs, which is why it counts there.
 The scan shift run is two-state, with random initial values standing for X, and has no delays, so it shows chain order and clocking but not lockup-latch timing.
 The four-state run catches a missing clear pass only at the bin links, since the engine saturates an unknown sum to a known coefficient.

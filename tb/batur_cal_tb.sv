@@ -32,11 +32,13 @@ module batur_cal_tb;
   int unsigned failures;
   int unsigned checked_words;
   bit clocks_ready;
+  bit scan_run;
 
   // Clocks and resets
   logic CLK_S;
   logic CLK_RING;
   logic SCAN_CLK;
+  logic ring_clock;
   logic [3:0] dclk;
   logic rst_s_n;
   logic rst_ring_n;
@@ -98,8 +100,11 @@ module batur_cal_tb;
     .scan_out(scan_out)
   );
 
+  // ring master clock, SCAN_CLK in test mode
+  assign ring_clock = scan_mode ? SCAN_CLK : CLK_RING;
+
   ring_master ring (
-    .clk(CLK_RING),
+    .clk(ring_clock),
     .rst_n(rst_ring_n && ring_master_armed),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),
@@ -216,7 +221,7 @@ module batur_cal_tb;
 
   initial begin
     CLK_S = 0;
-    wait (clocks_ready);
+    wait (clocks_ready && !scan_run);
     #(20.0);
     forever begin
       CLK_S = 1;
@@ -230,7 +235,7 @@ module batur_cal_tb;
     initial begin
       int high_ps;
       dclk[channel] = 0;
-      wait (clocks_ready);
+      wait (clocks_ready && !scan_run);
       high_ps = $rtoi(dclk_duty[channel] * real'(period_ps) + 0.5);
       #(20.0 + dclk_offset_ns[channel]);
       forever begin
@@ -245,9 +250,12 @@ module batur_cal_tb;
   // Ring clock with a phase that drifts against CLK_S
   initial begin
     CLK_RING = 0;
-    #(3.317);
-    forever begin
-      #(20.0) CLK_RING = ~CLK_RING;
+    wait (clocks_ready);
+    if (!scan_run) begin
+      #(3.317);
+      forever begin
+        #(20.0) CLK_RING = ~CLK_RING;
+      end
     end
   end
 
@@ -613,6 +621,31 @@ module batur_cal_tb;
   always @(negedge CLK_S) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_channel(channel);
+    end
+  end
+
+  // record captures on SCAN_CLK in test mode
+  always @(posedge SCAN_CLK) begin
+    int index;
+    if (scan_run) begin
+      s_edge = s_edge + 1;
+      index = int'(s_edge % HISTORY);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        captured_a[channel][index] = code_a[channel];
+        captured_b[channel][index] = code_b[channel];
+        captured_has_x[channel][index] = 0;
+        captured_edge[channel][index] = s_edge;
+      end
+    end
+  end
+
+  // check words and drive codes between SCAN_CLK edges
+  always @(negedge SCAN_CLK) begin
+    if (scan_run) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_channel(channel);
+        next_sample(channel);
+      end
     end
   end
 
@@ -1568,6 +1601,55 @@ module batur_cal_tb;
     check_learned_words(1500);
   endtask
 
+  // Cut a write of MU_GAIN (0x5 before) by a ring reset at eight points of its way to CLK_S. Each write must be
+  // completed intact or dropped whole, without a reply.
+  task automatic cut_writes_by_ring_reset();
+    logic [15:0] value;
+    logic [15:0] old_value = 16'h0005;
+    logic [15:0] new_value;
+    int unsigned start_frames;
+    int unsigned release_cycle;
+    int kept_old = 0;
+    int took_new = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      new_value = (old_value == 16'h0005) ? 16'h000A : 16'h0005;
+      start_frames = ring.frames;
+      @(posedge ring_clock);
+      fork
+        ring.send_frame({1'b1, 5'b00000, REG_MU_GAIN}, new_value);
+      join_none
+      @(posedge ring_clock);
+      @(posedge ring_clock);
+      repeat (delay) @(posedge ring_clock);
+      #(3.0);
+      rst_ring_n = 0;
+      repeat (3) @(negedge ring_clock);
+      rst_ring_n = 1;
+      release_cycle = ring.cycle;
+      repeat (12) @(negedge ring_clock);
+      if (ring.frames > start_frames + 1) begin
+        fail("more than one reply to a write cut by the ring reset");
+      end
+      if (ring.frames > start_frames && ring.last_frame_cycle > release_cycle) begin
+        fail("a reply lost to the ring reset was sent after it");
+      end
+      read_reg(REG_MU_GAIN, value);
+      if (value == old_value) begin
+        kept_old++;
+      end else if (value == new_value) begin
+        took_new++;
+        old_value = new_value;
+      end else begin
+        fail($sformatf("MU_GAIN %h after a ring reset during its write of %h over %h", value, new_value, old_value));
+        old_value = value;
+      end
+    end
+    note($sformatf("writes cut by the ring reset: %0d kept the old value, %0d took the new one", kept_old, took_new));
+    if (took_new == 0) begin
+      fail("no write completed although the ring reset came after it reached CLK_S");
+    end
+  endtask
+
   task automatic test_reset_ring();
     logic [1:0] status;
     logic [15:0] value;
@@ -1575,11 +1657,7 @@ module batur_cal_tb;
     int blocks_before;
     int blocks_after;
     int unsigned start_frames;
-    logic [15:0] old_value;
-    logic [15:0] new_value;
     int unsigned release_cycle;
-    int kept_old = 0;
-    int took_new = 0;
     clear_errors();
     model_sources(1, (STAGE1_WEIGHT * 34) / 10);
     power_on_reset();
@@ -1609,44 +1687,7 @@ module batur_cal_tb;
     note($sformatf("BLOCKS of channel 1 went from %0d to %0d across the ring reset", blocks_before, blocks_after));
 
     note("phase ring reset while a write is pending");
-    old_value = 16'h0005;
-    for (int delay = 0; delay < 8; delay++) begin
-      new_value = (old_value == 16'h0005) ? 16'h000A : 16'h0005;
-      start_frames = ring.frames;
-      @(posedge CLK_RING);
-      fork
-        ring.send_frame({1'b1, 5'b00000, REG_MU_GAIN}, new_value);
-      join_none
-      @(posedge CLK_RING);
-      @(posedge CLK_RING);
-      repeat (delay) @(posedge CLK_RING);
-      #(3.0);
-      rst_ring_n = 0;
-      repeat (3) @(negedge CLK_RING);
-      rst_ring_n = 1;
-      release_cycle = ring.cycle;
-      repeat (12) @(negedge CLK_RING);
-      if (ring.frames > start_frames + 1) begin
-        fail("more than one reply to a write cut by the ring reset");
-      end
-      if (ring.frames > start_frames && ring.last_frame_cycle > release_cycle) begin
-        fail("a reply lost to the ring reset was sent after it");
-      end
-      read_reg(REG_MU_GAIN, value);
-      if (value == old_value) begin
-        kept_old++;
-      end else if (value == new_value) begin
-        took_new++;
-        old_value = new_value;
-      end else begin
-        fail($sformatf("MU_GAIN %h after a ring reset during its write of %h over %h", value, new_value, old_value));
-        old_value = value;
-      end
-    end
-    note($sformatf("writes cut by the ring reset: %0d kept the old value, %0d took the new one", kept_old, took_new));
-    if (took_new == 0) begin
-      fail("no write completed although the ring reset came after it reached CLK_S");
-    end
+    cut_writes_by_ring_reset();
     read_blocks(1, blocks_before);
     wait_cycles(6000);
     read_blocks(1, blocks_after);
@@ -2354,6 +2395,58 @@ module batur_cal_tb;
     wait_cycles(500);
   endtask
 
+  // Test mode with scan_en low. SCAN_CLK is the only running clock, and it reaches the capture registers through each
+  // channel's DCLK mux and the ring node through the CLK_RING mux.
+  task automatic test_scan_capture();
+    int unsigned words_before;
+    clear_errors();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      source_mode[channel] = SOURCE_RANDOM;
+    end
+    note("phase test mode, SCAN_CLK only");
+    repeat (3) @(posedge SCAN_CLK);
+    rst_s_n = 0;
+    rst_ring_n = 0;
+    ring_master_armed = 1;
+    $asserton;
+    repeat (6) @(posedge SCAN_CLK);
+    @(negedge SCAN_CLK);
+    rst_s_n = 1;
+    rst_ring_n = 1;
+    reset_expected_state();
+    note("reset released");
+
+    // check every word from the first sample captured after the release
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_mode[channel] = CHECK_EXACT;
+      exact_until[channel] = 32'hFFFF_FFFF;
+      check_from[channel] = s_edge + LATENCY + 1;
+    end
+    configure_after_reset(8);
+    repeat (200) @(posedge SCAN_CLK);
+    note($sformatf("%0d words checked against codes captured on SCAN_CLK", checked_words));
+
+    // Both sides of the bridge run on SCAN_CLK here. A ring edge can then fall between the ring reset and the edge
+    // at which the CLK_S side takes the request fields.
+    note("phase ring reset while a write is pending, in test mode");
+    write_reg(REG_MU_GAIN, 16'h0005);
+    cut_writes_by_ring_reset();
+    expect_reg(REG_ID, ID_VALUE, "ID after the ring resets");
+    expect_reg(REG_BLOCK_LOG2, 16'h0008, "BLOCK_LOG2 after the ring resets");
+
+    // check words across the ring resets
+    words_before = checked_words;
+    repeat (100) @(posedge SCAN_CLK);
+    if (checked_words < words_before + 4 * 100) begin
+      fail($sformatf("%0d words checked in the last 100 SCAN_CLK cycles", checked_words - words_before));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel_errors[channel] == 0) begin
+        note($sformatf("channel %0d words exact through the test clock", channel));
+      end
+    end
+  endtask
+
   // Main sequence
 
   int run_index;
@@ -2378,6 +2471,7 @@ module batur_cal_tb;
     $assertoff;
     scan_mode = 0;
     scan_en = 0;
+    scan_run = 0;
     scan_in = 4'b0000;
     code_a = '0;
     code_b = '0;
@@ -2440,6 +2534,10 @@ module batur_cal_tb;
       period_ns = 8.138;
     end
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (test_name == "scan_capture") begin
+      scan_run = 1;
+      scan_mode = 1;
+    end
 
     // Sweep DCLK offset and duty over channels and runs
     case (test_name)
@@ -2465,8 +2563,13 @@ module batur_cal_tb;
       choice = (channel + ((run_index < 0) ? 0 : run_index)) % 5;
       dclk_offset_ns[channel] = offsets[choice];
       dclk_duty[channel] = duties[choice];
-      $display("DCLK%0d rises %.2f ns after CLK_S, duty %.0f%%", channel, dclk_offset_ns[channel],
-               100.0 * dclk_duty[channel]);
+      if (!scan_run) begin
+        $display("DCLK%0d rises %.2f ns after CLK_S, duty %.0f%%", channel, dclk_offset_ns[channel],
+                 100.0 * dclk_duty[channel]);
+      end
+    end
+    if (scan_run) begin
+      $display("test mode: SCAN_CLK runs, CLK_S, CLK_RING and DCLK0 to DCLK3 held low");
     end
     $display("test %s, CLK_S period %.3f ns, CAL_STAGES %0d", test_name, period_ns, CAL_STAGES);
     clocks_ready = 1;
@@ -2493,6 +2596,7 @@ module batur_cal_tb;
       "min_block": test_min_block();
       "clip": test_clip();
       "ring": test_ring();
+      "scan_capture": test_scan_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -14,10 +14,14 @@ export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/lib/layer_rc.tcl
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 50
 
-# Each round of the extracted-parasitics repair routes every net again, and
-# on the top later rounds moved the long nets into worse paths (setup -0.115,
-# -0.519, -0.978 ns after rounds 1 to 3), so the top takes one round.
-export ECO_ROUNDS = 1
+# Each round of the extracted-parasitics repair routes every net again. With
+# placement that was not timing-driven, later rounds moved the long nets into
+# worse paths (setup -0.115, -0.519, -0.978 ns after rounds 1 to 3). With
+# timing-driven placement, one round left three tap-store A_DIN pins over
+# their slew limit after the reroute (0.635 ns against 0.595 ns, driven by
+# sg13g2_buf_1 through 71 fF), and a second round cleared them at +0.852 ns
+# setup and +0.056 ns hold, so the top takes up to two rounds.
+export ECO_ROUNDS = 2
 
 # Clock tree
 # The tap stores' clock pins join the register tree after it is built.
