@@ -2404,7 +2404,11 @@ module batur_cal_tb;
       source_mode[channel] = SOURCE_RANDOM;
     end
     note("phase test mode, SCAN_CLK only");
+    // In test mode the resets reach the registers around their synchronizers,
+    // so they are asserted away from the clock edge: a netlist's clock buffers
+    // would otherwise let an edge and the reset race within one time step.
     repeat (3) @(posedge SCAN_CLK);
+    @(negedge SCAN_CLK);
     rst_s_n = 0;
     rst_ring_n = 0;
     ring_master_armed = 1;
