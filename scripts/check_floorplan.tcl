@@ -88,10 +88,18 @@ if { $differs } {
 
 # Check the utilization at global placement
 set cell_area 0.0
+set placer_area 0.0
 set memories {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isFiller] } {
+    continue
+  }
+  # Timing-driven global placement buffers nets (placeNNN), as the placement
+  # repair used to after it; utilization is judged without them, as at the
+  # RTL freeze, and reported with them.
+  if { [regexp {^place\d+$} [$inst getName]] } {
+    set placer_area [expr { $placer_area + [um [$master getWidth]] * [um [$master getHeight]] }]
     continue
   }
   if { [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED" } {
@@ -110,6 +118,8 @@ if { abs($placed_utilization - $target_utilization) > $utilization_tolerance } {
 } else {
   pass "utilization at placement [format %.1f $placed_utilization]%"
 }
+puts "utilization at placement with [format %.0f $placer_area] um2 of placement buffers:\
+  [format %.1f [expr { 100.0 * ($cell_area + $placer_area) / $core_area }]]%"
 
 # Check the bin memories
 if { [llength $memories] != 2 } {

@@ -151,10 +151,20 @@ set band_cells 0.0
 set band_count 0
 set outside_cells 0.0
 set outside_count 0
+# Timing-driven global placement buffers nets (placeNNN), as the placement
+# repair used to after it; the band is judged without them, as at the RTL
+# freeze, and reported with them.
+set placer_cells 0.0
 foreach inst $cells {
   set box [$inst getBBox]
   set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set area [expr { [um [$box getDX]] * [um [$box getDY]] }]
+  if { [regexp {^place\d+$} [$inst getName]] } {
+    if { $middle >= $band_bottom && $middle <= $band_top } {
+      set placer_cells [expr { $placer_cells + $area }]
+    }
+    continue
+  }
   if { $middle >= $band_bottom && $middle <= $band_top } {
     set band_cells [expr { $band_cells + $area }]
     incr band_count
@@ -182,6 +192,8 @@ set needed_height [expr { ($band_cells + $store_area) / ($target_utilization / 1
 puts "band: $band_height um high, [format %.0f $band_cells] um2 in $band_count cells,\
   [format %.0f $store_area] um2 of tap stores"
 puts "band: [format %.0f $needed_height] um high would give $target_utilization%"
+puts "band: [format %.0f $placer_cells] um2 of placement buffers, which give\
+  [format %.1f [expr { 100.0 * ($band_cells + $placer_cells + $store_area) / $band_area }]]% with them"
 puts "outside the band: [format %.0f $outside_cells] um2 in $outside_count cells (port buffers and channel cells)"
 if { abs($band_utilization - $target_utilization) > $utilization_tolerance } {
   fail "band utilization at placement is [format %.1f $band_utilization]%, not $target_utilization%"

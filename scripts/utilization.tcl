@@ -96,6 +96,7 @@ proc measure { block stage } {
   set partitions {}
   set scan_flops 0
   set repair_cells 0
+  set placer_buffers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master isFiller] } {
@@ -117,6 +118,9 @@ proc measure { block stage } {
       if { [regexp {^(hold|clkbuf_|clkload)} [$inst getName]] } {
         incr repair_cells
       }
+      if { [regexp {^place\d+$} [$inst getName]] } {
+        lappend placer_buffers $inst
+      }
     }
   }
 
@@ -135,19 +139,41 @@ proc measure { block stage } {
     set box [$inst getBBox]
     set cell_area [expr { $cell_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu }]
   }
+
+  # Timing-driven global placement buffers nets (placeNNN) as the placement
+  # repair used to after it. The utilization at placement is judged on the
+  # netlist without them, as at the RTL freeze, and reported with them.
+  set placer_area 0.0
+  set placer_band_area 0.0
+  foreach inst $placer_buffers {
+    set box [$inst getBBox]
+    set placer_area [expr { $placer_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu }]
+  }
+  if { $stage ne "placement" } {
+    set placer_buffers {}
+    set placer_area 0.0
+  }
+  set placer_names [dict create]
+  foreach inst $placer_buffers {
+    dict set placer_names [$inst getName] 1
+  }
   set macro_area 0.0
   foreach inst $macros {
     set box [$inst getBBox]
     set macro_area [expr { $macro_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu }]
   }
-  puts [format "  %d cells, %.0f um2; %d macros, %.0f um2; %d scan flops" \
-    [llength $cells] $cell_area [llength $macros] $macro_area $scan_flops]
+  puts [format "  %d cells, %.0f um2; %d macros, %.0f um2; %d scan flops; %d placement buffers, %.0f um2" \
+    [llength $cells] $cell_area [llength $macros] $macro_area $scan_flops [llength $placer_buffers] $placer_area]
   set result [dict create level $level core_area $core_area cell_area $cell_area \
     core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
   # Measure a partition
   if { $level eq "chan_cal" } {
-    utilization_row $level $stage utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+    utilization_row $level $stage utilization [expr { 100.0 * ($cell_area - $placer_area + $macro_area) / $core_area }]
+    if { $stage eq "placement" } {
+      row $level $stage "with placement buffers" \
+        [format %.1f%% [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]] "reported" -
+    }
     return $result
   }
   if { $level ne "batur_cal" } {
@@ -179,8 +205,13 @@ proc measure { block stage } {
     set box [$inst getBBox]
     set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
     if { $middle >= $band_bottom && $middle <= $band_top } {
-      set band_cells [expr { $band_cells + double([$box getDX]) * [$box getDY] / $dbu / $dbu }]
-      incr band_count
+      set area [expr { double([$box getDX]) * [$box getDY] / $dbu / $dbu }]
+      if { [dict exists $placer_names [$inst getName]] } {
+        set placer_band_area [expr { $placer_band_area + $area }]
+      } else {
+        set band_cells [expr { $band_cells + $area }]
+        incr band_count
+      }
     }
   }
   foreach inst $macros {
@@ -196,6 +227,10 @@ proc measure { block stage } {
   puts [format "  band %.2f um high: %d cells, %.0f um2, and %.0f um2 of macros" \
     [expr { double($band_top - $band_bottom) / $dbu }] $band_count $band_cells $macro_area]
   utilization_row $level $stage "band utilization" [expr { 100.0 * ($band_cells + $macro_area) / $band_area }]
+  if { $stage eq "placement" } {
+    row $level $stage "with placement buffers" \
+      [format %.1f%% [expr { 100.0 * ($band_cells + $placer_band_area + $macro_area) / $band_area }]] "reported" -
+  }
 
   # Measure the die
   set partition_area 0.0
