@@ -70,6 +70,14 @@ floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 place-$(1): $(BUILD)/$(1)/3_place.odb
 endef
 
+# Hold repair in shift on the repaired layout (flow/lib/eco_shift.tcl)
+SHIFT_HOLD_LEVELS := batur_cal
+define shift_hold
+{ echo 'set ::clock_tree_built 1'; cat constraints/$(1)_shift.sdc; } >$(BUILD)/$(1)/5_shift.sdc
+$(call orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/lib/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_shift_hold run,route.mk)
+grep -q -E "^(Shift hold met|Shift hold repaired, extracted)" $(BUILD)/$(1)/logs/5_5_shift_hold.log
+endef
+
 # Clock tree, routing, fill and GDS of one block. After the tree, the flow's
 # SDC is read with the tree marked as built, so that every later step times
 # port budgets from the registers' mean clock arrival.
@@ -88,12 +96,15 @@ $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/5_1_grt.odb
 	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route.mk)
 
 # Repair what extraction of the routed wires shows, and route the touched
-# nets again.
-$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl))
+# nets again. A level in SHIFT_HOLD_LEVELS then has its hold repaired with
+# the shift constraints too, on the same extraction.
+$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl \
+	$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),flow/lib/eco_shift.tcl constraints/$(1)_shift.sdc)))
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/eco.inputs
 	$$(call orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,route.mk)
 	grep -q "^Repaired, extracted" $(BUILD)/$(1)/logs/5_4_eco.log
 	test $(BUILD)/$(1)/5_route.odb -nt $(BUILD)/$(1)/5_3_fillcell.odb
+	$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),$$(call shift_hold,$(1)))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb
 	$$(call orfs,$(1),do-finish,route.mk)
