@@ -150,3 +150,33 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.09 x 2816.10 um, band 54.7% at placement, 62.7% final
      - top_signoff.rst
+   * - 09
+     - ``chan_cal``
+     - GDS and full sign-off from an empty build folder, SIGNOFF PASS, released
+     - +0.494 (sign-off, slow)
+     - 0
+     - +0.114 (sign-off, fast, shift)
+     - 0
+     - 0
+     - 1807.405 x 605.075 um, 53.2% at placement, 58.5% final
+     - closure_signoff.rst
+   * - 09
+     - ``batur_cal``
+     - GDS and full sign-off from an empty build folder; SIGNOFF FAIL on one item
+     - +0.856 (sign-off, slow)
+     - 0
+     - -0.002 (output hold, fast, shift)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.4% final
+     - closure_signoff.rst
+   * - 10
+     - ``batur_cal``
+     - run 09 plus the shift hold stage; SIGNOFF PASS, released
+     - +0.894 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast, shift)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.4% final
+     - closure_signoff.rst

@@ -6,19 +6,19 @@ batur_cal,bench_steady_end_ns,268875
 batur_cal,bench_steady_start_ns,8459
 batur_cal,bench_word_residual_ratio,0.6651
 batur_cal,bench_words_per_cycle,1
-batur_cal,cell_area_um2,245020
+batur_cal,cell_area_um2,243658
 batur_cal,core_area_um2,5.31364e+06
 batur_cal,die_area_um2,5.31422e+06
-batur_cal,excepted_endpoints,4048
-batur_cal,exceptions,16
-batur_cal,hold_slack_ns,0.014704
+batur_cal,excepted_endpoints,4037
+batur_cal,exceptions,17
+batur_cal,hold_slack_ns,0.027371
 batur_cal,max_delays_ns,28
 batur_cal,period_ns,8.138
-batur_cal,power_mw,205.78
-batur_cal,setup_slack_ns,0.0612
+batur_cal,power_mw,212.637
+batur_cal,setup_slack_ns,0.893593
 batur_cal,synth_cells,10551
-batur_cal,timed_endpoints,12576
-batur_cal,wire_length_um,952744
+batur_cal,timed_endpoints,12558
+batur_cal,wire_length_um,929487
 chan_cal,bench_cycles,39826
 chan_cal,bench_latency_cycles,7
 chan_cal,bench_monitor_ratio,0.078
@@ -26,16 +26,16 @@ chan_cal,bench_steady_end_ns,268875
 chan_cal,bench_steady_start_ns,8459
 chan_cal,bench_word_residual_ratio,0.6651
 chan_cal,bench_words_per_cycle,1
-chan_cal,cell_area_um2,327802
+chan_cal,cell_area_um2,328403
 chan_cal,core_area_um2,1.07675e+06
 chan_cal,die_area_um2,1.09362e+06
-chan_cal,excepted_endpoints,5338
+chan_cal,excepted_endpoints,5336
 chan_cal,exceptions,10
-chan_cal,hold_slack_ns,0.129684
+chan_cal,hold_slack_ns,0.113703
 chan_cal,max_delays_ns,20
 chan_cal,period_ns,8.138
-chan_cal,power_mw,46.9407
-chan_cal,setup_slack_ns,0.139846
+chan_cal,power_mw,48.7562
+chan_cal,setup_slack_ns,0.493794
 chan_cal,synth_cells,14367
-chan_cal,timed_endpoints,16130
-chan_cal,wire_length_um,845958
+chan_cal,timed_endpoints,16129
+chan_cal,wire_length_um,818494

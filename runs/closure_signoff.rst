@@ -1,0 +1,166 @@
+Run 09: closure from an empty build folder
+==========================================
+
+Both levels were built and signed off by one command on a clean clone of commit c580e2c, with an empty build folder::
+
+   make NUM_CORES=8 signoff SIGNOFF_ARGS=--record
+
+``make signoff`` takes both levels through synthesis, placement, the clock tree, routing, the repair stage and GDS, writes the partition's views, and then runs scripts/signoff_all.sh: ``signoff run`` on ``chan_cal`` and on ``batur_cal``, each level's own checks, the four-state reset run, and every own check once more on a bad input.
+
+What changed against runs 07 and 08
+-----------------------------------
+
+- Both outlines are set in the flow settings at the RTL-freeze figures (partition 1807.405 x 605.075 um, top die 1887.085 x 2816.10 um), and both floorplan checks fail when the settings or the placed die differ.
+  The partition had been sized from ``CORE_UTILIZATION`` and the top from the partition's abstract.
+  The limits now carry goals on ``die_area_um2`` at those outlines.
+- Global placement is timing-driven at both levels.
+  One placed run of each level with it on, before the change, gave +0.568 ns (partition) and +0.741 ns (top) of slow-corner setup after detailed placement, against +0.276 ns and -1.679 ns with it off, in 112 s and 112 s of placement against 61 s and 234 s; the flop swap and the chain stitching came out the same.
+- The top's repair stage takes up to two rounds.
+  A trial build of the same tree with one round left three tap-store ``A_DIN`` pins at 0.635 ns against their 0.595 ns slew limit after the reroute (each driven by an ``sg13g2_buf_1`` through about 71 fF); a second round on that database cleared them.
+- ``ring_in_valid`` and ``ring_in_data`` are false paths in ``shift`` to the ring node's D pins, as the partition's codes are: all 43 endpoints of the ring inputs are D pins of ``sg13g2_sdfrbpq_1`` flops whose SCE is held at 1, so D is not selected in shift.
+  The top's sign-off had read +0.015 ns hold at the fast corner there, and flat timing -0.065 ns.
+  Flat timing of both netlists also takes the partition's own false paths (codes to the capture registers, and the DCLK transfer), which the partition's timing view hides from the top's sign-off; on run 08's layouts flat ``shift`` hold then read +0.329 / +0.180 / +0.102 ns.
+  scripts/shift_exceptions.tcl proves every such D pin.
+- Flat timing fails on any negative WNS (it had printed a miss and passed), and is run on a netlist that really misses: the partition's final netlist with every ``sg13g2_buf_*`` swapped for ``sg13g2_dlygate4sd3_1``.
+- The bench has a twelfth run, ``scan_capture``, in test mode, which catches the DCLK mux test-input mutants and the ring bridge's request-data load condition.
+- ``lock_planned_cells`` left signoff/pending: the locked cell counts are ceilings, not the specification's estimates.
+
+What the command said (run 09)
+------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  slack        38 of 39 items passed, 71 s
+           fail output_hold/shift/fast_1p32V_m40C: -0.002305 ns (at least 0), u_ring_node.ring_out_data[0]$_DFF_PN0_/Q to ring_out_data[0]; 4 of 81 endpoints miss, by 0.004167 ns in all
+   SIGNOFF FAIL batur_cal (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+   FAIL batur_cal band utilization at placement is 56.7%, not 53.0 +/- 2.0%
+   failed: signoff_top
+   failed: utilization_top
+   24 passed, 2 failed
+   real	136m15.622s
+
+The build took 73 minutes (partition 33, top 31 with two repair rounds, views and GDS the rest) and the checks 63 (partition sign-off 31, top sign-off 27).
+Every other step passed: each level's scan shift, hold area, IR split, flat timing, clocks and shift-exception proof, the partition's utilization, the four-state run, and all ten bad-input runs, the new slow-buffer netlist among them (``FAIL NEGATIVE SLACK setup func slow``).
+
+The two misses:
+
+- ``ring_out_data`` output hold in ``shift`` at the fast corner.
+  The flow repairs with the functional constraints only, where the ring ports are timed against CLK_RING; in ``shift`` they are timed against the mean SCAN_CLK arrival, and the ring node's output flops, on the CLK_RING tree, are clocked about 0.3 ns ahead of that mean.
+  The repair stage's second round rerouted these nets and moved the slack by a few picoseconds (the trial build's single round had passed this item).
+  Fix (commit 69c6f86): a stage after the repair stage reads the layout with the shift constraints, extracts it as sign-off does, repairs hold to 0.05 ns and routes every signal net again (flow/lib/eco_shift.tcl).
+  On run 09's top its extraction read +0.029 ns before, and after 9 hold buffers on 12 endpoints +0.053 ns.
+- The band utilization: with timing-driven placement the placer itself buffers nets (``placeNNN``, all ``sg13g2_buf_*``), which the placement repair used to do after global placement, so the check, reading at global placement, counted them.
+  The flow without timing-driven placement reached 56.9% after its repair step.
+  Fix (commit a5523ba): the checks judge the netlist without those buffers, as at the RTL freeze, and report the figure with them.
+
+Run 10: the top with the shift hold stage
+=========================================
+
+The stage of commit 69c6f86 ran on a copy of run 09's top build folder (11.7 minutes at 6 threads) and its database was copied back; ``make NUM_CORES=8 final-batur_cal views-batur_cal`` then wrote the finished layout, GDS and views (2 minutes).
+``signoff run signoff/batur_cal.toml --record`` and each own top check of scripts/signoff_all.sh, with both levels' utilization under the new script, then ran on it (about 33 minutes); the partition's run 09 stands.
+Run 10 was not made from an empty build folder: the stage runs after two repair rounds that are the same in both, so a build from empty at 8 threads should give this layout, but that was not run.
+
+.. code-block:: text
+
+   Shift, extracted                 worst slack min 0.029
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   Shift hold repaired, extracted   worst slack min 0.053
+   SIGNOFF PASS batur_cal: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Results against runs 07 and 08
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``chan_cal`` run 07
+     - ``chan_cal`` run 09
+     - ``batur_cal`` run 08
+     - ``batur_cal`` run 10
+   * - Setup WNS, ``func`` slow / typ / fast (ns)
+     - +0.140 / +1.453 / +1.428
+     - +0.494 / +1.434 / +1.421
+     - +0.061 / +1.164 / +1.253
+     - +0.894 / +1.108 / +1.222
+   * - Hold WNS, ``func`` slow / typ / fast (ns)
+     - +0.441 / +0.259 / +0.148
+     - +0.393 / +0.221 / +0.121
+     - +0.259 / +0.159 / +0.079
+     - +0.246 / +0.165 / +0.093
+   * - Setup WNS, ``shift`` slow / typ / fast (ns)
+     - +10.643 / +12.868 / +14.138
+     - +11.791 / +13.430 / +14.358
+     - +9.562 / +12.168 / +13.659
+     - +10.505 / +12.688 / +13.949
+   * - Hold WNS, ``shift`` slow / typ / fast (ns)
+     - +0.441 / +0.259 / +0.130
+     - +0.385 / +0.213 / +0.114
+     - +0.133 / +0.048 / +0.015
+     - +0.210 / +0.092 / +0.027
+   * - Flat WNS, setup / hold, worst over modes and corners (ns)
+     - equal to sign-off in all twelve pairs
+     - equal to sign-off in all twelve pairs
+     - +0.061 / -0.065 (ring inputs, shift)
+     - +0.494 / +0.093 (both ``func``; shift hold +0.093)
+   * - CLK_S insertion; skew in a partition; across the block (slow)
+     - 1.756; 0.308
+     - 1.790; 0.245
+     - 3.721; 0.308; 0.663
+     - 3.771; 0.245; 0.780
+   * - DCLK insertion, skew (slow)
+     - 0.804, 0.083
+     - 0.679, 0.073
+     - 0.820 to 0.830, 0.085 to 0.086
+     - D3.771; 0.245; 0.780
+   * - Hold repair (share of cell area)
+     - 4.52%
+     - 3.73% (SRAM pins 1.45, scan 1.48, other 0.79, DCLK transfer 0)
+     - 1.81% of the top's own logic
+     - 2.44% (SRAM pins 0.60, scan 1.04, CLK_RING 0.11, other 0.69, DCLK transfer 0)
+   * - Utilization at placement, final
+     - 53.2%, 58.4%
+     - 53.2% (54.1% with the placer's buffers), 58.5%
+     - band 54.7%, 62.7%
+     - band 54.7% (56.7% with the placer's buffers), 62.4%
+   * - Static IR drop, VDD / VSS
+     - 0.100% / 0.088%
+     - 0.110% / 0.106%
+     - top 0.153%; summed 0.253% / 0.205%
+     - top 0.113% / 0.113%; summed 0.222% / 0.219%
+   * - Power on the workload
+     - 46.94 mW
+     - 48.76 mW
+     - 205.78 mW
+     - 212.64 mW
+   * - Die area (goal)
+     - 1,093,616 um2
+     - 1,093,616 um2 (at most 1,094,000)
+     - 5,314,220 um2
+     - 5,314,220 um2 (at most 5,315,000)
+   * - DRC, LVS, router
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+     - 0, clean, 0
+   * - Mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 28 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 99.3%, 97.1%
+     - 99.3%, 97.8%
+     - 98.8%, 97.0%
+     - 98.8%, 97.2%
+
+The scan shift runs found chains of 704, 654, 654 and 653 scan cells in the partition and 3,386, 3,086, 3,086 and 3,082 in the top, each equal to the netlist's count; the shift-exception proof covers 100 D pins in 2 false paths in the partition and 490 in 5 at the top.
+Flat ``func`` setup of the top reads the partition's own worst path (+0.494 ns at slow) and, on paths from the code ports into the partitions, up to 0.4 ns less than the top's sign-off, which reads the partition through its timing view; flat hold in ``shift`` reads more than sign-off, whose output-hold items have no flat counterpart at the same reference.
+
+What was not checked
+--------------------
+
+- Run 10 was not built from an empty build folder (above), and ``make signoff`` was not run end to end on it: the partition's checks are run 09's and the top's were run one by one.
+- The trial build (before commit c0cef1d) and the scratch copies used to try the second repair round and the shift stage are not records of their own; their figures are quoted above where they decided something.
