@@ -33,23 +33,6 @@ summary() {
   [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
 }
 
-# Run a check on a bad input: it must exit non-zero and print a FAIL line.
-expect_fail() {
-  local log
-  log=$(mktemp)
-  if "$@" >"$log" 2>&1; then
-    echo "the check passed on a bad input"
-    cat "$log"
-    rm -f "$log"
-    return 1
-  fi
-  cat "$log"
-  grep -q "FAIL" "$log"
-  local found=$?
-  rm -f "$log"
-  return $found
-}
-
 # Run a check on a bad input: it must exit non-zero and print the given line.
 expect_fail_with() {
   local wanted=$1
@@ -68,4 +51,9 @@ expect_fail_with() {
   [ $found -eq 0 ] || echo "the check failed without printing '$wanted'"
   rm -f "$log"
   return $found
+}
+
+# Run a check on a bad input: it must exit non-zero and print a FAIL line.
+expect_fail() {
+  expect_fail_with "FAIL" "$@"
 }
