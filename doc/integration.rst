@@ -1,48 +1,677 @@
 Integration notes
 =================
 
-These notes tell you how to connect, clock and test Batur-CAL in the receiver chip.
-Ports, links and registers are in the interface description; arithmetic and timing in the specification.
+Batur-CAL reaches the receiver chip as one hard block, ``batur_cal``.
+It holds four placements of the hardened channel partition ``chan_cal`` and the ten SRAMs of the design, two bin memories in each partition and the two tap stores of the engine in the top.
+These notes tell you how to place, clock, power and test it.
+The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
-Clocks
-------
+Figures that depend on the layout name the run they were measured on.
+The partition's figures come from run 09, which built both levels from an empty build folder with ``make signoff`` and ran the sign-off command and the project's own checks on them.
+The top's figures come from run 10, which took run 09's top through one more stage, a hold repair on the ``shift`` constraints, and ran the top's sign-off and own checks on the result.
+The top's layout in the hand-off is run 10's.
+Both levels give SIGNOFF PASS, the partition in run 09 and the top in run 10, and both also pass ``signoff run --release``.
+Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
-Drive CLK_S from the sample-clock distribution at 122.88 MHz, entering at the middle of the west edge of the top band.
-Forward each DCLK{n} with its channel's codes from the same source; it must rise 1.0 to 2.4 ns after CLK_S at the pins, with a duty cycle of 45 to 55%.
-Codes must be valid from 1.6 ns before to 1.6 ns after each DCLK falling edge at the pins.
-The serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` must be clocked by a clock that the chip balances to this block's CLK_S; the block leaves 3.6 ns of output delay to it.
-CLK_RING (25 MHz) is asynchronous to CLK_S.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/chan_cal/`` and ``build/handoff/batur_cal/``.
+Run ``make signoff`` first, because the hand-off resolves each level's constraints on sign-off's netlist and parasitics, which it reads from ``build/signoff/<level>/``.
+``make handoff`` builds each level through GDS (``make final-chan_cal``, ``make final-batur_cal``) and each level's abstract, Liberty and parasitics (``make views-chan_cal``, ``make views-batur_cal``) where they are missing.
+Before it writes anything, ``scripts/handoff.py`` checks that every source exists and is not empty, and that no view or sign-off file is older than its level's final database, and it stops with a ``FAIL`` line otherwise.
+It then writes ``build/handoff/MANIFEST.txt``, which lists every file with its level, size, SHA-256 and source, and the commit that it was built from with the state of the working tree.
+
+.. list-table:: Files of each level, in ``build/handoff/<level>/``
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Built by
+   * - ``<level>.gds``
+     - Layout. The top's GDS is merged with the partition's GDS and the kit's SRAM layouts, so it holds all four partitions and all ten SRAMs.
+     - ``make final-<level>``
+   * - ``<level>.lef``
+     - Abstract
+     - ``make views-<level>``
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - Timing model at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+     - ``make views-<level>``
+   * - ``<level>.v``
+     - Gate-level netlist without physical-only cells
+     - ``make final-<level>``
+   * - ``<level>_physical.v``
+     - Gate-level netlist with the physical-only cells (fill and antenna cells) and the supply connections, written from the final database
+     - ``make handoff``
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - Parasitics of the level's own nets, extracted from the routed layout with the kit's rules and scaled per corner as sign-off scales them
+     - ``make views-<level>``
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - Resolved constraints of the two signed-off modes, which stand alone (see below)
+     - ``make handoff``, through ``scripts/write_handoff_sdc.tcl``
+   * - ``<level>_func_source.sdc``, ``<level>_shift_source.sdc``
+     - Source constraints of the two modes, as the flow and sign-off read them from ``constraints/``
+     - ``make handoff``
+   * - ``<level>_capture_masks.txt``
+     - Scan flop D pins to mask in every capture pattern (see Scan)
+     - ``make handoff``, through ``scripts/capture_masks.py``
+
+``make signoff`` runs the sign-off command on both routed levels and then the project's own checks, as the verification plan describes in its section Own checks.
+It does not write the hand-off.
+
+The source constraints place each port budget against a clock's mean arrival through a procedure of the installed sign-off command, which picks the register whose clock pin is nearest that mean.
+The resolved files are written by OpenSTA (``write_sdc``) from a session on sign-off's netlist and parasitics at the typical corner, so they name that register's clock pin as the reference and source no other file.
+The corner only chooses the register, and the delay to it follows the corner that you time.
+The top's session holds the partition's netlist under each of ``u_chan0`` to ``u_chan3``, so the top's resolved ``shift`` file keeps the partition's own false paths on the partitions' pins, and the top's resolved files serve flat timing of the whole block.
+Use the resolved files unless your tools can run the sign-off command's procedures.
+
+To time the block flat, read the top's netlist and the partition's netlist, the top's SPEF, the partition's SPEF once under each of ``u_chan0`` to ``u_chan3``, and the top's resolved SDC of the mode.
+The SPEF names antenna diodes that the netlist without physical-only cells leaves out, so the reader warns about them, and only their pin load is lost.
+
+The partition's abstract
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off reads the partition's abstract, not its netlist.
+Its Liberty is written from the routed partition with the extracted parasitics, separately for each corner, so that each model keeps its own corner's delays.
+Each is written from the ``func`` constraints without the port driving cell, because the model would count that cell into every arc from an input.
+The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
+
+The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
+In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 09).
+Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
+Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
+The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
+
+Every timing figure of the top rests on this abstract.
+``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
+In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
+On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 09).
+At the top, flat timing finds its least ``func`` setup at the slow corner inside the partitions, on the bin memories' read paths, where it equals the partition's own sign-off figure.
+On the path with the top's least register setup, from ``ch2_code_a[23]`` into ``u_chan2``, flat timing reads +0.657 / +0.978 / +1.150 ns against +0.894 / +1.108 / +1.222 ns in sign-off, so sign-off through the abstract reads 0.237 ns, 0.130 ns and 0.072 ns more slack on that path.
+In ``shift`` flat timing reads 0.038 ns less setup than sign-off at the fast corner.
+Its hold equals sign-off's or is higher everywhere (run 10).
+
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (``chan_cal`` run 09, ``batur_cal`` run 10)
+   :header-rows: 1
+
+   * - Check
+     - ``chan_cal``, sign-off
+     - ``batur_cal``, sign-off
+     - ``batur_cal``, flat
+   * - ``func`` setup
+     - +0.494 / +1.434 / +1.421
+     - +0.894 / +1.108 / +1.222
+     - +0.494 / +0.978 / +1.150
+   * - ``func`` hold
+     - +0.393 / +0.221 / +0.121
+     - +0.246 / +0.165 / +0.093
+     - +0.246 / +0.165 / +0.093
+   * - ``shift`` setup
+     - +11.791 / +13.430 / +14.358
+     - +10.505 / +12.688 / +13.949
+     - +10.505 / +12.688 / +13.911
+   * - ``shift`` hold
+     - +0.385 / +0.213 / +0.114
+     - +0.210 / +0.092 / +0.027
+     - +0.246 / +0.165 / +0.093
+
+The sign-off figures take the least slack over the register, output and reset checks, so setup includes output setup and recovery and hold includes output hold.
+In ``shift`` the least setup slack of both levels is the recovery of ``rst_s_n`` under its 16 ns bound.
+The top's least ``shift`` hold, +0.027 ns at the fast corner, is the output hold of ``ring_out_valid``.
+The ring outputs are timed against CLK_RING in ``func`` and against SCAN_CLK in ``shift``, so the flow repairs their hold in a separate stage on the ``shift`` constraints after the functional repair.
+Flat timing places the port budgets against the mean SCAN_CLK arrival over the partitions' flops as well, so it reads more hold at those outputs.
+
+Outline, pins and layers
+------------------------
+
+The outline is frozen with the RTL (the specification, section Floorplan).
+The partition is 1807.405 x 605.075 um and the top die 1887.085 x 2816.10 um.
+Both outlines are set in the flow settings of their level (``DIE_AREA`` in ``flow/chan_cal/config.mk`` and ``flow/batur_cal/config.mk``), and the floorplan checks fail when the settings or the placed die differ from them.
+From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
+The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
+
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 10)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner
+     - Edge facing the band
+   * - ``u_chan0``
+     - R0
+     - 39.84, 11.34
+     - north
+   * - ``u_chan1``
+     - R0
+     - 39.84, 653.94
+     - north
+   * - ``u_chan2``
+     - MX
+     - 39.84, 1546.165
+     - south
+   * - ``u_chan3``
+     - MX
+     - 39.84, 2188.765
+     - south
+
+The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle.
+The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 10).
+
+Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
+Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
+
+.. list-table:: Utilization at global placement (``chan_cal`` run 09, ``batur_cal`` run 10), target 53% +/- 2%
+   :header-rows: 1
+
+   * - Area
+     - Without the placer's buffers (judged)
+     - With them
+   * - ``chan_cal`` core
+     - 53.2%
+     - 54.1%
+   * - ``batur_cal`` band
+     - 54.7%
+     - 56.7%
+
+Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
+Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
+
+.. list-table:: Top pins, by the y of their centres in um (run 10)
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins and y
+   * - Channel 0 codes
+     - west
+     - Metal3
+     - ``ch0_code_a`` 31.50 to 302.40, ``DCLK0`` 313.74, ``ch0_code_b`` 325.08 to 596.40
+   * - Channel 1 codes
+     - west
+     - Metal3
+     - ``ch1_code_a`` 674.10 to 945.00, ``DCLK1`` 956.34, ``ch1_code_b`` 967.68 to 1239.00
+   * - Sample clock, resets and ring
+     - west
+     - Metal3
+     - ``CLK_S`` 1278.90, ``rst_s_n`` 1285.62, ``CLK_RING`` 1292.34, ``rst_ring_n`` 1299.06, ``ring_in_valid`` 1305.78, ``ring_in_data`` 1312.50 to 1412.46, ``ring_out_valid`` 1419.18, ``ring_out_data`` 1425.90 to 1525.86
+   * - Channel 2 codes
+     - west
+     - Metal3
+     - ``ch2_code_a`` 1566.18 to 1837.08, ``DCLK2`` 1848.42, ``ch2_code_b`` 1859.76 to 2131.08
+   * - Channel 3 codes
+     - west
+     - Metal3
+     - ``ch3_code_a`` 2208.78 to 2479.68, ``DCLK3`` 2491.02, ``ch3_code_b`` 2502.36 to 2773.68
+   * - Channel 0 and 1 words
+     - east
+     - Metal3
+     - ``ch0_word`` 211.26 to 401.94, ``ch0_ovr`` 416.22, ``ch1_word`` 853.86 to 1044.54, ``ch1_ovr`` 1058.82
+   * - Scan
+     - east
+     - Metal3
+     - ``SCAN_CLK`` 1319.22, ``scan_mode`` 1335.60, ``scan_en`` 1352.40, ``scan_in`` 1369.20 to 1419.18, ``scan_out`` 1435.98 to 1485.96
+   * - Channel 2 and 3 words
+     - east
+     - Metal3
+     - ``ch2_word`` 1745.94 to 1936.62, ``ch2_ovr`` 1950.90, ``ch3_word`` 2388.54 to 2579.22, ``ch3_ovr`` 2593.50
+
+The partition's abstract is handed off as well.
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 09).
+The band-facing edge carries two groups on Metal4.
+``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
+
+The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
+TopMetal2 is left to the chip.
+Over the whole die the top's abstract obstructs Metal1 to TopMetal1, so the chip must route nothing on those layers over the block.
+At the south and north edges the top's supply shapes reach up to 0.63 um beyond the outline, and the top's abstract extends its obstruction of Metal1 to TopMetal1 that far past both edges (run 10).
+Keep the chip's own shapes on those layers 0.63 um clear of them.
+Neither abstract carries antenna data.
+A chip wire from one of the block's outputs to a chip gate is therefore judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
+
+Clocks and resets
+-----------------
+
+The periods are in the specification, section Clocks, resets and modes.
+The limits on insertion and skew, which the project's own clock check measures, are given in the verification plan, section Own checks.
+
+Sample clock
+~~~~~~~~~~~~
+
+Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
+The top's tree carries it into each partition, and one to three buffers before each partition's ``CLK_S`` pin bring the partition's flops closer to the top's own registers (run 10).
+
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 10)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - Insertion, latest sink
+     - 3.771
+     - 2.443
+     - 1.716
+     - 5.1
+   * - Mean arrival at the top's own registers
+     - 3.623
+     - 2.307
+     - 1.591
+     - 
+   * - Mean arrival at each partition's flops
+     - 3.126 to 3.472
+     - 2.012 to 2.202
+     - 1.378 to 1.493
+     - 
+   * - Skew in each partition
+     - 0.245
+     - 0.152
+     - 0.104
+     - 0.5
+   * - Skew across the block
+     - 0.780
+     - 0.517
+     - 0.409
+     - 0.8
+
+The words are timed against CLK_S at the mean arrival of the top's own registers.
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.623 ns (slow), 2.307 ns (typical) and 1.591 ns (fast) after the CLK_S edge at this block's pin (run 10).
+The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
+The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
+
+Data clocks and the transfer window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Forward each DCLK{n} with its channel's codes from the same source as CLK_S.
+At this block's pins DCLK{n} must rise 1.0 to 2.4 ns after CLK_S, with a duty cycle of 45 to 55%, at every corner.
+The falling edge, which captures the codes, then lies 4.662 to 6.876 ns after the CLK_S rise.
+The constraints define DCLK{n} at its nominal phase (rise at 1.7 ns, fall at 5.769 ns) and add the spread of the falling edge, 1.107 ns either way, as inter-clock uncertainty on the DCLK-fall to CLK_S paths only (the specification, section DCLK transfer).
+The phase is measured at the block's pins, so the chip's CLK_S distribution and its DCLK forwarding must keep it over process, voltage and temperature, not only at the source.
+
+Codes must be valid from 1.6 ns before to 1.6 ns after each DCLK falling edge at the pins (the specification, section Code inputs).
+The codes are timed against DCLK at the pin, so match the chip's delays of each channel's codes and its DCLK from the converter to the block.
+
+The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
+The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
+
+.. list-table:: DCLK insertion and the transfer window, in ns (run 10)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - DCLK insertion, latest sink, four channels
+     - 0.693 to 0.703
+     - 0.447 to 0.452
+     - 0.301 to 0.304
+     - 1.2
+   * - DCLK skew, four channels
+     - 0.075 to 0.076
+     - 0.056 to 0.057
+     - 0.037
+     - 0.5
+   * - ``L_S - L_D``, mean over each partition's transfer registers
+     - 2.514 to 2.859
+     - 1.626 to 1.815
+     - 1.122 to 1.237
+     - 
+   * - Window common to the four partitions
+     - 0.072 to 4.938
+     - -0.344 to 4.809
+     - -0.584 to 4.742
+     - 
+   * - Nearest window edge
+     - 2.079
+     - 1.979
+     - 1.712
+     - 
+
+The transfer therefore closes with at least 1.71 ns to spare at every corner (run 10).
+That spare is the block's timing margin, not extra range for the chip.
+The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
+
+Ring and scan clocks
+~~~~~~~~~~~~~~~~~~~~
+
+CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the band's west edge.
+SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
+The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
+
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 10)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - CLK_RING, ``func``
+     - 0.673
+     - 0.423
+     - 0.282
+   * - SCAN_CLK, ``shift``
+     - 4.389
+     - 2.744
+     - 1.841
 
 Resets
-------
+~~~~~~
 
 ``rst_s_n`` and ``rst_ring_n`` may be asserted at any time and in either order.
-After ``rst_s_n`` is released, the partitions clear their bins (512 cycles) and the engine writes nominal coefficients; words flow with nominal coefficients from the seventh CLK_S edge after the release.
+Both assert asynchronously and are released through synchronizers in their own domains, and each partition synchronizes ``rst_s_n`` itself.
+After ``rst_s_n`` is released, the partitions clear their bins (512 cycles) and the engine writes nominal coefficients.
+``ch{n}_word`` and ``ch{n}_ovr`` are 0 until the ninth CLK_S edge after the release and carry words with nominal coefficients from then on.
 A ring reset alone leaves calibration running with its last settings.
 
-Register ring
--------------
+Port budgets and timing exceptions
+----------------------------------
 
-Send one request frame and wait for its reply frame before the next.
-A reply with status ``RESET`` means that CLK_S was in reset during the access; repeat the access once ``RING_STATUS.clk_s_reset`` reads 0.
+Every input is timed as if driven by an ``sg13g2_buf_4``, and every output drives 10 fF.
+A heavier load from the chip adds to the output's delay and comes out of the chip's share of the budget.
+Delays against a clock's mean arrival use the top's own registers, as given under Clocks and resets.
+
+.. list-table:: Top port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``ch{n}_code_a``, ``ch{n}_code_b``
+     - DCLK{n} falling edge at the pin
+     - input delay 1.6 ns minimum and 6.538 ns maximum, so the codes are valid from 1.6 ns before to 1.6 ns after the edge
+   * - ``ch{n}_word``, ``ch{n}_ovr``
+     - CLK_S at the mean register arrival
+     - output delay 3.6 ns maximum, 0 ns minimum
+   * - ``ring_in_valid``, ``ring_in_data``
+     - CLK_RING at the mean register arrival
+     - input delay 16 ns maximum, 0 ns minimum
+   * - ``ring_out_valid``, ``ring_out_data``
+     - CLK_RING at the mean register arrival
+     - output delay 16 ns maximum, 0 ns minimum
+   * - ``scan_in``, ``scan_out``
+     - CLK_S at the mean register arrival
+     - 4.0 ns maximum, 0 ns minimum, half a period each side, so that no endpoint is left unconstrained
+   * - ``rst_s_n``, ``rst_ring_n``
+     - none
+     - at most 4.0 ns to the first synchronizer stages and to the partitions' ``rst_s_n`` pins
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - held at 0
+
+.. list-table:: Top port budgets in ``shift``
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``scan_in``, ``scan_out``
+     - SCAN_CLK at the mean register arrival
+     - input and output delay 16 ns maximum, 0 ns minimum
+   * - ``DCLK0`` to ``DCLK3``, ``ch{n}_code_a``, ``ch{n}_code_b``, ``ring_in_valid``, ``ring_in_data``
+     - SCAN_CLK at the mean register arrival
+     - input delay 16 ns maximum, 0 ns minimum
+   * - ``ch{n}_word``, ``ch{n}_ovr``, ``ring_out_valid``, ``ring_out_data``
+     - SCAN_CLK at the mean register arrival
+     - output delay 16 ns maximum, 0 ns minimum
+   * - ``rst_s_n``, ``rst_ring_n``
+     - none
+     - at most 16 ns to every reset pin, since ``scan_mode`` bypasses the synchronizers
+   * - ``scan_mode``, ``scan_en``
+     - none
+     - held at 1
+
+The partition's budgets are taken from the top's, with the top's share of each path taken out, and are derived in the specification, section Partition budgets.
+In ``func`` its code inputs keep the top's window against ``DCLK`` at the pin, ``word`` and ``ovr`` have 4.0 ns of output delay, and the link ports 3.5 ns of input and output delay (0.1 ns minimum on the link inputs), all against CLK_S at the mean register arrival.
+In ``shift`` every data port has 16 ns against SCAN_CLK, which the top's root mux puts on the partition's ``CLK_S`` pin.
+
+On the register ring, send one request frame and wait for its reply frame before the next.
+A reply with status ``RESET`` means that CLK_S was in reset during the access, so repeat the access once ``RING_STATUS.clk_s_reset`` reads 0.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception of both levels is listed here with its reason.
+There is no blanket false path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Constraint
+     - Reason
+   * - both, ``func``
+     - Inter-clock uncertainty from the DCLK falling edge to CLK_S of 1.357 ns for setup and 1.157 ns for hold
+     - The offset and duty ranges move the falling edge by up to 1.107 ns either way, which is added to the plain 0.25 ns and 0.05 ns.
+   * - top, ``func``
+     - Maximum delay of 8.0 ns from CLK_RING to CLK_S and from CLK_S to CLK_RING, clock latency ignored, with no hold check
+     - The clocks are asynchronous. The bridge's held request and reply fields must settle within one CLK_S period, the least time before the far side's synchronizer can select them.
+   * - both, ``func``
+     - Maximum delay of 4.0 ns from the resets, and at the top to each partition's ``rst_s_n`` pin, with no hold check
+     - Both resets are asynchronous and released through synchronizers, so only their arrival is bounded. The partitions synchronize ``rst_s_n`` themselves, so the top bounds its arrival at their pins.
+   * - both, ``func``
+     - ``scan_mode`` and ``scan_en`` held at 0
+     - Functional values of the test controls
+   * - both, ``shift``
+     - ``scan_mode`` and ``scan_en`` held at 1
+     - Selects the test clocks, bypasses the reset synchronizers and shifts every chain.
+   * - both, ``shift``
+     - Maximum delay of 16 ns from the resets, and at the top to each partition's ``rst_s_n`` pin, with no hold check
+     - In ``shift`` the resets bypass their synchronizers and reach every reset pin.
+   * - top, ``shift``
+     - False path from ``ring_in_valid`` and ``ring_in_data`` to the D pins of the ring node's registers
+     - The ring inputs reach only D pins of scan flops whose scan enable is held at 1, so those pins are not selected and have no real check against the test clock.
+   * - partition, ``shift`` (also top, ``shift``, in flat timing)
+     - False path from the code inputs to the capture registers' D pins
+     - The codes reach only those D pins, which ``scan_en`` deselects. Their hold against SCAN_CLK, about -1.15 ns at the slow corner, could not be repaired without breaking the functional input window. The top repeats the path for flat timing, because the partition's model hides those pins.
+   * - partition, ``shift`` (also top, ``shift``, in flat timing)
+     - False path from the capture registers to the transfer registers' D pins
+     - SCAN_CLK reaches both ends through trees that differ in insertion, and the transfer registers' D pins are deselected by ``scan_en``.
+   * - top, ``shift``
+     - False paths from the ring-side bridge registers to the CLK_S side's request synchronizer and request-field registers, and from the CLK_S side to the ring side's acknowledge and busy synchronizers and read-data registers
+     - The same reason as the DCLK transfer, between the CLK_RING and CLK_S trees.
+
+The kit's Liberty times a scan flop's D pin whatever its scan enable, which is why the ``shift`` false paths are needed at all (the specification, section Scan).
+In ``shift`` the tester may therefore hold ``ring_in_valid``, ``ring_in_data`` and the channel codes at any level.
+``CLK_S``, ``CLK_RING`` and ``DCLK0`` to ``DCLK3`` are deselected by the clock muxes in ``shift``, and the scan shift simulation runs them freely.
+``scripts/shift_exceptions.tcl`` proves every ``shift`` false path that ends on D pins, on the final netlist with the ``shift`` constraints.
+For each pin it checks that the cell is a scan flop whose Liberty function takes SCD when SCE is 1, and that case analysis holds its SCE at 1.
+It proves 100 D pins in 2 false paths in the partition and 490 D pins in 5 false paths at the top (run 10), and it fails when ``scan_en`` is held at 0.
+
+The clock-domain crossings are declared to sign-off with their schemes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Crossing
+     - Scheme
+   * - top
+     - Ring bridge request into CLK_S, acknowledge and busy back into CLK_RING
+     - Four-phase handshake, each line through a two-flop synchronizer
+   * - top
+     - Request fields (write flag, address, data) into the CLK_S side
+     - Qualified. The fields load only as the request rises from idle and hold until it is acknowledged.
+   * - top
+     - Reply data into the ring side
+     - Qualified. The data is loaded before acknowledge rises and held until the request falls.
+   * - top
+     - ``rst_ring_n``, and ``rst_s_n`` into the CLK_S and CLK_RING domains
+     - Reset, released through two-flop reset synchronizers
+   * - top
+     - ``rst_s_n`` to each partition's ``rst_s_n`` pin
+     - Synchronized inside the partition, which checks it as a reset crossing
+   * - partition
+     - ``rst_s_n``
+     - Reset, released through the partition's two-flop synchronizer
+   * - partition
+     - DCLK to CLK_S
+     - Related clocks from one source at a fixed phase range, timed as a synchronous path with the spread as uncertainty
 
 Power
 -----
 
-The partitions take VDD and VSS on TopMetal1 from the top, and the top takes them from the chip's TopMetal2 grid.
-The block's static IR drop stays within 3% of the supply when the chip grid delivers the supply at the top's TopMetal1 straps.
+The block has one supply pair, VDD and VSS.
+Each partition has Metal1 rails and TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which are also its supply pins, and Metal5 straps over its two SRAMs that cross their Metal4 supply pins.
+The top's TopMetal1 straps keep the partitions' pitch, and short TopMetal1 pieces join them to the partitions' supply pins at both ends of every partition.
+It obstructs TopMetal1 over the partitions, so no top net crosses one.
+The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
-Test
+The top's supply pins run north-south on TopMetal1.
+Each pin also holds the ends of its net's Metal1 rails at the west die edge, 0.16 um deep and one every second row, 373 shapes per net (run 10).
+Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
+Short pieces of the same straps cross the two plain channels and the south and north margins.
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 10).
+Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
+
+The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
+``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
+The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
+
+.. list-table:: Static IR drop at 1.20 V on the workload (``chan_cal`` run 09, ``batur_cal`` run 10)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share
+   * - ``chan_cal``
+     - 1.31 mV, 0.110%
+     - 1.27 mV, 0.106%
+     - 2%
+   * - ``batur_cal``, own grid
+     - 1.35 mV, 0.113%
+     - 1.35 mV, 0.113%
+     - 1%
+   * - Sum
+     - 2.67 mV, 0.222%
+     - 2.62 mV, 0.219%
+     - 3%
+
+On the testbench's workload the block takes 212.64 mW at the typical corner, which is 177.2 mA from 1.20 V (run 10).
+Each partition takes 48.76 mW, or 40.6 mA (run 09), and the top counts each partition at that figure.
+
+Scan
 ----
 
-In shift, hold ``scan_mode`` and ``scan_en`` at 1 and clock SCAN_CLK at up to 25 MHz.
+In ``shift`` hold ``scan_mode`` and ``scan_en`` at 1, keep ``rst_s_n`` and ``rst_ring_n`` high, and clock SCAN_CLK at up to 25 MHz (40 ns).
 The CLK_S root mux then selects SCAN_CLK, and the DCLK and CLK_RING trees take their clocks from the CLK_S side, so every flop shifts on the rising edge of one clock.
+The outputs toggle while the chains shift, so the chip must ignore them in ``shift``.
+
+There are four chains.
+Chain ``i`` runs from ``scan_in[i]`` through chain ``i`` of ``u_chan0``, ``u_chan1``, ``u_chan2`` and ``u_chan3`` in that order, then through the top's own segment, to ``scan_out[i]``.
+Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchronizer's first stage.
+Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
+Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
+
+.. list-table:: Scan cells per chain (``chan_cal`` run 09, ``batur_cal`` run 10)
+   :header-rows: 1
+
+   * - Chain
+     - Each partition
+     - Top's own segment
+     - Whole chain
+   * - 0
+     - 704
+     - 570
+     - 3,386
+   * - 1
+     - 654
+     - 470
+     - 3,086
+   * - 2
+     - 654
+     - 470
+     - 3,086
+   * - 3
+     - 653
+     - 470
+     - 3,082
+
+A full load of the longest chain takes 3,386 SCAN_CLK cycles, 135.4 us at 40 ns (run 10).
+The scan ports have 16 ns of input and output delay against SCAN_CLK.
+In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 09).
+The top's have +14.774 ns and +0.093 ns, and its least output hold is +0.027 ns at the fast corner, on ``ring_out_valid`` (run 10).
+The scan shift simulation of the final netlists finds every chain at its netlist length.
+It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
+
+The bins and the tap stores have no scan access, and ATPG must treat the SRAMs as black boxes.
+
+Capture
+~~~~~~~
 
 Capture is not a signed-off mode.
 One SCAN_CLK pulse reaches every tree through the clock muxes, so you cannot pulse one tree alone.
-In every capture pattern, mask these endpoints, whose launch and capture clocks differ by up to about 2.5 ns in test:
+In test, some scan flops capture data launched from another clock tree, whose insertion differs from their own by up to about 2.5 ns.
+Mask these endpoints in every capture pattern.
+``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-- the transfer registers of each partition (first CLK_S stage after the DCLK capture registers);
-- the CLK_S-side registers of the ring bridge that take the request fields, and the ring-side registers that take the read data.
+.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 09 for ``chan_cal`` and run 10 for ``batur_cal``)
+   :header-rows: 1
 
-The bins and tap stores have no scan access; ATPG treats the SRAMs as black boxes.
+   * - Class
+     - Endpoints
+     - Count in ``batur_cal``
+   * - ``partition_transfer``
+     - Transfer registers of each partition, the first CLK_S stage after the DCLK capture registers
+     - 200 (50 a partition)
+   * - ``bridge_request``
+     - CLK_S-side bridge registers that take the request fields, and the request synchronizer's first stage
+     - 16
+   * - ``bridge_reply``
+     - Ring-side bridge registers that take the read data, and the acknowledge and busy synchronizers' first stages
+     - 18
+
+The partition's own file holds its 50 transfer registers.
+
+Hold-repair area
+----------------
+
+Hold-repair cells may take at most 8% of the cell area in each partition and in the top's own logic (the verification plan, section Own checks).
+``scripts/hold_repair_area.tcl`` measures it on the routed database.
+It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
+At the top it counts only the top's own cells, so the partitions are counted in their own run.
+
+.. list-table:: Hold-repair area by cause (``chan_cal`` run 09, ``batur_cal`` run 10)
+   :header-rows: 1
+
+   * - Cause
+     - ``chan_cal``
+     - ``batur_cal``, own logic
+   * - DCLK transfer
+     - 0 cells, 0.00%
+     - 0 cells, 0.00%
+   * - SRAM pins
+     - 292 cells, 4,768.2 um2, 1.45%
+     - 89 cells, 1,453.3 um2, 0.60%
+   * - Scan
+     - 298 cells, 4,866.2 um2, 1.48%
+     - 155 cells, 2,523.8 um2, 1.04%
+   * - CLK_RING
+     - 
+     - 16 cells, 261.3 um2, 0.11%
+   * - Other
+     - 159 cells, 2,596.4 um2, 0.79%
+     - 102 cells, 1,665.6 um2, 0.69%
+   * - Total
+     - 749 cells, 12,230.9 of 328,293.9 um2, 3.73%
+     - 362 cells, 5,904.1 of 242,171.6 um2, 2.44%
+
+Estimates and open items
+------------------------
+
+These figures are estimates:
+
+- Every timing figure of the top's sign-off rests on the partition's abstract. On the code inputs flat timing of both netlists reads up to 0.237 ns less ``func`` setup than the top's sign-off, at the slow corner (run 10).
+- The power and current rest on the typical corner only, on the workload's activity and on the kit's typical SRAM models, and the top counts each partition at its own run's power.
+- The IR drops rest on that power. The partition's analysis takes its TopMetal1 pins as ideal supply, and the top sees each partition as its abstract, so the drop along a partition's TopMetal1 straps, which the top feeds only at the partition's edges, is in neither figure.
+- The kit has no SRAM timing view at -40 C, so the fast corner uses its -55 C view.
+
+These items are open:
+
+- Run 10 was not made from an empty build folder, and ``make signoff`` did not run end to end on it. The partition's checks are run 09's, and the top's sign-off and own checks were run one by one on run 10's layout.
+- Capture is not signed off, and the masks are the only provision for it.
+- The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
+- Neither abstract carries antenna data.
+- The reference model's one-half gain test misses its 1 LSB bar, as the verification plan describes in its section Reference model.

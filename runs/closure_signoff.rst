@@ -164,3 +164,43 @@ What was not checked
 
 - Run 10 was not built from an empty build folder (above), and ``make signoff`` was not run end to end on it: the partition's checks are run 09's and the top's were run one by one.
 - The trial build (before commit c0cef1d) and the scratch copies used to try the second repair round and the shift stage are not records of their own; their figures are quoted above where they decided something.
+
+Hand-off (run 09 partition, run 10 top)
+---------------------------------------
+
+``make handoff`` on those layouts (1.7 minutes): ``HANDOFF PASS: 30 files of 2 levels, commit 69c6f86 (dirty)``; the tree was dirty only in runs/signoff.csv, which the record had just written.
+The capture masks count 50 partition transfer registers in ``chan_cal`` and 234 endpoints in ``batur_cal`` (200 partition transfer, 16 bridge request, 18 bridge reply).
+The manifest (level, file, bytes, the first 16 digits of its sha256):
+
+.. code-block:: text
+
+   chan_cal  chan_cal/chan_cal.gds                   26428502 bcd894121391e6e2
+   chan_cal  chan_cal/chan_cal.lef                      27774 5ef7e9d07729a849
+   chan_cal  chan_cal/chan_cal_slow.lib                104773 0d4aa9996bd76c51
+   chan_cal  chan_cal/chan_cal_typ.lib                 104774 0e4269dbcb545606
+   chan_cal  chan_cal/chan_cal_fast.lib                104775 667029c73aa5d083
+   chan_cal  chan_cal/chan_cal.v                      2263451 38d2f96b45b3b413
+   chan_cal  chan_cal/chan_cal_slow.spef             19042838 7bf515fc6c70a594
+   chan_cal  chan_cal/chan_cal_typ.spef              19042837 cf14e953af5d22fe
+   chan_cal  chan_cal/chan_cal_fast.spef             19042838 31cd080f4b3cb475
+   chan_cal  chan_cal/chan_cal_func_source.sdc           3218 13303e9447ff1b64
+   chan_cal  chan_cal/chan_cal_shift_source.sdc          2647 d81dfd79e53d9aca
+   chan_cal  chan_cal/chan_cal_func.sdc                 53482 b1188328cbf644f3
+   chan_cal  chan_cal/chan_cal_shift.sdc                73196 ba54a731a8fbabe6
+   chan_cal  chan_cal/chan_cal_physical.v             9733153 7751cbb76087980a
+   chan_cal  chan_cal/chan_cal_capture_masks.txt         5276 93acbee5a80871e5
+   batur_cal batur_cal/batur_cal.gds                 51982138 11b342954492520d
+   batur_cal batur_cal/batur_cal.lef                    93319 e577a9fec48f5caf
+   batur_cal batur_cal/batur_cal_slow.lib              215654 1d96f4e5db1616de
+   batur_cal batur_cal/batur_cal_typ.lib               215652 8c1fd407c5c96750
+   batur_cal batur_cal/batur_cal_fast.lib              215653 e76f33dbbc85cbd5
+   batur_cal batur_cal/batur_cal.v                    1712049 48926ed19bf77e79
+   batur_cal batur_cal/batur_cal_slow.spef           17092930 e1c553ed1cc21be8
+   batur_cal batur_cal/batur_cal_typ.spef            17092929 d9e21db17f1273bb
+   batur_cal batur_cal/batur_cal_fast.spef           17092930 2f6f303cd77f9558
+   batur_cal batur_cal/batur_cal_func_source.sdc         4215 22117df4d381fe79
+   batur_cal batur_cal/batur_cal_shift_source.sdc        3990 b4fc6755596d3154
+   batur_cal batur_cal/batur_cal_func.sdc              119854 71fae035a30b2472
+   batur_cal batur_cal/batur_cal_shift.sdc             221287 4b097e098e590d2a
+   batur_cal batur_cal/batur_cal_physical.v          10417474 27c47766ee1f611d
+   batur_cal batur_cal/batur_cal_capture_masks.txt      31863 49adced7ff942ea3
