@@ -159,6 +159,16 @@ Results against runs 07 and 08
 The scan shift runs found chains of 704, 654, 654 and 653 scan cells in the partition and 3,386, 3,086, 3,086 and 3,082 in the top, each equal to the netlist's count; the shift-exception proof covers 100 D pins in 2 false paths in the partition and 490 in 5 at the top.
 Flat ``func`` setup of the top reads the partition's own worst path (+0.494 ns at slow) and, on paths from the code ports into the partitions, up to 0.4 ns less than the top's sign-off, which reads the partition through its timing view; flat hold in ``shift`` reads more than sign-off, whose output-hold items have no flat counterpart at the same reference.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on the same layouts, each with its own ``--out``, after the record was written (the partition's during the top's run 10 sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+
 What was not checked
 --------------------
 

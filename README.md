@@ -6,36 +6,43 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 
 ![batur_cal routed](runs/batur_cal_routed.png)
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for the partition `chan_cal` (run 07, layout of the tree of commit cef8ae4) and for the top `batur_cal` (run 08, layout of the tree that adds the partition clock-pin delay to commit 872ef1f); runs/top_signoff.rst describes both runs and runs/signoff.csv holds the recorded figures.
-Every target of the project's own checks is met on those layouts.
+Both levels are signed off with **SIGNOFF PASS** from the machine's `signoff` command, and with `--release` (release 1.0, below).
+The partition's figures come from run 09, one `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of commit c580e2c with an empty build folder (136 minutes, build included).
+In that run the top missed one sign-off item by 0.002 ns (output hold of `ring_out_data` in `shift`, fast corner) and the utilization script counted the timing-driven placer's buffers; commit 69c6f86 adds a shift-mode hold repair stage to the top's flow, and the top's figures come from run 10: that stage on run 09's top, then `signoff run --record` and each own top check of scripts/signoff_all.sh at commit 69c6f86.
+runs/closure_signoff.rst records both runs; runs/signoff.csv holds the recorded figures.
 
-The RTL is frozen at commit 3ab1ca3.
+The RTL is frozen at commit 3ab1ca3, and both outlines are frozen in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
-At freeze the partition is 1807.4 x 605.1 um at 53.2% utilization at global placement, and the top die is 1887.09 x 2816.10 um with its band at 54.7% at global placement.
+
+## Release 1.0
+
+Release 1.0 is the tree of the commit that adds this section; its layouts are those of runs 09 (partition) and 10 (top).
+`signoff run signoff/chan_cal.toml --release` and `signoff run signoff/batur_cal.toml --release` both end in SIGNOFF PASS on them.
+`make handoff` writes every view of both levels and build/handoff/MANIFEST.txt; doc/integration.rst is the integrator's guide.
 
 ## Targets and results
 
-Partition figures come from run 07 (`make signoff SIGNOFF_ARGS=--record` on the tree of commit cef8ae4) and top figures from run 08 (`signoff run signoff/batur_cal.toml --record` and each own top check of scripts/signoff_all.sh, run one by one on the same layout): sign-off items from the machine's `signoff`, clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
-CI figures come from `.ci/run` on a clean clone of commit 7fa409a with an empty HOME (9 passed, 0 failed, 14.6 minutes).
+Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit a5523ba: 9 passed, 0 failed, 15.7 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Words per cycle, per channel | at least 1.0 | 1.0 | bench `workload` (sign-off `bench`) |
+| Words per cycle, per channel | at least 1.0 | 1.0 | bench `workload` |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 | bench `workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 29 of 30, 19 of 20; `batur_cal` 93.3%, 85.0% | run 07 |
-| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.1%; `batur_cal` 98.8%, 97.0% | run 07, CI |
-| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs | run 07 |
-| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.140 ns; `batur_cal` +0.061 ns (both slow, `func`) | runs 07, 08 |
-| Hold, every corner | no negative slack | `chan_cal` +0.130 ns; `batur_cal` +0.015 ns (both fast, `shift`) | runs 07, 08 |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.52% (SRAM pins 1.46%, scan 2.23%, other 0.84%, DCLK transfer 0); top's own logic 1.81% (SRAM pins 0.67%, scan 0.97%, CLK_RING 0.01%, other 0.16%) | scripts/hold_repair_area.tcl |
-| CLK_S insertion | at most 5.1 ns | 3.721 ns at the slow corner (partition alone 1.756 ns) | scripts/timing_run.py clocks |
-| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.308 ns in each partition; across the block 0.663 ns (slow), 0.388 ns (typ), 0.280 ns (fast) | scripts/timing_run.py clocks |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.820 to 0.830 ns, skew 0.085 to 0.086 ns (slow, at the top); transfer L_S - L_D 2.494 to 2.791 ns, in windows of about 0.08 to 4.94 ns | scripts/timing_run.py clocks |
-| Partition outline | 3:1, long side east-west, 53% | 1807.4 x 605.1 um, 53.2% at global placement, 58.4% final | scripts/utilization.tcl |
-| Top band and channels | 53% in the band; plain channels at most 40 um | band 54.7% at placement, 62.7% final; plain channels 37.52 um, side channels 39.84 um | scripts/utilization.tcl |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.100%, VSS 0.088%; top 0.153%; summed VDD 0.253%, VSS 0.205% | scripts/ir_split.py |
-| Power on the workload | reported | `chan_cal` 46.94 mW; `batur_cal` 205.78 mW | runs 07, 08 |
-| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations | runs 07, 08 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 19 of 20; `batur_cal` 29 of 30, 18 of 20 | runs 09, 10 |
+| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.8%, 97.2% | runs 09, 10 |
+| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs | run 09 |
+| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.894 ns (both slow, `func`) | runs 09, 10 |
+| Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.027 ns (fast, `shift`) | runs 09, 10 |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 2.44% (SRAM pins 0.60%, scan 1.04%, CLK_RING 0.11%, other 0.69%, DCLK transfer 0) | runs 09, 10 |
+| CLK_S insertion | at most 5.1 ns | 3.771 ns at the slow corner (partition alone 1.790 ns) | run 10 |
+| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.245 ns in each partition; across the block 0.780 ns (slow), 0.517 ns (typ), 0.409 ns (fast) | run 10 |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.693 to 0.703 ns, skew 0.075 to 0.076 ns (slow, at the top); transfer L_S - L_D 2.514 to 2.859 ns, in windows of about 0.07 to 4.94 ns | run 10 |
+| Partition outline | 3:1, long side east-west, 53% | 1807.405 x 605.075 um; 53.2% at global placement (54.1% with the placer's buffers), 58.5% final | run 09 |
+| Top band and channels | 53% in the band; plain channels at most 40 um | band 54.7% at placement (56.7% with the placer's buffers), 62.4% final; plain channels 37.52 um, side channels 39.84 um | run 10 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.110%, VSS 0.106%; top VDD 0.113%, VSS 0.113%; summed VDD 0.222%, VSS 0.219% | runs 09, 10 |
+| Power on the workload | reported | `chan_cal` 48.76 mW; `batur_cal` 212.64 mW | runs 09, 10 |
+| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations | runs 09, 10 |
 
 ## What is closed and what is open
 
@@ -43,19 +50,16 @@ Closed:
 
 - Specification, interface description, review table, integration notes and verification plan (doc/).
 - Reference model with its tests (model/, tests/model).
-- Top-level testbench with eleven runs, passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
-- Both levels signed off, recorded in runs/signoff.csv, with the hand-off views (`make handoff`).
-- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, and the proof of the shift-mode false paths), each seen to fail on a bad input, run from `make signoff`.
-- Coverage in CI beside the bench and mutants.
-- RTL freeze, at commit 3ab1ca3.
+- Top-level testbench with twelve runs (one in test mode), passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
+- Both levels signed off and released (`--release`), recorded in runs/signoff.csv, with the hand-off views, capture masks and manifest (`make handoff`).
+- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, and the proof of the shift-mode false paths), each seen to fail on a bad input, run from `make signoff`; flat timing fails on any negative slack, and its bad input includes a netlist that really misses.
+- RTL freeze at commit 3ab1ca3, and the outline frozen in the flow settings and held by the floorplan checks.
 
 Open:
 
-- **Flat timing of the top in `shift`** reads hold misses of up to -0.065 ns (fast) from `ring_in_data` to the ring node's registers, where sign-off reads +0.015 ns at worst. The port budgets count from the mean SCAN_CLK arrival, which in the flat session includes the partitions' flops. Sign-off's figure is the one signed off; this one is listed as a weakness of the budget's reference.
-- `make signoff` was run end to end on run 07's layouts (65.5 minutes; it failed only the across-block skew, fixed in run 08). On run 08's top the command and each own check were run one by one, not through `make signoff`.
-- Surviving mutants: `chan_cal` the DCLK mux test input stuck at 1 and a condition of the block control's held stage; `batur_cal` the drain buffer's unreset data, the DCLK mux test input, the ring bridge's request-data load condition, the monitor's valid and the arbiter's found. None has a better test yet.
+- One `make signoff` from an empty build folder has not yet run on the final tree: run 09 (commit c580e2c) ended with 24 own steps passed and 2 failed (the top's sign-off, by 0.002 ns of output hold in `shift`, and the band utilization read with the placer's buffers); the fixes (commits a5523ba and 69c6f86) were run on run 09's layouts as run 10, not from empty.
+- Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the engine's `found` load condition); the verification plan gives the reason for each.
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
-- The locked planned sizes are twice the specification's estimates (signoff/pending `lock_planned_cells`).
 
 ## Using the repository
 
@@ -69,7 +73,7 @@ It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
 
 The sign-off command, which takes both levels to GDS first if they are not built:
 
-    make signoff
+    make NUM_CORES=8 signoff SIGNOFF_ARGS=--record
 
 It runs `signoff run` on `chan_cal` and then on `batur_cal`, each level's own checks (scan shift through every chain, hold-repair area by cause, utilization and channels, IR drop against each level's share, flat timing across the hierarchy, clock insertion and skew, the proof of the shift-mode false paths), the four-state reset run, and every own check once more on a bad input, where it must fail (scripts/signoff_all.sh, described in the verification plan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
@@ -82,7 +86,7 @@ Other targets:
 | `make synth-chan_cal`, `make place-chan_cal`, `make final-chan_cal` | the partition through synthesis, placement or GDS, in build/flow/chan_cal |
 | `make views-chan_cal` | the partition's LEF, and Liberty and SPEF for each corner, one corner per session, from the routed partition (`CHAN_VIEW_SOURCE=3_place` for placed views) |
 | `make place-batur_cal`, `make final-batur_cal` | the top on the partition's views |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and the SDC of each mode for both levels, in build/handoff |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty and SPEF per corner, netlists with and without physical-only cells, resolved and source SDC of each mode, and the capture masks of both levels, with build/handoff/MANIFEST.txt |
 | `make check-floorplan` | the floorplan and scan targets of both placed levels |
 | `make images` | the layout pictures |
 | `make test-model` | the model tests |
@@ -91,7 +95,7 @@ Other targets:
 |---|---|
 | doc/ | specification, interface, integration notes, review table, verification plan |
 | rtl/ | SystemVerilog, with kit cells and SRAMs behind wrappers in rtl/lib |
-| tb/ | top-level testbench |
+| tb/ | top-level testbench, scan-shift and four-state benches |
 | model/ | Python reference model and vector generator |
 | tests/ | model tests, and vectors written by the generator in tests/cases |
 | constraints/ | SDC by level and mode |
