@@ -23,7 +23,7 @@ Release 1.0 is the tree of the commit that adds this section; its layouts are th
 ## Targets and results
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
-CI figures come from `.ci/run` on a clean clone with an empty HOME (commit a5523ba: 9 passed, 0 failed, 15.7 minutes).
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 0beeee1, whose code and flow equal the release tree's: 9 passed, 0 failed, 14.0 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
