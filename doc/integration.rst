@@ -7,10 +7,9 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-The partition's figures come from run 09, which built both levels from an empty build folder with ``make signoff`` and ran the sign-off command and the project's own checks on them.
-The top's figures come from run 10, which took run 09's top through one more stage, a hold repair on the ``shift`` constraints, and ran the top's sign-off and own checks on the result.
-The top's layout in the hand-off is run 10's.
-Both levels give SIGNOFF PASS, the partition in run 09 and the top in run 10, and both also pass ``signoff run --release``.
+They come from run 11, one ``make signoff`` from a clean checkout of commit 0353512 with an empty build folder, which built both levels to GDS and ran the sign-off command and the project's own checks on them.
+Both levels give SIGNOFF PASS in it, and both also pass ``signoff run --release``; the hand-off is run 11's.
+Run 11's layouts are those of runs 09 (partition) and 10 (top), on which release 1.0 was first signed off: KLayout's ``strmcmp`` finds no difference in either GDS, and the netlists, LEF and Liberty views are the same byte for byte.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -77,7 +76,7 @@ Each is written from the ``func`` constraints without the port driving cell, bec
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 09).
+In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 11).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -85,13 +84,13 @@ The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries n
 Every timing figure of the top rests on this abstract.
 ``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
 In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
-On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 09).
+On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 11).
 At the top, flat timing finds its least ``func`` setup at the slow corner inside the partitions, on the bin memories' read paths, where it equals the partition's own sign-off figure.
 On the path with the top's least register setup, from ``ch2_code_a[23]`` into ``u_chan2``, flat timing reads +0.657 / +0.978 / +1.150 ns against +0.894 / +1.108 / +1.222 ns in sign-off, so sign-off through the abstract reads 0.237 ns, 0.130 ns and 0.072 ns more slack on that path.
 In ``shift`` flat timing reads 0.038 ns less setup than sign-off at the fast corner.
-Its hold equals sign-off's or is higher everywhere (run 10).
+Its hold equals sign-off's or is higher everywhere (run 11).
 
-.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (``chan_cal`` run 09, ``batur_cal`` run 10)
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 11)
    :header-rows: 1
 
    * - Check
@@ -130,7 +129,7 @@ Both outlines are set in the flow settings of their level (``DIE_AREA`` in ``flo
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 10)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 11)
    :header-rows: 1
 
    * - Instance
@@ -155,12 +154,12 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - south
 
 The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle.
-The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 10).
+The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 11).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
 
-.. list-table:: Utilization at global placement (``chan_cal`` run 09, ``batur_cal`` run 10), target 53% +/- 2%
+.. list-table:: Utilization at global placement (run 11), target 53% +/- 2%
    :header-rows: 1
 
    * - Area
@@ -176,7 +175,7 @@ Utilization at global placement is judged without those buffers, as it was at th
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 10)
+.. list-table:: Top pins, by the y of their centres in um (run 11)
    :header-rows: 1
 
    * - Interface
@@ -217,14 +216,14 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
      - ``ch2_word`` 1745.94 to 1936.62, ``ch2_ovr`` 1950.90, ``ch3_word`` 2388.54 to 2579.22, ``ch3_ovr`` 2593.50
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 09).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 11).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
 The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
 TopMetal2 is left to the chip.
 Over the whole die the top's abstract obstructs Metal1 to TopMetal1, so the chip must route nothing on those layers over the block.
-At the south and north edges the top's supply shapes reach up to 0.63 um beyond the outline, and the top's abstract extends its obstruction of Metal1 to TopMetal1 that far past both edges (run 10).
+At the south and north edges the top's supply shapes reach up to 0.63 um beyond the outline, and the top's abstract extends its obstruction of Metal1 to TopMetal1 that far past both edges (run 11).
 Keep the chip's own shapes on those layers 0.63 um clear of them.
 Neither abstract carries antenna data.
 A chip wire from one of the block's outputs to a chip gate is therefore judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
@@ -239,9 +238,9 @@ Sample clock
 ~~~~~~~~~~~~
 
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
-The top's tree carries it into each partition, and one to three buffers before each partition's ``CLK_S`` pin bring the partition's flops closer to the top's own registers (run 10).
+The top's tree carries it into each partition, and one to three buffers before each partition's ``CLK_S`` pin bring the partition's flops closer to the top's own registers (run 11).
 
-.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 10)
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 11)
    :header-rows: 1
 
    * - Figure
@@ -276,7 +275,7 @@ The top's tree carries it into each partition, and one to three buffers before e
      - 0.8
 
 The words are timed against CLK_S at the mean arrival of the top's own registers.
-Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.623 ns (slow), 2.307 ns (typical) and 1.591 ns (fast) after the CLK_S edge at this block's pin (run 10).
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.623 ns (slow), 2.307 ns (typical) and 1.591 ns (fast) after the CLK_S edge at this block's pin (run 11).
 The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
 The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
 
@@ -295,7 +294,7 @@ The codes are timed against DCLK at the pin, so match the chip's delays of each 
 The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
 The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
 
-.. list-table:: DCLK insertion and the transfer window, in ns (run 10)
+.. list-table:: DCLK insertion and the transfer window, in ns (run 11)
    :header-rows: 1
 
    * - Figure
@@ -329,7 +328,7 @@ The window is found from each transfer register's own slacks, so it already hold
      - 1.712
      - 
 
-The transfer therefore closes with at least 1.71 ns to spare at every corner (run 10).
+The transfer therefore closes with at least 1.71 ns to spare at every corner (run 11).
 That spare is the block's timing margin, not extra range for the chip.
 The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
 
@@ -340,7 +339,7 @@ CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the ba
 SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
 The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
 
-.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 10)
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 11)
    :header-rows: 1
 
    * - Clock
@@ -477,7 +476,7 @@ In ``shift`` the tester may therefore hold ``ring_in_valid``, ``ring_in_data`` a
 ``CLK_S``, ``CLK_RING`` and ``DCLK0`` to ``DCLK3`` are deselected by the clock muxes in ``shift``, and the scan shift simulation runs them freely.
 ``scripts/shift_exceptions.tcl`` proves every ``shift`` false path that ends on D pins, on the final netlist with the ``shift`` constraints.
 For each pin it checks that the cell is a scan flop whose Liberty function takes SCD when SCE is 1, and that case analysis holds its SCE at 1.
-It proves 100 D pins in 2 false paths in the partition and 490 D pins in 5 false paths at the top (run 10), and it fails when ``scan_en`` is held at 0.
+It proves 100 D pins in 2 false paths in the partition and 490 D pins in 5 false paths at the top (run 11), and it fails when ``scan_en`` is held at 0.
 
 The clock-domain crossings are declared to sign-off with their schemes.
 
@@ -519,17 +518,17 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-Each pin also holds the ends of its net's Metal1 rails at the west die edge, 0.16 um deep and one every second row, 373 shapes per net (run 10).
+Each pin also holds the ends of its net's Metal1 rails at the west die edge, 0.16 um deep and one every second row, 373 shapes per net (run 11).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 10).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 11).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
 ``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
 The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
 
-.. list-table:: Static IR drop at 1.20 V on the workload (``chan_cal`` run 09, ``batur_cal`` run 10)
+.. list-table:: Static IR drop at 1.20 V on the workload (run 11)
    :header-rows: 1
 
    * - Level
@@ -549,8 +548,8 @@ The chip's own drop down to the top's TopMetal1 pins is not part of these figure
      - 2.62 mV, 0.219%
      - 3%
 
-On the testbench's workload the block takes 212.64 mW at the typical corner, which is 177.2 mA from 1.20 V (run 10).
-Each partition takes 48.76 mW, or 40.6 mA (run 09), and the top counts each partition at that figure.
+On the testbench's workload the block takes 212.64 mW at the typical corner, which is 177.2 mA from 1.20 V (run 11).
+Each partition takes 48.76 mW, or 40.6 mA (run 11), and the top counts each partition at that figure.
 
 Scan
 ----
@@ -565,7 +564,7 @@ Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchron
 Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
 Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
 
-.. list-table:: Scan cells per chain (``chan_cal`` run 09, ``batur_cal`` run 10)
+.. list-table:: Scan cells per chain (run 11)
    :header-rows: 1
 
    * - Chain
@@ -589,10 +588,10 @@ Each partition has one such segment (its 50 DCLK-tree capture registers) and the
      - 470
      - 3,082
 
-A full load of the longest chain takes 3,386 SCAN_CLK cycles, 135.4 us at 40 ns (run 10).
+A full load of the longest chain takes 3,386 SCAN_CLK cycles, 135.4 us at 40 ns (run 11).
 The scan ports have 16 ns of input and output delay against SCAN_CLK.
-In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 09).
-The top's have +14.774 ns and +0.093 ns, and its least output hold is +0.027 ns at the fast corner, on ``ring_out_valid`` (run 10).
+In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 11).
+The top's have +14.774 ns and +0.093 ns, and its least output hold is +0.027 ns at the fast corner, on ``ring_out_valid`` (run 11).
 The scan shift simulation of the final netlists finds every chain at its netlist length.
 It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
 
@@ -607,7 +606,7 @@ In test, some scan flops capture data launched from another clock tree, whose in
 Mask these endpoints in every capture pattern.
 ``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 09 for ``chan_cal`` and run 10 for ``batur_cal``)
+.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 11)
    :header-rows: 1
 
    * - Class
@@ -633,7 +632,7 @@ Hold-repair cells may take at most 8% of the cell area in each partition and in 
 It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
 At the top it counts only the top's own cells, so the partitions are counted in their own run.
 
-.. list-table:: Hold-repair area by cause (``chan_cal`` run 09, ``batur_cal`` run 10)
+.. list-table:: Hold-repair area by cause (run 11)
    :header-rows: 1
 
    * - Cause
@@ -663,14 +662,13 @@ Estimates and open items
 
 These figures are estimates:
 
-- Every timing figure of the top's sign-off rests on the partition's abstract. On the code inputs flat timing of both netlists reads up to 0.237 ns less ``func`` setup than the top's sign-off, at the slow corner (run 10).
+- Every timing figure of the top's sign-off rests on the partition's abstract. On the code inputs flat timing of both netlists reads up to 0.237 ns less ``func`` setup than the top's sign-off, at the slow corner (run 11).
 - The power and current rest on the typical corner only, on the workload's activity and on the kit's typical SRAM models, and the top counts each partition at its own run's power.
 - The IR drops rest on that power. The partition's analysis takes its TopMetal1 pins as ideal supply, and the top sees each partition as its abstract, so the drop along a partition's TopMetal1 straps, which the top feeds only at the partition's edges, is in neither figure.
 - The kit has no SRAM timing view at -40 C, so the fast corner uses its -55 C view.
 
 These items are open:
 
-- Run 10 was not made from an empty build folder, and ``make signoff`` did not run end to end on it. The partition's checks are run 09's, and the top's sign-off and own checks were run one by one on run 10's layout.
 - Capture is not signed off, and the masks are the only provision for it.
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
 - Neither abstract carries antenna data.

@@ -180,3 +180,23 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.4% final
      - closure_signoff.rst
+   * - 11
+     - ``chan_cal``
+     - GDS and full sign-off from an empty build folder in one ``make signoff``; SIGNOFF PASS, released; same layout as run 09
+     - +0.494 (sign-off, slow)
+     - 0
+     - +0.114 (sign-off, fast, shift)
+     - 0
+     - 0
+     - 1807.405 x 605.075 um, 53.2% at placement, 58.5% final
+     - closure_signoff.rst
+   * - 11
+     - ``batur_cal``
+     - the same run; SIGNOFF PASS, released; same layout as run 10
+     - +0.894 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast, shift)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.4% final
+     - closure_signoff.rst

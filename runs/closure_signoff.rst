@@ -41,7 +41,7 @@ What the command said (run 09)
    real	136m15.622s
 
 The build took 73 minutes (partition 33, top 31 with two repair rounds, views and GDS the rest) and the checks 63 (partition sign-off 31, top sign-off 27).
-Every other step passed: each level's scan shift, hold area, IR split, flat timing, clocks and shift-exception proof, the partition's utilization, the four-state run, and all ten bad-input runs, the new slow-buffer netlist among them (``FAIL NEGATIVE SLACK setup func slow``).
+Every other step passed: each level's scan shift, hold area, IR split, flat timing, clocks and shift-exception proof, the partition's utilization, the four-state run, and all nine bad-input runs, the new slow-buffer netlist among them (``FAIL NEGATIVE SLACK setup func slow``).
 
 The two misses:
 
@@ -114,7 +114,7 @@ Results against runs 07 and 08
      - 0.804, 0.083
      - 0.679, 0.073
      - 0.820 to 0.830, 0.085 to 0.086
-     - D3.771; 0.245; 0.780
+     - 0.693 to 0.703, 0.075 to 0.076
    * - Hold repair (share of cell area)
      - 4.52%
      - 3.73% (SRAM pins 1.45, scan 1.48, other 0.79, DCLK transfer 0)
@@ -169,48 +169,91 @@ Release runs
    SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
 
-What was not checked
---------------------
+Run 11: the release tree from an empty build folder
+====================================================
 
-- Run 10 was not built from an empty build folder (above), and ``make signoff`` was not run end to end on it: the partition's checks are run 09's and the top's were run one by one.
-- The trial build (before commit c0cef1d) and the scratch copies used to try the second repair round and the shift stage are not records of their own; their figures are quoted above where they decided something.
+One command on a clean clone of commit 0353512 (the release 1.0 tree with one more line in the README; its flow and checks are those of commit 69c6f86 but for scripts/lib/steps.sh, where the bad-input runner was merged into one), with an empty build folder, at 8 threads::
 
-Hand-off (run 09 partition, run 10 top)
----------------------------------------
+   make NUM_CORES=8 signoff SIGNOFF_ARGS=--record
 
-``make handoff`` on those layouts (1.7 minutes): ``HANDOFF PASS: 30 files of 2 levels, commit 69c6f86 (dirty)``; the tree was dirty only in runs/signoff.csv, which the record had just written.
+It built both levels through synthesis, placement, the clock tree, routing, the repair stage, the top's shift hold stage and GDS, wrote the partition's views, and ran scripts/signoff_all.sh.
+
+.. code-block:: text
+
+   Shift, extracted                 worst slack min 0.029
+   [INFO RSZ-0046] Found 12 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   Shift hold repaired, extracted   worst slack min 0.053
+   signoff_chan: SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff_top: SIGNOFF PASS batur_cal: 30 passed; not applicable: frozen, rebuilt, faults, record
+   26 passed, 0 failed
+
+``make signoff`` took 152.9 minutes of wall time: 83 minutes of build (partition 32, top 50 with two repair rounds and the shift hold stage) and 70 minutes of checks (partition sign-off 30.8, top sign-off 30.3, the own checks and the bad-input runs 8.9).
+Every own step passed: each level's scan shift, hold area, utilization, IR split, flat timing, clocks and shift-exception proof, the four-state run, and all nine bad-input runs.
+
+Run 11 is the same as runs 09 and 10:
+
+- ``--record`` left runs/signoff.csv unchanged: every recorded figure of both levels equals the committed one.
+- KLayout's ``strmcmp`` finds no difference between run 11's GDS and that of run 09 (partition) or run 10 (top).
+- The hand-off's netlists, LEF, Liberty views, resolved SDC and capture masks have the same sha256 as in the manifest of runs 09 and 10 (this record at commit 0353512); the GDS files differ only in the dates of the library and structure headers (every GDS record compared, with those dates masked), and each SPEF only in its ``*DATE`` line (a text diff of the three corners of both levels shows one line each).
+- Each own check's report, with times and paths taken out and its lines sorted (the sessions run in parallel), equals run 09's for the partition and run 10's for the top.
+
+So every figure of the table above stands for run 11, in the columns of runs 09 and 10.
+
+Release runs (run 11)
+---------------------
+
+``signoff run signoff/NAME.toml --release`` on run 11's layouts, each with its own ``--out``, after ``make signoff`` had written the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+
+They took 10.2 and 11.4 minutes, side by side.
+
+Hand-off (run 11)
+-----------------
+
+``make NUM_CORES=4 handoff`` after ``make signoff`` (4.2 minutes, most of it the top's views, which ``make signoff`` does not write): ``HANDOFF PASS: 30 files of 2 levels, commit 0353512 (clean)``.
 The capture masks count 50 partition transfer registers in ``chan_cal`` and 234 endpoints in ``batur_cal`` (200 partition transfer, 16 bridge request, 18 bridge reply).
 The manifest (level, file, bytes, the first 16 digits of its sha256):
 
 .. code-block:: text
 
-   chan_cal  chan_cal/chan_cal.gds                   26428502 bcd894121391e6e2
+   chan_cal  chan_cal/chan_cal.gds                   26428502 26635c85e8f74159
    chan_cal  chan_cal/chan_cal.lef                      27774 5ef7e9d07729a849
    chan_cal  chan_cal/chan_cal_slow.lib                104773 0d4aa9996bd76c51
    chan_cal  chan_cal/chan_cal_typ.lib                 104774 0e4269dbcb545606
    chan_cal  chan_cal/chan_cal_fast.lib                104775 667029c73aa5d083
    chan_cal  chan_cal/chan_cal.v                      2263451 38d2f96b45b3b413
-   chan_cal  chan_cal/chan_cal_slow.spef             19042838 7bf515fc6c70a594
-   chan_cal  chan_cal/chan_cal_typ.spef              19042837 cf14e953af5d22fe
-   chan_cal  chan_cal/chan_cal_fast.spef             19042838 31cd080f4b3cb475
+   chan_cal  chan_cal/chan_cal_slow.spef             19042840 9e6a0c2fd8834c4d
+   chan_cal  chan_cal/chan_cal_typ.spef              19042839 b9964d3c8ef94fc3
+   chan_cal  chan_cal/chan_cal_fast.spef             19042840 225e8dc6627c99df
    chan_cal  chan_cal/chan_cal_func_source.sdc           3218 13303e9447ff1b64
    chan_cal  chan_cal/chan_cal_shift_source.sdc          2647 d81dfd79e53d9aca
    chan_cal  chan_cal/chan_cal_func.sdc                 53482 b1188328cbf644f3
    chan_cal  chan_cal/chan_cal_shift.sdc                73196 ba54a731a8fbabe6
    chan_cal  chan_cal/chan_cal_physical.v             9733153 7751cbb76087980a
    chan_cal  chan_cal/chan_cal_capture_masks.txt         5276 93acbee5a80871e5
-   batur_cal batur_cal/batur_cal.gds                 51982138 11b342954492520d
+   batur_cal batur_cal/batur_cal.gds                 51982138 81ed7969530b17ec
    batur_cal batur_cal/batur_cal.lef                    93319 e577a9fec48f5caf
    batur_cal batur_cal/batur_cal_slow.lib              215654 1d96f4e5db1616de
    batur_cal batur_cal/batur_cal_typ.lib               215652 8c1fd407c5c96750
    batur_cal batur_cal/batur_cal_fast.lib              215653 e76f33dbbc85cbd5
    batur_cal batur_cal/batur_cal.v                    1712049 48926ed19bf77e79
-   batur_cal batur_cal/batur_cal_slow.spef           17092930 e1c553ed1cc21be8
-   batur_cal batur_cal/batur_cal_typ.spef            17092929 d9e21db17f1273bb
-   batur_cal batur_cal/batur_cal_fast.spef           17092930 2f6f303cd77f9558
+   batur_cal batur_cal/batur_cal_slow.spef           17092930 0cac92136fcfbfbd
+   batur_cal batur_cal/batur_cal_typ.spef            17092929 9674ad4863f10b8c
+   batur_cal batur_cal/batur_cal_fast.spef           17092930 29711adf0eab6af1
    batur_cal batur_cal/batur_cal_func_source.sdc         4215 22117df4d381fe79
    batur_cal batur_cal/batur_cal_shift_source.sdc        3990 b4fc6755596d3154
    batur_cal batur_cal/batur_cal_func.sdc              119854 71fae035a30b2472
    batur_cal batur_cal/batur_cal_shift.sdc             221287 4b097e098e590d2a
    batur_cal batur_cal/batur_cal_physical.v          10417474 27c47766ee1f611d
-   batur_cal batur_cal/batur_cal_capture_masks.txt      31863 49adced7ff942ea3
+   batur_cal batur_cal/batur_cal_capture_masks.txt       31863 49adced7ff942ea3
+
+What was not checked
+--------------------
+
+- Runs 09 and 10 were two steps, not one run; run 11 is the one run from an empty build folder, and it repeats them.
+- The trial build (before commit c0cef1d) and the scratch copies used to try the second repair round and the shift stage are not records of their own; their figures are quoted above where they decided something.
