@@ -54,6 +54,10 @@ step exceptions_top env TIMING_LEVEL=batur_cal TIMING_CORNER=slow TIMING_MODE=sh
   TIMING_PARTITION_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef \
   sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
 
+# the kit's deck on the two tap stores as placed, whose facing shapes the
+# sign-off's drc does not count (it takes the kit's SRAMs as black boxes)
+step store_pair_top "${PYTHON_EXE:-python3}" scripts/store_pair_drc.py $top/6_final.def build/store_pair --jobs 4
+
 # RTL with the kit's uninitialised memories
 step four_state scripts/four_state.sh
 
@@ -79,6 +83,8 @@ step bad_exceptions expect_fail env BREAK_SCAN_ENABLE=1 TIMING_LEVEL=chan_cal TI
   TIMING_MODE=shift TIMING_OUT=$bad/exceptions TIMING_NETLISTS=$chan_signoff/layout/final.v \
   TIMING_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
 step bad_four_state expect_fail env SKIP_CLEAR=1 FOUR_STATE_WORK=$bad/four_state scripts/four_state.sh
+step bad_store_pair expect_fail_with "markers at a gap of 0.000 um" "${PYTHON_EXE:-python3}" scripts/store_pair_drc.py \
+  $top/6_final.def $bad/store_pair --gap 0 --jobs 4
 
 for name in signoff_chan signoff_top; do
   [ -f "$out/$name.log" ] && grep -h "^SIGNOFF" "$out/$name.log" | sed "s/^/$name: /"

@@ -50,11 +50,16 @@ foreach inst $partitions bottom $bottoms orientation {R0 R0 MX MX} {
 
 # Tap stores
 # Both sit side by side in the middle of the band, mirrored so that their
-# pins face the engine above them.
+# pins face the engine above them. They stand four sites apart: abutted,
+# the Metal1 shapes 0.06 um inside each store's facing edge are 0.12 um
+# apart (M1.b asks for 0.18) and the n-wells at both edges join, while the
+# kit's deck wants 1.8 um of p-well between n-wells of different nets
+# (NW.b1). The gap stays under the 2 um row cuts beside each store, so no
+# row is left between them.
 set stores [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 set store_width [ord::dbu_to_microns [[[lindex $stores 0] getMaster] getWidth]]
 set store_height [ord::dbu_to_microns [[[lindex $stores 0] getMaster] getHeight]]
-set store_gap 0.0
+set store_gap 1.92
 set store_left [expr { round(($die_right - 2 * $store_width - $store_gap) / 2 / 0.48) * 0.48 }]
 set store_bottom [row_below [expr { ($band_bottom + $band_top - $store_height) / 2 }]]
 foreach inst $stores {

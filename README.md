@@ -59,6 +59,7 @@ Closed:
 Open:
 
 - Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the engine's `found` load condition); the verification plan gives the reason for each.
+- The two tap stores abut in run 11's top (x = 944.10 um). Sign-off's drc passes with 0 violations there while its own marker files hold 101 M1.b and 2 NW.b1 markers between the two stores, whose shapes it takes as the kit's black boxes (signoff/pending `tap_store_spacing_drc`, a 'tool:' row). scripts/store_pair_drc.py runs the kit's deck on the two stores as placed and stands in for it: 101 M1.b at run 11's placement. The floorplan now puts the stores 1.92 um apart, where that check finds no marker on a pair of stores alone; the top has not yet been rebuilt and signed off with the gap, so every top figure above is run 11's, with the stores abutted.
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
 
 ## Using the repository
