@@ -10,6 +10,8 @@ Figures that depend on the layout name the run they were measured on.
 They come from run 11, one ``make signoff`` from a clean checkout of commit 0353512 with an empty build folder, which built both levels to GDS and ran the sign-off command and the project's own checks on them.
 Both levels give SIGNOFF PASS in it, and both also pass ``signoff run --release``; the hand-off is run 11's.
 Run 11's layouts are those of runs 09 (partition) and 10 (top), on which release 1.0 was first signed off: KLayout's ``strmcmp`` finds no difference in either GDS, and the netlists, LEF and Liberty views are the same byte for byte.
+The tree after release 1.0 moves the two tap stores 1.92 um apart (run 12): the partition is the same, and the top's figures move as runs/closure_signoff.rst lists; there the CLK_S skew across the block is 0.858 ns at the slow corner, over its 0.8 ns limit.
+These notes keep run 11's figures, those of the released layouts.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -669,6 +671,7 @@ These figures are estimates:
 
 These items are open:
 
+- In run 11's top, the released layout, the two tap stores abut at x = 944.10 um, and the kit's deck marks 101 M1.b and 2 NW.b1 markers there that sign-off's drc does not count. Run 12 moves the stores 1.92 um apart, where the kit's deck on the two stores finds none, but misses the CLK_S skew across the block.
 - Capture is not signed off, and the masks are the only provision for it.
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
 - Neither abstract carries antenna data.

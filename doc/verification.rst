@@ -142,6 +142,10 @@ Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't
      - scripts/shift_exceptions.tcl
      - every D pin that a false path of the shift SDC ends on belongs to an sg13g2_sdfrbpq cell whose Liberty function takes SCD when SCE is 1, and its SCE pin is held at 1 by case analysis
      - ``BREAK_SCAN_ENABLE=1`` holds ``scan_en`` at 0
+   * - The kit's KLayout deck (main rules, front and back end, without density and off-grid rules) on the top's two tap stores alone, at the places and orientations of the final DEF
+     - scripts/store_pair_drc.py
+     - no marker; sign-off's drc does not count markers between the shapes of two of the kit's SRAMs, so this check stands in for it there
+     - ``--gap 0`` moves the second store against the first, where the deck marks M1.b
 
 The shift-mode false paths are exceptions inside one clock (SCAN_CLK), and the last check is their proof: a D pin that is not selected in shift has no real check there.
 Flat timing of the top reads its port budgets against the mean SCAN_CLK or CLK_S arrival over every sink, the partitions' flops included, where sign-off's abstract-based timing sees only the top's own sinks and the partition pins, so the two can differ on port paths.
@@ -156,5 +160,6 @@ The sign-off's mutants check draws its mutants from the RTL's text. Four survivo
 - ``chan_monitor.sv``: the accumulate condition ``s3_valid_q`` stuck at 1. The stage-1 difference is forced to zero unless an update passes, so ``s3_square_q`` is nonzero only while ``s3_valid_q`` is 1 and the mutant adds only zeros. A proof of the same kind passed (by hand, not in ``make signoff``).
 - ``cal_engine.sv``: ``found`` stuck at 1 as the load condition of ``serving``. ``serving`` is read only in FINISH, and every path from IDLE to FINISH passes IDLE with ``found`` set, which writes the same value in both versions (reasoning on the state machine, not proved by a tool).
 - ``chan_block_control.sv``: the load condition of ``held_stage_b_q`` inverted. It differs only if a start arrives in the last cycle before WAIT with another stage than the previous start; the engine sends a start three cycles after the partition is back in WAIT, and the first start after a reset carries stage 0, equal to the reset value (reasoning, not proved). The partition's check treats the coefficient link as free inputs, which is why it counts there.
+
 The scan shift run is two-state, with random initial values standing for X, and has no delays, so it shows chain order and clocking but not lockup-latch timing.
 The four-state run catches a missing clear pass only at the bin links, since the engine saturates an unknown sum to a known coefficient.

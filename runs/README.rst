@@ -200,3 +200,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.4% final
      - closure_signoff.rst
+   * - 12
+     - ``batur_cal``
+     - tap stores 1.92 um apart; GDS and full sign-off from an empty build folder; SIGNOFF PASS, own clocks check misses CLK_S skew across the block (0.858 ns)
+     - +0.773 (sign-off, slow)
+     - 0
+     - +0.106 (sign-off, fast)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.9% final
+     - closure_signoff.rst

@@ -252,8 +252,98 @@ The manifest (level, file, bytes, the first 16 digits of its sha256):
    batur_cal batur_cal/batur_cal_physical.v          10417474 27c47766ee1f611d
    batur_cal batur_cal/batur_cal_capture_masks.txt       31863 49adced7ff942ea3
 
+Run 12: the tap stores apart, from an empty build folder
+========================================================
+
+Run 11's top passed ``drc`` with 0 violations, but the marker files of that check (``back`` and ``wells``) held 101 M1.b and 2 NW.b1 markers, all on the line x = 944.10 um where the two tap stores abut.
+Abutted, the Metal1 shapes 0.06 um inside each store's facing edge are 0.12 um apart, against the 0.18 um of M1.b, and the stores' edge n-wells join.
+The kit's deck run on the two stores alone (scripts/store_pair_drc.py) gives the same 101 M1.b markers at run 11's placement, and none with the stores 1.92 um apart, the smallest multiple of the site width over the 1.8 um of NW.b1; that gap stays under the 2 um row cuts beside each store, so no row lies between them.
+Commit 7469e08 puts the stores 1.92 um apart in the top's floorplan, adds that check to ``make signoff`` with its bad input (the stores abutted), and lists the sign-off's blind spot in signoff/pending as a 'tool:' row.
+
+Run 12 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 7469e08 with an empty build folder.
+A CI run on another clone shared the machine with its first 21 minutes.
+
+.. code-block:: text
+
+   Shift, extracted                 worst slack min 0.001
+   [INFO RSZ-0046] Found 16 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   Shift hold repaired, extracted   worst slack min 0.071
+   signoff_chan: SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff_top: SIGNOFF PASS batur_cal: 30 passed; not applicable: frozen, rebuilt, faults, record
+   FAIL slow func  CLK_S skew across batur_cal: 0.858 ns, limit 0.800
+   failed: clocks_top
+   27 passed, 1 failed
+
+``make signoff`` took 190.9 minutes of wall time: about 108 minutes of build and 83 of checks; the build shared the machine with the CI run at its start, and the last bad-input runs with the two release runs below.
+The partition came out as in run 11: its final netlist and database are the same byte for byte, its GDS differs only in the header dates, and its recorded figures are unchanged.
+Every own step but the top's clocks passed, the new ``store_pair_top`` (``PASS STORE PAIR DRC: 0 markers at a gap of 1.920 um``) and its bad input among them, and run 12's ``drc`` marker files are empty at both levels.
+
+The miss: the top's own registers came out later and wider than in run 11 (slow corner, mean 3.840 ns and spread 0.412 ns after the CLK_S pin, against 3.623 and 0.294), while the buffers before each partition's CLK_S pin, which the tree stage sizes to bring the partition's flops within 0.2 ns of the top registers' mean, stayed as sized there.
+So ``u_chan0``'s earliest flop, at 3.104 ns, lies 0.858 ns before the top's latest register, at 3.961 ns.
+The flow does not balance the partitions' pins again after routing; run 11 passed with 0.780 ns, and the limit was thin in every run since run 08.
+It stands in signoff/pending as ``clk_s_skew_across_block``.
+Sign-off's timing passes in every mode and corner, with more hold in ``shift`` than in run 11.
+
+.. list-table:: The top, run 11 against run 12 (the partition is the same in both)
+   :header-rows: 1
+
+   * - Figure
+     - run 11
+     - run 12
+   * - Setup WNS, ``func`` slow / typ / fast (ns)
+     - +0.894 / +1.108 / +1.222
+     - +0.773 / +1.039 / +1.184
+   * - Hold WNS, ``func`` slow / typ / fast (ns)
+     - +0.246 / +0.165 / +0.093
+     - +0.345 / +0.194 / +0.106
+   * - Setup WNS, ``shift`` slow / typ / fast (ns)
+     - +10.505 / +12.688 / +13.949
+     - +10.873 / +12.817 / +13.957
+   * - Hold WNS, ``shift`` slow / typ / fast (ns)
+     - +0.210 / +0.092 / +0.027
+     - +0.345 / +0.195 / +0.106
+   * - Flat WNS, ``func`` setup / hold, slow / typ / fast (ns)
+     - +0.494 / +0.978 / +1.150; +0.246 / +0.165 / +0.093
+     - +0.494 / +0.894 / +1.103; +0.345 / +0.194 / +0.106
+   * - Flat WNS, ``shift`` setup / hold, slow / typ / fast (ns)
+     - +10.505 / +12.688 / +13.911; +0.246 / +0.165 / +0.093
+     - +10.568 / +12.690 / +13.898; +0.345 / +0.195 / +0.106
+   * - CLK_S insertion, slow (ns); top registers' mean and spread
+     - 3.771; 3.623, 0.294
+     - 3.961; 3.840, 0.412
+   * - CLK_S skew across the block, slow / typ / fast (ns; limit 0.8)
+     - 0.780 / 0.517 / 0.409
+     - **0.858** / 0.541 / 0.406
+   * - DCLK insertion, skew (slow, ns)
+     - 0.693 to 0.703, 0.075 to 0.076
+     - 0.693 to 0.703, 0.075 to 0.076
+   * - L_S - L_D at the slow corner (ns)
+     - 2.514 to 2.859
+     - 2.626 to 2.946
+   * - Hold repair, share of the top's own cell area
+     - 2.44% (SRAM pins 0.60, scan 1.04, CLK_RING 0.11, other 0.69)
+     - 3.83% (SRAM pins 0.57, scan 1.37, CLK_RING 0.15, other 1.74)
+   * - Band utilization at placement (with the placer's buffers), final
+     - 54.7% (56.7%), 62.4%
+     - 54.7% (56.8%), 62.9%
+   * - Static IR drop of the top, VDD / VSS; summed with the partition
+     - 0.113% / 0.113%; 0.222% / 0.219%
+     - 0.164% / 0.129%; 0.274% / 0.234%
+   * - Power on the workload
+     - 212.64 mW
+     - 212.65 mW
+   * - DRC, LVS, router; markers in the drc marker files
+     - 0, clean, 0; 101 M1.b and 2 NW.b1 between the stores
+     - 0, clean, 0; none
+   * - Scan chains
+     - 3,386, 3,086, 3,086, 3,082
+     - 3,386, 3,086, 3,086, 3,082
+
+
 What was not checked
 --------------------
 
 - Runs 09 and 10 were two steps, not one run; run 11 is the one run from an empty build folder, and it repeats them.
+- The skew miss of run 12 was not repaired: no run after run 12 was made.
 - The trial build (before commit c0cef1d) and the scratch copies used to try the second repair round and the shift stage are not records of their own; their figures are quoted above where they decided something.

@@ -6,43 +6,45 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 
 ![batur_cal routed](runs/batur_cal_routed.png)
 
-Both levels are signed off with **SIGNOFF PASS** from the machine's `signoff` command, and with `--release` (release 1.0, below).
-The figures come from run 11: one `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of commit 0353512 with an empty build folder, which built both levels to GDS and ended with SIGNOFF PASS at both levels and 26 of 26 steps passed (152.9 minutes of wall time: 83 of build, 70 of checks).
-Its layouts, netlists, views and recorded figures are those of runs 09 (partition) and 10 (top), on which release 1.0 was first signed off.
-runs/closure_signoff.rst records runs 09 to 11; runs/signoff.csv holds the recorded figures.
+Both levels are signed off with **SIGNOFF PASS** from the machine's `signoff` command.
+The figures come from run 12: one `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of commit 7469e08 with an empty build folder, which built both levels to GDS and ended with SIGNOFF PASS at both levels; of the project's own steps all passed but one, the CLK_S skew across the block (0.858 ns at the slow corner against 0.8, listed in signoff/pending with its cause).
+Run 12 is the first with the two tap stores 1.92 um apart; run 11 (commit 0353512, the stores abutted) passed every step, but its GDS holds 101 M1.b and 2 NW.b1 markers between the stores that sign-off's drc does not count (below).
+The partition is the same in both runs.
+runs/closure_signoff.rst records runs 09 to 12; runs/signoff.csv holds run 12's recorded figures.
 
 The RTL is frozen at commit 3ab1ca3, and both outlines are frozen in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Release 1.0
 
-Release 1.0 is the tree of commit 3843d29; its layouts were first those of runs 09 (partition) and 10 (top), and run 11 rebuilt the same layouts from an empty build folder on a tree that differs from it in one README line.
-`signoff run signoff/chan_cal.toml --release` and `signoff run signoff/batur_cal.toml --release` both end in SIGNOFF PASS on the layouts of run 11, as on those of runs 09 and 10.
-`make handoff` writes every view of both levels and build/handoff/MANIFEST.txt; doc/integration.rst is the integrator's guide.
+Release 1.0 is the tree of commit 3843d29, with the tap stores abutted; its layouts were first those of runs 09 (partition) and 10 (top), and run 11 rebuilt the same layouts from an empty build folder.
+`signoff run signoff/chan_cal.toml --release` and `signoff run signoff/batur_cal.toml --release` both end in SIGNOFF PASS on them.
+The tree after it moves the tap stores apart (run 12) and is not released: it misses the CLK_S skew across the block.
+`make handoff` writes every view of both levels and build/handoff/MANIFEST.txt; doc/integration.rst is the integrator's guide, with the figures of run 11.
 
 ## Targets and results
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
-CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 0beeee1, whose code and flow equal the release tree's: 9 passed, 0 failed, 14.0 minutes).
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 7469e08, whose code and flow equal this tree's: 9 passed, 0 failed, 20.7 minutes, on a machine shared with run 12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Words per cycle, per channel | at least 1.0 | 1.0 | bench `workload` |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 | bench `workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 19 of 20; `batur_cal` 29 of 30, 18 of 20 | run 11 |
-| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.8%, 97.2% | run 11 |
-| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs | run 11 |
-| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.894 ns (both slow, `func`) | run 11 |
-| Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.027 ns (fast, `shift`) | run 11 |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 2.44% (SRAM pins 0.60%, scan 1.04%, CLK_RING 0.11%, other 0.69%, DCLK transfer 0) | run 11 |
-| CLK_S insertion | at most 5.1 ns | 3.771 ns at the slow corner (partition alone 1.790 ns) | run 11 |
-| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.245 ns in each partition; across the block 0.780 ns (slow), 0.517 ns (typ), 0.409 ns (fast) | run 11 |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.693 to 0.703 ns, skew 0.075 to 0.076 ns (slow, at the top); transfer L_S - L_D 2.514 to 2.859 ns, in windows of about 0.07 to 4.94 ns | run 11 |
-| Partition outline | 3:1, long side east-west, 53% | 1807.405 x 605.075 um; 53.2% at global placement (54.1% with the placer's buffers), 58.5% final | run 11 |
-| Top band and channels | 53% in the band; plain channels at most 40 um | band 54.7% at placement (56.7% with the placer's buffers), 62.4% final; plain channels 37.52 um, side channels 39.84 um | run 11 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.110%, VSS 0.106%; top VDD 0.113%, VSS 0.113%; summed VDD 0.222%, VSS 0.219% | run 11 |
-| Power on the workload | reported | `chan_cal` 48.76 mW; `batur_cal` 212.64 mW | run 11 |
-| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations | run 11 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 19 of 20; `batur_cal` 29 of 30, 18 of 20 | run 12 |
+| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.8%, 97.2% | run 12 |
+| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs | run 12 |
+| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.773 ns (both slow, `func`) | run 12 |
+| Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.106 ns (fast, both modes) | run 12 |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 3.83% (SRAM pins 0.57%, scan 1.37%, CLK_RING 0.15%, other 1.74%, DCLK transfer 0) | run 12 |
+| CLK_S insertion | at most 5.1 ns | 3.961 ns at the slow corner (partition alone 1.790 ns) | run 12 |
+| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.245 ns in each partition; across the block **0.858 ns (slow), a miss**, 0.541 ns (typ), 0.406 ns (fast) | run 12 |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.693 to 0.703 ns, skew 0.075 to 0.076 ns (slow, at the top); transfer L_S - L_D 2.626 to 2.946 ns, in windows of about 0.06 to 4.95 ns | run 12 |
+| Partition outline | 3:1, long side east-west, 53% | 1807.405 x 605.075 um; 53.2% at global placement (54.1% with the placer's buffers), 58.5% final | run 12 |
+| Top band and channels | 53% in the band; plain channels at most 40 um | band 54.7% at placement (56.8% with the placer's buffers), 62.9% final; plain channels 37.52 um, side channels 39.84 um | run 12 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.110%, VSS 0.106%; top VDD 0.164%, VSS 0.129%; summed VDD 0.274%, VSS 0.234% | run 12 |
+| Power on the workload | reported | `chan_cal` 48.76 mW; `batur_cal` 212.65 mW | run 12 |
+| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations; the kit's deck on the two tap stores as placed 0 markers | run 12 |
 
 ## What is closed and what is open
 
@@ -51,15 +53,16 @@ Closed:
 - Specification, interface description, review table, integration notes and verification plan (doc/).
 - Reference model with its tests (model/, tests/model).
 - Top-level testbench with twelve runs (one in test mode), passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
-- Both levels signed off and released (`--release`), recorded in runs/signoff.csv, with the hand-off views, capture masks and manifest (`make handoff`).
-- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, and the proof of the shift-mode false paths), each seen to fail on a bad input, run from `make signoff`; flat timing fails on any negative slack, and its bad input includes a netlist that really misses.
+- Both levels signed off (run 12, recorded in runs/signoff.csv) and release 1.0 (`--release`, the layouts of runs 09 to 11), with the hand-off views, capture masks and manifest (`make handoff`).
+- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, the proof of the shift-mode false paths, and the kit's deck on the two tap stores), each seen to fail on a bad input, run from `make signoff`; flat timing fails on any negative slack, and its bad input includes a netlist that really misses.
 - RTL freeze at commit 3ab1ca3, and the outline frozen in the flow settings and held by the floorplan checks.
-- One `make signoff` from a clean checkout and an empty build folder passes at both levels with every own check (run 11).
+- One `make signoff` from a clean checkout and an empty build folder: SIGNOFF PASS at both levels, with every own check in run 11 (stores abutted) and all but the CLK_S skew across the block in run 12.
 
 Open:
 
 - Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the engine's `found` load condition); the verification plan gives the reason for each.
-- The two tap stores abut in run 11's top (x = 944.10 um). Sign-off's drc passes with 0 violations there while its own marker files hold 101 M1.b and 2 NW.b1 markers between the two stores, whose shapes it takes as the kit's black boxes (signoff/pending `tap_store_spacing_drc`, a 'tool:' row). scripts/store_pair_drc.py runs the kit's deck on the two stores as placed and stands in for it: 101 M1.b at run 11's placement. The floorplan now puts the stores 1.92 um apart, where that check finds no marker on a pair of stores alone; the top has not yet been rebuilt and signed off with the gap, so every top figure above is run 11's, with the stores abutted.
+- CLK_S skew across the block is 0.858 ns at the slow corner in run 12, against 0.8 (signoff/pending `clk_s_skew_across_block`): the top's own registers came out 0.22 ns later on average and 0.12 ns wider than in run 11, and the buffers before each partition's CLK_S pin are sized only at the tree stage. Sign-off's own timing passes at every corner and mode.
+- Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them. The stores now stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there (run 12: 0 markers; 101 M1.b on its bad input with the stores abutted).
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
 
 ## Using the repository
@@ -76,7 +79,7 @@ The sign-off command, which takes both levels to GDS first if they are not built
 
     make NUM_CORES=8 signoff SIGNOFF_ARGS=--record
 
-It runs `signoff run` on `chan_cal` and then on `batur_cal`, each level's own checks (scan shift through every chain, hold-repair area by cause, utilization and channels, IR drop against each level's share, flat timing across the hierarchy, clock insertion and skew, the proof of the shift-mode false paths), the four-state reset run, and every own check once more on a bad input, where it must fail (scripts/signoff_all.sh, described in the verification plan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+It runs `signoff run` on `chan_cal` and then on `batur_cal`, each level's own checks (scan shift through every chain, hold-repair area by cause, utilization and channels, IR drop against each level's share, flat timing across the hierarchy, clock insertion and skew, the proof of the shift-mode false paths, and at the top the kit's deck on the two tap stores as placed), the four-state reset run, and every own check once more on a bad input, where it must fail (scripts/signoff_all.sh, described in the verification plan). `SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 Misses that are not yet fixed stand in signoff/pending with their figures.
 
