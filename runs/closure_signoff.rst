@@ -341,6 +341,18 @@ Sign-off's timing passes in every mode and corner, with more hold in ``shift`` t
      - 3,386, 3,086, 3,086, 3,082
 
 
+Release runs (run 12)
+---------------------
+
+``signoff run signoff/NAME.toml --release`` on run 12's layouts, each with its own ``--out``, after ``make signoff`` had written the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+
+The tree is still not declared a release, since its own clock check misses the CLK_S skew across the block.
+
 What was not checked
 --------------------
 

@@ -19,7 +19,7 @@ From there on an RTL change needs a reason from a report, a review or a failing 
 
 Release 1.0 is the tree of commit 3843d29, with the tap stores abutted; its layouts were first those of runs 09 (partition) and 10 (top), and run 11 rebuilt the same layouts from an empty build folder.
 `signoff run signoff/chan_cal.toml --release` and `signoff run signoff/batur_cal.toml --release` both end in SIGNOFF PASS on them.
-The tree after it moves the tap stores apart (run 12) and is not released: it misses the CLK_S skew across the block.
+The tree after it moves the tap stores apart (run 12); `--release` passes at both levels on run 12 too, but the tree is not released, since it misses the CLK_S skew across the block.
 `make handoff` writes every view of both levels and build/handoff/MANIFEST.txt; doc/integration.rst is the integrator's guide, with the figures of run 11.
 
 ## Targets and results
