@@ -31,6 +31,9 @@ FLOORPLAN_LIB := flow/lib/scan_swap.tcl flow/lib/tracks.tcl flow/lib/routing_lay
 PLACE_LIB := flow/lib/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl \
 	flow/lib/buffer_chains.tcl flow/lib/check_grid.tcl
 ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl flow/lib/layer_rc.tcl
+# Scripts that only the top's clock tree and repair stages read
+ROUTE_EXTRA_batur_cal := flow/lib/clock_balance.tcl
+ECO_EXTRA_batur_cal := flow/lib/clock_balance.tcl flow/batur_cal/eco_round.tcl
 
 # Synthesis, floorplan and placement of one block. The flow's SDC is the
 # functional one with scan_en free, and it replaces ORFS's rewrite of it
@@ -82,7 +85,8 @@ endef
 # SDC is read with the tree marked as built, so that every later step times
 # port budgets from the registers' mean clock arrival.
 define route_rules
-$(eval $(call inputs,$(1),route,flow/$(1)/route.mk $(wildcard flow/$(1)/global_route.tcl) $(ROUTE_LIB)))
+$(eval $(call inputs,$(1),route,flow/$(1)/route.mk $(wildcard flow/$(1)/global_route.tcl) $(ROUTE_LIB) \
+	$(ROUTE_EXTRA_$(1))))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/route.inputs
 	$$(call orfs,$(1),do-cts,route.mk)
@@ -98,7 +102,7 @@ $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/5_1_grt.odb
 # Repair what extraction of the routed wires shows, and route the touched
 # nets again. A level in SHIFT_HOLD_LEVELS then has its hold repaired with
 # the shift constraints too, on the same extraction.
-$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl \
+$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl $(ECO_EXTRA_$(1)) \
 	$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),flow/lib/eco_shift.tcl constraints/$(1)_shift.sdc)))
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/eco.inputs
 	$$(call orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,route.mk)
@@ -221,7 +225,7 @@ check-hold-area-bad-input: $(CHAN)/6_final.gds
 
 # Sign-off of both routed levels, with the project's own checks
 .PHONY: signoff
-signoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds
+signoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds $(TOP)/batur_cal.lef
 	scripts/signoff_all.sh
 
 # Tests and checks

@@ -11,6 +11,10 @@ HANDOFF_VIEWS := $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds $(T
 # them and list them in MANIFEST.txt.
 handoff: $(HANDOFF_VIEWS)
 	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT)
+	"$${PYTHON_EXE:-python3}" scripts/outline_check.py --level chan_cal --lef $(CHAN)/chan_cal.lef \
+		--def $(CHAN)/6_final.def
+	"$${PYTHON_EXE:-python3}" scripts/outline_check.py --level batur_cal --lef $(TOP)/batur_cal.lef \
+		--def $(TOP)/6_final.def
 
 # Show that the hand-off stops on a missing view, and that the mask
 # generator stops when the capture registers share the sample clock's tree

@@ -33,6 +33,9 @@ step clocks_chan scripts/timing_run.py clocks --level chan_cal --netlist $chan_s
 step exceptions_chan env TIMING_LEVEL=chan_cal TIMING_CORNER=slow TIMING_MODE=shift \
   TIMING_OUT=build/timing/chan_cal/exceptions TIMING_NETLISTS=$chan_signoff/layout/final.v \
   TIMING_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
+# every shape of the GDS and of the abstract inside the die
+step outline_chan "${PYTHON_EXE:-python3}" scripts/outline_check.py --level chan_cal --gds $chan/6_final.gds \
+  --lef $chan/chan_cal.lef --def $chan/6_final.def
 
 # top, on the partition's routed views
 step signoff_top signoff run signoff/batur_cal.toml -j "$jobs" "${signoff_args[@]}"
@@ -53,6 +56,10 @@ step exceptions_top env TIMING_LEVEL=batur_cal TIMING_CORNER=slow TIMING_MODE=sh
   TIMING_SPEF=$top_signoff/parasitics/slow_1p08V_125C.spef \
   TIMING_PARTITION_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef \
   sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
+
+# every shape of the GDS and of the abstract inside the die
+step outline_top "${PYTHON_EXE:-python3}" scripts/outline_check.py --level batur_cal --gds $top/6_final.gds \
+  --lef $top/batur_cal.lef --def $top/6_final.def
 
 # the kit's deck on the two tap stores as placed, whose facing shapes the
 # sign-off's drc does not count (it takes the kit's SRAMs as black boxes)
@@ -85,6 +92,9 @@ step bad_exceptions expect_fail env BREAK_SCAN_ENABLE=1 TIMING_LEVEL=chan_cal TI
 step bad_four_state expect_fail env SKIP_CLEAR=1 FOUR_STATE_WORK=$bad/four_state scripts/four_state.sh
 step bad_store_pair expect_fail_with "markers at a gap of 0.000 um" "${PYTHON_EXE:-python3}" scripts/store_pair_drc.py \
   $top/6_final.def $bad/store_pair --gap 0 --jobs 4
+step bad_outline expect_fail_with "prBoundary.boundary (189/4) past the die by 1.000 um east" \
+  "${PYTHON_EXE:-python3}" scripts/outline_check.py --level chan_cal --gds $chan/6_final.gds \
+  --def $chan/6_final.def --shift 1
 
 for name in signoff_chan signoff_top; do
   [ -f "$out/$name.log" ] && grep -h "^SIGNOFF" "$out/$name.log" | sed "s/^/$name: /"

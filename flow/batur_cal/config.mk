@@ -48,7 +48,13 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/lib/scan_swap.tcl
 # rounded up to whole rows of 3.78 um. The floorplan check fails if the die
 # differs.
 export DIE_AREA = 0 0 1887.085 2816.10
-export CORE_AREA = 0 0 1887.085 2816.10
+# The core stands 2.4 um inside the west and east edges and one row inside
+# the south and north edges, as in the partition, so that the cells of the
+# outer rows and the supply vias on their rails end inside the die: with
+# the core on the die's edge, fill cells reached 0.24 um and the rail vias
+# 0.63 um past it. The sites keep their grid, so the partitions and the
+# tap stores keep their places.
+export CORE_AREA = 2.4 3.78 1884.685 2812.32
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/lib/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/lib/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -66,6 +66,16 @@ foreach net [$block getNets] {
   puts "Clock net [$net getName]: [llength $loads] loads split over $groups buffers"
 }
 
+# CLK_S groups
+# Bring each partition's flops and each clock gate's registers into the
+# window of the top's free registers (flow/lib/clock_balance.tcl). The
+# first pass places the head buffers, the second the cells after them, and
+# the third checks.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(PROJECT_FLOW_DIR)/lib/clock_balance.tcl
+clock_balance::balance tree 3 0.03 { estimate_parasitics -placement }
+
 # Ring tree in shift
 # In shift the ring tree hangs on an early branch of the CLK_S tree, which
 # puts the ring's port registers 1.4 ns ahead of the block's mean arrival at
@@ -73,8 +83,6 @@ foreach net [$block getNets] {
 # test input to the CLK_S branch that brings the ring's registers level
 # with the top's CLK_S registers, less 0.3 ns, so that the ring tree still
 # runs ahead for the lockup latches.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 proc arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -134,53 +142,6 @@ $test_input disconnect
 $test_input connect $tap
 puts "Ring mux test input moved from $old_tap to [$tap getName]: branch at [format %.3f $tap_time] ns,\
   wanted [format %.3f $wanted] ns (ring tree [format %.3f $ring_tree] ns, mux [format %.3f $mux_delay] ns)"
-
-# Partition clock pins
-# The tree reaches each partition's CLK_S pin about 0.45 ns (slow) before
-# the top's own registers once the partition's own insertion is added, which
-# puts CLK_S skew across the block over 0.8 ns. Delay each partition's pin
-# with a chain of buffers until its flops' mean arrival, taken as the pin's
-# arrival plus the middle of the view's clock-tree path, lies 0.2 ns before
-# the top registers' mean.
-set view ""
-foreach lib $::env(ADDITIONAL_LIBS) {
-  if { [string match *chan_cal_slow.lib $lib] } {
-    set view $lib
-  }
-}
-set channel [open $view]
-set liberty [read $channel]
-close $channel
-set start [string first {pin("CLK_S")} $liberty]
-if { $start < 0 || ![regexp -start $start {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $liberty -> tree_min]
-     || ![regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $liberty -> tree_max] } {
-  utl::error FLW 962 "No clock-tree path for CLK_S in $view"
-}
-set inside [expr { ($tree_min + $tree_max) / 2 }]
-set top_mean [expr { $main_sum / $main_count }]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach partition $partitions {
-  set name [$partition getName]
-  set pin [$partition findITerm CLK_S]
-  set count 0
-  while { [arrival $name/CLK_S] + $inside < $top_mean - 0.2 && $count < 8 } {
-    set net [$pin getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_partition_${count}_$name"]
-    set delayed [odb::dbNet_create $block "clk_s_partition_${count}_$name"]
-    $delayed setSigType CLOCK
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $delayed
-    $pin connect $delayed
-    lassign [$pin getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr count
-    estimate_parasitics -placement
-  }
-  puts "$name CLK_S: $count buffers, flops at [format %.3f [expr { [arrival $name/CLK_S] + $inside }]] ns,\
-    top registers at [format %.3f $top_mean] ns"
-}
 
 # Partition outputs
 # The partition's abstract carries no antenna data, so a long top wire from

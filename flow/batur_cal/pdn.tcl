@@ -10,13 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# TopMetal1 straps keep the partitions' pitch and offset: partitions sit
-# 40.32 um in, their cores 2.4 um further and their first strap 13.6 um
-# beyond that, so the top's straps meet the partitions' TopMetal1 supply
-# pins end to end at every partition edge. Both grids start with VSS.
+# TopMetal1 straps keep the partitions' pitch, and their first strap lies
+# 56.32 um from the die's west edge (53.92 um from the core's), within
+# 0.48 um of the partitions' first supply pin, so the top's straps meet
+# the partitions' TopMetal1 supply pins end to end at every partition edge.
+# Both grids start with VSS. The straps run to the die's south and north
+# edges and end there.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 56.32 -starts_with GROUND \
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 53.92 -starts_with GROUND \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

@@ -45,3 +45,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/global_route.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Repair stage
+# Each round first balances the CLK_S groups again on the extracted wires.
+export ECO_ROUND_TCL = $(PROJECT_FLOW_DIR)/batur_cal/eco_round.tcl

@@ -41,9 +41,19 @@ proc net_pins { } {
   return $pins
 }
 
+# A level may edit its layout at the start of each round, before repair,
+# and judge the edit once the round's wiring is extracted: ECO_ROUND_TCL
+# then defines the procedures eco_round_edit and eco_round_met.
+if { [env_var_exists_and_non_empty ECO_ROUND_TCL] } {
+  source $::env(ECO_ROUND_TCL)
+}
+
 # Repair slew, capacitance, setup and hold in rounds: the new wiring of a
 # round is extracted again, and a round follows while a miss remains.
 proc clean { } {
+  if { [llength [info procs ::eco_round_met]] && ![eco_round_met] } {
+    return 0
+  }
   return [expr { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
                  && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 }]
 }
@@ -56,6 +66,9 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   remove_fillers
   set before [net_pins]
   global_route -start_incremental
+  if { [llength [info procs ::eco_round_edit]] } {
+    eco_round_edit
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

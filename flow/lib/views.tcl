@@ -22,6 +22,16 @@ if { $source ne "3_place" } {
   set_propagated_clock [all_clocks]
 }
 
+# Time the data inputs at a slew of 1.2 ns, above the slowest that the top
+# brought to a partition pin in run 12 (1.08 ns at the slow corner). The
+# model keeps one setup value a pin, and at the default input slew of zero
+# it left out most of the input buffers' delay: through the run 12 view the
+# top read up to 0.26 ns more setup slack on the code ports than flat
+# timing of both netlists. Hold keeps the slew of zero, and the clock
+# inputs keep theirs, since a slower clock edge would make setup look
+# better.
+set_input_transition -max 1.2 [all_inputs -no_clocks]
+
 # Leave the port clock's source latency to the level above, since the timing
 # model would count it into every arc.
 set_clock_latency -source 0 [all_clocks]
