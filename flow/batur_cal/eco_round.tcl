@@ -1,16 +1,25 @@
 # Clock balance after routing
 
-# At the start of each repair round, bring the CLK_S groups into the free
-# registers' window again on the extracted wires (flow/lib/clock_balance.tcl),
-# and after the round's extraction ask for another round while a group
-# still lies more than 0.05 ns off.
+# In the first repair round, before any detailed routing in the session,
+# bring the CLK_S groups into the free registers' window again on the
+# extracted wires (flow/lib/clock_balance.tcl). Later rounds leave the
+# chains as they are: the step tries hundreds of chains by creating and
+# deleting cells, and in a session whose router had already run, the
+# second round's detailed_route then stopped with a segmentation fault in
+# pin access (a top built on run 12's partition). After each round's
+# extraction the groups are reported; the round count follows timing alone.
 source $::env(PROJECT_FLOW_DIR)/lib/clock_balance.tcl
 
 proc eco_round_edit { } {
+  if { [info exists ::clock_balance::routed_done] } {
+    puts "Clock balance: chains kept from the first round"
+    return
+  }
   clock_balance::balance routed 1 0.03
+  set ::clock_balance::routed_done 1
 }
 
 proc eco_round_met { } {
-  set worst [clock_balance::report [clock_balance::groups] "routed, extracted"]
-  return [expr { $worst <= 0.05 }]
+  clock_balance::report [clock_balance::groups] "routed, extracted"
+  return 1
 }
