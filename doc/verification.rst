@@ -146,6 +146,10 @@ Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't
      - scripts/store_pair_drc.py
      - no marker; sign-off's drc does not count markers between the shapes of two of the kit's SRAMs, so this check stands in for it there
      - ``--gap 0`` moves the second store against the first, where the deck marks M1.b
+   * - Every shape of the final GDS (each layer, over the whole hierarchy) and of the LEF abstract (pins and obstructions) inside the die of the final DEF, at both levels; in ``make handoff`` on both abstracts
+     - scripts/outline_check.py
+     - no shape past the die, and the abstract's size equal to the die; an unread geometry line in the abstract fails
+     - ``--shift 1`` moves every shape of the partition's GDS 1 um east
 
 The shift-mode false paths are exceptions inside one clock (SCAN_CLK), and the last check is their proof: a D pin that is not selected in shift has no real check there.
 Flat timing of the top reads its port budgets against the mean SCAN_CLK or CLK_S arrival over every sink, the partitions' flops included, where sign-off's abstract-based timing sees only the top's own sinks and the partition pins, so the two can differ on port paths.

@@ -210,3 +210,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.7% at placement, 62.9% final
      - closure_signoff.rst
+   * - 13
+     - ``batur_cal``
+     - trial build on run 12's partition layout: CLK_S groups balanced at the tree and in the first repair round, core inside the die, views at 1.2 ns input slew; to views, no sign-off run
+     - +0.404 after the first repair round, -0.513 after the second (flow's extracted timing, both corners)
+     - -1.606 after the second round
+     - +0.091 after the second round
+     - not read
+     - 0 router violations after the second round
+     - die 1887.085 x 2816.10 um, band 54.9% at placement
+     - closure_signoff.rst

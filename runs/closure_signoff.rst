@@ -359,3 +359,55 @@ What was not checked
 - Runs 09 and 10 were two steps, not one run; run 11 is the one run from an empty build folder, and it repeats them.
 - The skew miss of run 12 was not repaired: no run after run 12 was made.
 - The trial build (before commit c0cef1d) and the scratch copies used to try the second repair round and the shift stage are not records of their own; their figures are quoted above where they decided something.
+
+Run 13: the top on the balanced clock flow, a trial build
+=========================================================
+
+Run 12's CLK_S skew across the block (0.858 ns at the slow corner) comes from two groups of sinks that the flow never balanced after the tree stage.
+The clocks check's sink table of run 12 (scripts/clock_groups.py, midway arrivals, slow, ``func``) puts the partitions' flops at 3.104 to 3.670 ns and the top's own registers at 3.550 to 3.961 ns; by clock gate (traced in run 12's final database), the gradient unit's two gated branches arrive at 3.550 to 3.696 ns (``u_low_gate``, 278 registers) and 3.760 to 3.773 ns (``u_high_gate``, 184), while the 1,418 free registers and tap stores arrive at 3.816 to 3.961 ns.
+In run 11 the same table gives the top's registers 3.477 to 3.771 ns, with the gradient unit at 3.493 to 3.656 ns: there the free tree came out early enough to meet the gated branches, and with the stores 1.92 um apart it came out about 0.2 ns later while the gated branches stayed where they were.
+The buffers before each partition's CLK_S pin were sized once, at the tree stage, to within 0.2 ns of the top's mean, and the partitions' flops ended 0.3 to 0.7 ns before the top's free registers after routing.
+
+Commits 0f94000 and fec6504 change the top's flow and the partition's views:
+
+- flow/lib/clock_balance.tcl measures the window of the free registers, of each clock gate's registers and of each partition's flops (pin arrival plus the view's clock-tree paths), and puts a chain of buffers, a head buffer and up to five cells chosen by trial, before each gate's clock input and each partition's CLK_S pin whose window lies outside the free registers' window, so that the middles meet. It runs at the tree stage (three passes on estimated wires) and in the first repair round on extracted wires.
+- The top's core stands 2.4 um inside the die's west and east edges and one row inside its south and north edges, with the TopMetal1 straps at the same places as before.
+- The partition's timing views time its data inputs at 1.2 ns of input slew, where they had zero.
+- scripts/outline_check.py fails on any shape of a level's GDS or LEF abstract outside its die; it is in ``make signoff`` at both levels and in ``make handoff``.
+
+Run 13 is a top build on run 12's partition layout with these changes (``make NUM_CORES=8 final-batur_cal views-batur_cal`` in a copy of run 12's build folder, not from an empty one), and no sign-off run.
+Its first attempt, on commit 0f94000, stopped in the second repair round: ``detailed_route`` ended with a segmentation fault in pin access after the balance step had created and deleted its trial cells in a session whose router had already run.
+Commit fec6504 keeps the balance to the first round, and the build then ran to its views.
+Figures from its logs (arrivals at the slow corner, from the balance step's report on the flow's parasitics, with the partitions' flops placed by their view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Free registers (ns)
+     - All CLK_S groups (ns)
+     - Spread (ns)
+   * - Tree stage, before the balance step
+     - 3.794 to 4.040
+     - 3.331 to 4.040
+     - 0.709
+   * - Tree stage, after three passes
+     - 3.794 to 4.040
+     - 3.774 to 4.045
+     - 0.271
+   * - Routed and extracted, before the first repair round
+     - 3.654 to 3.832
+     - 3.225 to 3.832
+     - 0.607
+   * - After the first repair round (balanced again)
+     - 3.631 to 3.807
+     - 3.601 to 3.901
+     - 0.301
+   * - After the second repair round
+     - 3.646 to 3.814
+     - 3.580 to 3.915
+     - 0.335
+
+- The outline check passes on run 13's top (GDS at (0, 0) to (1887.085, 2816.100) um, 0 of 34 layers past the die; LEF 670 shapes, none outside) and on the partition; on run 12's top it fails with 18 of 34 layers past the die (TopMetal1 0.630 um south and north, NWell 0.390 um north) and 57 LEF shapes outside.
+- ``make check-floorplan`` on run 13: band utilization 54.9% at placement (57.0% with the placer's buffers), side channels 37.44 and 37.235 um of placement width.
+- Setup in the flow's own extracted timing (both corners loaded): +0.404 ns after the first repair round, with six tap-store ``A_DIN`` pins over their 0.60 ns slew limit (up to 0.67 ns); **-0.513 ns after the second**, at ``u_engine.bin_ready[3]`` and five more endpoints of the engine, through two ``sg13g2_buf_1`` fanout buffers that the second round's ``repair_design`` put on a 0.243 pF net (slew 1.528 ns), on nets that had no parasitics while it repaired. Run 14 repeats this step for step.
