@@ -674,7 +674,7 @@ These items are open:
 - In run 11's top, the released layout, the two tap stores abut at x = 944.10 um, and the kit's deck marks 101 M1.b and 2 NW.b1 markers there that sign-off's drc does not count. Run 12 moves the stores 1.92 um apart, where the kit's deck on the two stores finds none, but misses the CLK_S skew across the block.
 - Run 11's top reaches past its die: its rows start on the die's edge, so the outer rows' cells and the rail vias reach up to 0.39 um past it on the cell layers and 0.63 um on TopMetal1, in the GDS and in the abstract (the outline check on run 12's top, whose outline is laid out the same way). The tree from commit 0f94000 puts the top's core 2.4 um and one row inside the die, where run 13's top passes the outline check, but no sign-off run of that tree is on record; until one is, keep the chip's shapes 0.63 um clear of the released top on every layer.
 - Through run 11's partition view, which was timed at zero input slew, the top reads up to 0.26 ns more ``func`` setup on the code inputs than flat timing of both netlists (slow corner). The views of the tree from commit 0f94000 time the data inputs at 1.2 ns of input slew; on run 12's worst code path the view then reads 0.010 ns less setup than flat timing, and none of the 200 code inputs reads more. The views keep none of the SDC's 5% derates. Time the chip's paths into the partitions with that in mind, or flat from the netlists.
-- The tree from commit fec6504 balances the CLK_S groups again (flow/lib/clock_balance.tcl), which moves the partitions' flops later by up to about 0.5 ns and with them the arrival that the serializer is balanced to; the figures above are run 11's until a sign-off run of that tree is on record.
+- The tree from commit fec6504 balances the CLK_S groups again (flow/lib/clock_balance.tcl), which moves the partitions' flops later by up to about 0.5 ns and with them the arrival that the serializer is balanced to; the figures above are run 11's until a passing sign-off run of that tree is on record (run 14 of it puts the top's flops at 3.636 to 4.095 ns at the slow corner and fails the top's setup; runs/closure_signoff.rst, Run 14).
 - Capture is not signed off, and the masks are the only provision for it.
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
 - Neither abstract carries antenna data.

@@ -220,3 +220,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0 router violations after the second round
      - die 1887.085 x 2816.10 um, band 54.9% at placement
      - closure_signoff.rst
+   * - 14
+     - ``batur_cal``
+     - balanced clock flow, core inside the die; GDS and full sign-off from an empty build folder; SIGNOFF FAIL on setup (the second repair round), CLK_S skew across the block 0.459 ns
+     - -0.652 (sign-off, slow)
+     - -2.500
+     - +0.062 (sign-off, fast, shift)
+     - not read
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.5% final
+     - closure_signoff.rst

@@ -411,3 +411,83 @@ Figures from its logs (arrivals at the slow corner, from the balance step's repo
 - The outline check passes on run 13's top (GDS at (0, 0) to (1887.085, 2816.100) um, 0 of 34 layers past the die; LEF 670 shapes, none outside) and on the partition; on run 12's top it fails with 18 of 34 layers past the die (TopMetal1 0.630 um south and north, NWell 0.390 um north) and 57 LEF shapes outside.
 - ``make check-floorplan`` on run 13: band utilization 54.9% at placement (57.0% with the placer's buffers), side channels 37.44 and 37.235 um of placement width.
 - Setup in the flow's own extracted timing (both corners loaded): +0.404 ns after the first repair round, with six tap-store ``A_DIN`` pins over their 0.60 ns slew limit (up to 0.67 ns); **-0.513 ns after the second**, at ``u_engine.bin_ready[3]`` and five more endpoints of the engine, through two ``sg13g2_buf_1`` fanout buffers that the second round's ``repair_design`` put on a 0.243 pF net (slew 1.528 ns), on nets that had no parasitics while it repaired. Run 14 repeats this step for step.
+
+Run 14: the balanced clock flow from an empty build folder
+==========================================================
+
+Run 14 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` on a clean clone of commit fec6504 with an empty build folder, sharing the machine with run 13, a CI run and a drc run: 166.8 minutes of wall time, 115 of them for the build of both levels.
+Of the project's steps 29 passed and 2 failed, ``signoff_top`` and ``flat_top``, both on the setup miss below; the outline check passed at both levels and failed on its bad input as it must, and the tap-store pair check found 0 markers at the 1.92 um gap.
+The partition is run 12's (the same final netlist); its views differ by the 1.2 ns input slew.
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL batur_cal (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+   FAIL  slack        38 of 39 items passed, 55 s
+           fail setup/func/slow_1p08V_125C: -0.65162 ns (at least 0), u_engine.channel[0]$_DFFE_PN0P_/Q to u_engine.bin_ready[3]$_DFFE_PN0P_/D; 7 of 4368 endpoints miss, by 2.5 ns in all
+
+The miss is the one run 13 showed in the flow's timing: the second repair round's ``repair_design`` put ``sg13g2_buf_1`` fanout buffers (``fanout5717``, ``fanout5716``) on the net from ``u_engine.channel[0]`` through ``_10612_``, which then drives 0.243 pF at a slew of 1.53 ns; after the first round the flow read +0.404 ns there.
+The seven endpoints are ``u_engine.bin_ready[0..3]`` and ``u_engine.state[2,6,7]``, all from ``u_engine.channel[0]``.
+Nothing in the run repairs setup after the second round's routing.
+
+Figures, from the top's sign-off report and the project's own checks of the run (the clocks figures from the same check run on the run's sign-off netlists and parasitics into a folder of its own, which gave the same figures as the run's ``clocks_top`` step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 14
+   * - Top sign-off setup, ``func``, slow / typ / fast (ns)
+     - +0.773 / +1.039 / +1.184
+     - **-0.652** / +0.908 / +1.083
+   * - Top sign-off hold, ``func``, slow / typ / fast (ns)
+     - +0.345 / +0.194 / +0.106
+     - +0.320 / +0.174 / +0.101
+   * - Top sign-off setup, ``shift``, slow / typ / fast (ns)
+     - +10.873 / +12.817 / +13.957
+     - +11.046 / +12.992 / +14.104
+   * - Top sign-off hold, ``shift``, slow / typ / fast (ns)
+     - +0.345 / +0.195 / +0.106
+     - +0.244 / +0.129 / +0.062
+   * - Flat setup, ``func``, slow / typ / fast, and its difference from sign-off (ns)
+     - +0.494 / +0.894 / +1.103; -0.280 / -0.145 / -0.081
+     - -0.652 / +0.969 / +1.145; 0.000 / +0.061 / +0.062
+   * - Flat hold, ``shift``, slow / typ / fast (ns)
+     - +0.345 / +0.195 / +0.106
+     - +0.108 / +0.057 / +0.045
+   * - CLK_S skew across the block, slow / typ / fast (ns), limit 0.8
+     - **0.858** / 0.541 / 0.406
+     - 0.459 / 0.270 / 0.125
+   * - CLK_S insertion, slow (ns), limit 5.1
+     - 3.961
+     - 4.095
+   * - Top's own registers at the slow corner: earliest to latest, spread (ns)
+     - 3.550 to 3.961, 0.412
+     - 3.636 to 3.864, 0.228
+   * - Partitions' flops at the slow corner (ns), skew in each 0.245
+     - u_chan0 3.104 to 3.349, u_chan1 3.425 to 3.670, u_chan2 3.262 to 3.507, u_chan3 3.227 to 3.473
+     - u_chan0 3.822 to 4.068, u_chan1 3.744 to 3.990, u_chan2 3.712 to 3.957, u_chan3 3.850 to 4.095
+   * - DCLK insertion, skew (slow, ns)
+     - 0.693 to 0.703, 0.075 to 0.076
+     - 0.693 to 0.703, 0.075 to 0.076
+   * - Hold repair, share of the top's own cell area
+     - 3.83% (SRAM pins 0.57, scan 1.37, CLK_RING 0.15, other 1.74)
+     - 2.07% (SRAM pins 0.58, scan 1.14, CLK_RING 0.12, other 0.23)
+   * - Band utilization at placement, final
+     - 54.7%, 62.9%
+     - 54.9%, 62.5%
+   * - Static IR drop of the top, VDD / VSS; summed with the partition
+     - 0.164% / 0.129%; 0.274% / 0.234%
+     - 0.103% / 0.153%; 0.213% / 0.259%
+   * - Power on the workload
+     - 212.65 mW
+     - 212.55 mW
+   * - DRC, router; outline check
+     - 0, 0; not run (18 of 34 layers past the die on run 12's top)
+     - 0, 0; passes at both levels
+
+The flat partition windows lie about 0.08 to 0.2 ns later than the balance step placed them by the view, since the view's clock-tree paths are scalar and the top brings the partition pin a slower edge; the spread across the block still ends at 0.459 ns.
+In ``shift`` the top's hold fell from +0.106 to +0.062 ns at the fast corner, and flat timing reads +0.045 ns there.
+The run's ``--record`` rewrote runs/signoff.csv in its clone; that file is not committed, since the top failed, and runs/signoff.csv keeps run 12's figures.
+``--release`` and ``make handoff`` were not run on it.
