@@ -33,7 +33,7 @@ PLACE_LIB := flow/lib/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/po
 ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl flow/lib/layer_rc.tcl
 # Scripts that only the top's clock tree and repair stages read
 ROUTE_EXTRA_batur_cal := flow/lib/clock_balance.tcl
-ECO_EXTRA_batur_cal := flow/lib/clock_balance.tcl flow/batur_cal/eco_round.tcl
+ECO_EXTRA_batur_cal := flow/lib/clock_balance.tcl flow/batur_cal/eco_round.tcl flow/lib/repair_parasitics.tcl
 
 # Synthesis, floorplan and placement of one block. The flow's SDC is the
 # functional one with scan_en free, and it replaces ORFS's rewrite of it
@@ -103,7 +103,7 @@ $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/5_1_grt.odb
 # nets again. A level in SHIFT_HOLD_LEVELS then has its hold repaired with
 # the shift constraints too, on the same extraction.
 $(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl $(ECO_EXTRA_$(1)) \
-	$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),flow/lib/eco_shift.tcl constraints/$(1)_shift.sdc)))
+	$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),flow/lib/eco_shift.tcl flow/lib/repair_parasitics.tcl constraints/$(1)_shift.sdc)))
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/eco.inputs
 	$$(call orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,route.mk)
 	grep -q "^Repaired, extracted" $(BUILD)/$(1)/logs/5_4_eco.log

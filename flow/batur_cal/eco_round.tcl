@@ -9,8 +9,16 @@
 # pin access (a top built on run 12's partition). After each round's
 # extraction the groups are reported; the round count follows timing alone.
 source $::env(PROJECT_FLOW_DIR)/lib/clock_balance.tcl
+source $::env(PROJECT_FLOW_DIR)/lib/repair_parasitics.tcl
 
+# Each round's edits and repair read the last extraction, with the nets
+# they change estimated from placement (flow/lib/repair_parasitics.tcl).
 proc eco_round_edit { } {
+  if { $::round == 1 } {
+    spef_under_estimates $::spef_dir/before
+  } else {
+    spef_under_estimates $::spef_dir/round_[expr { $::round - 1 }]
+  }
   if { [info exists ::clock_balance::routed_done] } {
     puts "Clock balance: chains kept from the first round"
     return

@@ -39,6 +39,13 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routed and extracted, the top's setup came out up to 0.56 ns below the
 # global-route estimate, so repair leaves 0.25 ns.
 export SETUP_SLACK_MARGIN = 0.25
+# The repair stage reads extracted wires, so its margin is the one that
+# the block keeps at sign-off: +0.5 ns of setup at the slow corner.
+export ECO_SETUP_SLACK_MARGIN = 0.55
+# After a shift hold repair margin of 0.05 ns, run 14's top kept +0.062 ns
+# of shift hold at the fast corner, and flat timing read +0.045 ns there:
+# repair to 0.12 ns, so that sign-off keeps +0.1 ns.
+export SHIFT_HOLD_SLACK_MARGIN = 0.12
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/global_route.tcl

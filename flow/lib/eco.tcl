@@ -62,6 +62,11 @@ set rounds 3
 if { [env_var_exists_and_non_empty ECO_ROUNDS] } {
   set rounds $::env(ECO_ROUNDS)
 }
+# A level may repair setup here to a margin of its own
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if { [env_var_exists_and_non_empty ECO_SETUP_SLACK_MARGIN] } {
+  set setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
+}
 for { set round 1 } { $round <= $rounds } { incr round } {
   remove_fillers
   set before [net_pins]
@@ -70,7 +75,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     eco_round_edit
   }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   check_placement -verbose

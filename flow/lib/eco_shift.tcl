@@ -39,7 +39,10 @@ if { [sta::worst_slack_cmd min] >= $margin } {
   exit
 }
 
-# Repair hold in shift
+# Repair hold in shift, with the nets that repair changes estimated from
+# placement (flow/lib/repair_parasitics.tcl)
+source $::env(PROJECT_FLOW_DIR)/lib/repair_parasitics.tcl
+spef_under_estimates $::spef_dir/before
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -verbose
