@@ -11,20 +11,25 @@
 source $::env(PROJECT_FLOW_DIR)/lib/clock_balance.tcl
 source $::env(PROJECT_FLOW_DIR)/lib/repair_parasitics.tcl
 
-# Each round's edits and repair read the last extraction, with the nets
-# they change estimated from placement (flow/lib/repair_parasitics.tcl).
+# Each round's repair reads the last extraction, with the nets it changes
+# estimated from placement (flow/lib/repair_parasitics.tcl). The balance
+# comes first, on the extracted wires alone: run after the estimates, its
+# trial cells left the resizer's parasitics inconsistent, and repair_design
+# stopped with EST-0104. The extracted file still describes the clock nets
+# that the balance changed as they were before it; the chains' own nets are
+# not in it and keep their placement estimates.
 proc eco_round_edit { } {
+  if { [info exists ::clock_balance::routed_done] } {
+    puts "Clock balance: chains kept from the first round"
+  } else {
+    clock_balance::balance routed 1 0.03
+    set ::clock_balance::routed_done 1
+  }
   if { $::round == 1 } {
     spef_under_estimates $::spef_dir/before
   } else {
     spef_under_estimates $::spef_dir/round_[expr { $::round - 1 }]
   }
-  if { [info exists ::clock_balance::routed_done] } {
-    puts "Clock balance: chains kept from the first round"
-    return
-  }
-  clock_balance::balance routed 1 0.03
-  set ::clock_balance::routed_done 1
 }
 
 proc eco_round_met { } {
