@@ -40,11 +40,13 @@ if { [sta::worst_slack_cmd min] >= $margin } {
 }
 
 # Repair hold in shift, with the nets that repair changes estimated from
-# placement (flow/lib/repair_parasitics.tcl)
-source $::env(PROJECT_FLOW_DIR)/lib/repair_parasitics.tcl
-spef_under_estimates $::spef_dir/before
+# placement (flow/lib/repair_parasitics.tcl). The estimates come after the
+# fillers are removed: removed with the resizer estimating from placement,
+# they left its parasitics inconsistent, and repair stopped with EST-0104.
 remove_fillers
 global_route -start_incremental
+source $::env(PROJECT_FLOW_DIR)/lib/repair_parasitics.tcl
+spef_under_estimates $::spef_dir/before
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose
