@@ -7,11 +7,10 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-They come from run 11, one ``make signoff`` from a clean checkout of commit 0353512 with an empty build folder, which built both levels to GDS and ran the sign-off command and the project's own checks on them.
-Both levels give SIGNOFF PASS in it, and both also pass ``signoff run --release``; the hand-off is run 11's.
-Run 11's layouts are those of runs 09 (partition) and 10 (top), on which release 1.0 was first signed off: KLayout's ``strmcmp`` finds no difference in either GDS, and the netlists, LEF and Liberty views are the same byte for byte.
-The tree after release 1.0 moves the two tap stores 1.92 um apart (run 12): the partition is the same, and the top's figures move as runs/closure_signoff.rst lists; there the CLK_S skew across the block is 0.858 ns at the slow corner, over its 0.8 ns limit.
-These notes keep run 11's figures, those of the released layouts.
+They come from run 17, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit af554e0 with an empty build folder, which built both levels to GDS and ran the sign-off command and the project's own checks on them.
+Both levels give SIGNOFF PASS in it, and every one of the project's own checks passes, with each run on a bad input failing as it must.
+These notes describe release 1.1, whose layouts are those of run 17.
+It supersedes release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die, and the section Changes from release 1.0 lists what you must redo if you used it.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -75,10 +74,11 @@ The partition's abstract
 The top's sign-off reads the partition's abstract, not its netlist.
 Its Liberty is written from the routed partition with the extracted parasitics, separately for each corner, so that each model keeps its own corner's delays.
 Each is written from the ``func`` constraints without the port driving cell, because the model would count that cell into every arc from an input.
+In its place every data input is timed at an input transition of 1.2 ns for setup, so that the model holds the delay of the partition's input buffers under a slow edge, while hold and the clock inputs keep a transition of zero.
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 11).
+In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 17).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -86,13 +86,15 @@ The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries n
 Every timing figure of the top rests on this abstract.
 ``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
 In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
-On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 11).
+On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 17).
 At the top, flat timing finds its least ``func`` setup at the slow corner inside the partitions, on the bin memories' read paths, where it equals the partition's own sign-off figure.
-On the path with the top's least register setup, from ``ch2_code_a[23]`` into ``u_chan2``, flat timing reads +0.657 / +0.978 / +1.150 ns against +0.894 / +1.108 / +1.222 ns in sign-off, so sign-off through the abstract reads 0.237 ns, 0.130 ns and 0.072 ns more slack on that path.
-In ``shift`` flat timing reads 0.038 ns less setup than sign-off at the fast corner.
-Its hold equals sign-off's or is higher everywhere (run 11).
+On the path with the top's least register setup, from ``ch2_code_a[24]`` into ``u_chan2``, flat timing reads +0.645 / +0.972 / +1.146 ns against +0.606 / +0.910 / +1.084 ns in sign-off, so sign-off through the abstract reads 0.039 ns, 0.062 ns and 0.063 ns less slack on that path.
+The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.77 ns at the slow corner, so the view reads a slower input buffer than the layout has.
+The views keep none of the SDC's 5% derates, which works the other way, and on the code inputs the slower edge outweighs it.
+In ``shift`` flat timing reads 0.455 ns, 0.289 ns and 0.199 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
+Its hold equals sign-off's everywhere but in ``func`` at the slow corner, where it reads +0.324 ns against +0.333 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside ``u_chan0``, a path that the partition's own sign-off reads at +0.393 ns and the top's sign-off does not see (run 17).
 
-.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 11)
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 17)
    :header-rows: 1
 
    * - Check
@@ -101,26 +103,25 @@ Its hold equals sign-off's or is higher everywhere (run 11).
      - ``batur_cal``, flat
    * - ``func`` setup
      - +0.494 / +1.434 / +1.421
-     - +0.894 / +1.108 / +1.222
-     - +0.494 / +0.978 / +1.150
+     - +0.606 / +0.910 / +1.084
+     - +0.494 / +0.972 / +1.146
    * - ``func`` hold
      - +0.393 / +0.221 / +0.121
-     - +0.246 / +0.165 / +0.093
-     - +0.246 / +0.165 / +0.093
+     - +0.333 / +0.182 / +0.101
+     - +0.324 / +0.182 / +0.101
    * - ``shift`` setup
      - +11.791 / +13.430 / +14.358
-     - +10.505 / +12.688 / +13.949
-     - +10.505 / +12.688 / +13.911
+     - +11.037 / +12.986 / +14.100
+     - +10.582 / +12.697 / +13.901
    * - ``shift`` hold
      - +0.385 / +0.213 / +0.114
-     - +0.210 / +0.092 / +0.027
-     - +0.246 / +0.165 / +0.093
+     - +0.353 / +0.189 / +0.101
+     - +0.353 / +0.189 / +0.101
 
 The sign-off figures take the least slack over the register, output and reset checks, so setup includes output setup and recovery and hold includes output hold.
 In ``shift`` the least setup slack of both levels is the recovery of ``rst_s_n`` under its 16 ns bound.
-The top's least ``shift`` hold, +0.027 ns at the fast corner, is the output hold of ``ring_out_valid``.
-The ring outputs are timed against CLK_RING in ``func`` and against SCAN_CLK in ``shift``, so the flow repairs their hold in a separate stage on the ``shift`` constraints after the functional repair.
-Flat timing places the port budgets against the mean SCAN_CLK arrival over the partitions' flops as well, so it reads more hold at those outputs.
+The top's least hold in both modes, +0.101 ns at the fast corner, is at an address pin (``A_ADDR[5]``) of the second tap store.
+The ring outputs are timed against CLK_RING in ``func`` and against SCAN_CLK in ``shift``, so the flow repairs their hold in a separate stage on the ``shift`` constraints after the functional repair, to a margin of 0.12 ns.
 
 Outline, pins and layers
 ------------------------
@@ -128,10 +129,11 @@ Outline, pins and layers
 The outline is frozen with the RTL (the specification, section Floorplan).
 The partition is 1807.405 x 605.075 um and the top die 1887.085 x 2816.10 um.
 Both outlines are set in the flow settings of their level (``DIE_AREA`` in ``flow/chan_cal/config.mk`` and ``flow/batur_cal/config.mk``), and the floorplan checks fail when the settings or the placed die differ from them.
+The top's core stands 2.4 um inside the die's west and east edges and 3.78 um, one row, inside its south and north edges (``CORE_AREA``), so that no cell or rail reaches the die's edge.
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 11)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 17)
    :header-rows: 1
 
    * - Instance
@@ -155,13 +157,13 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - 39.84, 2188.765
      - south
 
-The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle.
-The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 11).
+The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
+The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 17).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
 
-.. list-table:: Utilization at global placement (run 11), target 53% +/- 2%
+.. list-table:: Utilization at global placement (run 17), target 53% +/- 2%
    :header-rows: 1
 
    * - Area
@@ -171,13 +173,13 @@ Utilization at global placement is judged without those buffers, as it was at th
      - 53.2%
      - 54.1%
    * - ``batur_cal`` band
-     - 54.7%
-     - 56.7%
+     - 54.9%
+     - 57.0%
 
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 11)
+.. list-table:: Top pins, by the y of their centres in um (run 17)
    :header-rows: 1
 
    * - Interface
@@ -218,15 +220,15 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
      - ``ch2_word`` 1745.94 to 1936.62, ``ch2_ovr`` 1950.90, ``ch3_word`` 2388.54 to 2579.22, ``ch3_ovr`` 2593.50
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 11).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 17).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
 The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMetal1.
 TopMetal2 is left to the chip.
 Over the whole die the top's abstract obstructs Metal1 to TopMetal1, so the chip must route nothing on those layers over the block.
-At the south and north edges the top's supply shapes reach up to 0.63 um beyond the outline, and the top's abstract extends its obstruction of Metal1 to TopMetal1 that far past both edges (run 11).
-Keep the chip's own shapes on those layers 0.63 um clear of them.
+``scripts/outline_check.py`` holds every shape of each level's GDS and abstract to its die.
+In run 17 it finds none of the top's 34 GDS layers and none of its 670 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
 Neither abstract carries antenna data.
 A chip wire from one of the block's outputs to a chip gate is therefore judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
 
@@ -240,9 +242,11 @@ Sample clock
 ~~~~~~~~~~~~
 
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
-The top's tree carries it into each partition, and one to three buffers before each partition's ``CLK_S`` pin bring the partition's flops closer to the top's own registers (run 11).
+The top's tree carries it into each partition.
+A chain of buffers before each partition's ``CLK_S`` pin, and one before the clock gate of the gradient unit's low branch, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
+The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 17 they hold 2, 6, 4 and 2 buffers before ``u_chan0`` to ``u_chan3``.
 
-.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 11)
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 17)
    :header-rows: 1
 
    * - Figure
@@ -251,19 +255,19 @@ The top's tree carries it into each partition, and one to three buffers before e
      - Fast
      - Limit
    * - Insertion, latest sink
-     - 3.771
-     - 2.443
-     - 1.716
+     - 4.095
+     - 2.570
+     - 1.695
      - 5.1
    * - Mean arrival at the top's own registers
-     - 3.623
-     - 2.307
-     - 1.591
+     - 3.735
+     - 2.363
+     - 1.621
      - 
    * - Mean arrival at each partition's flops
-     - 3.126 to 3.472
-     - 2.012 to 2.202
-     - 1.378 to 1.493
+     - 3.822 to 3.981
+     - 2.421 to 2.503
+     - 1.639 to 1.659
      - 
    * - Skew in each partition
      - 0.245
@@ -271,13 +275,13 @@ The top's tree carries it into each partition, and one to three buffers before e
      - 0.104
      - 0.5
    * - Skew across the block
-     - 0.780
-     - 0.517
-     - 0.409
+     - 0.479
+     - 0.288
+     - 0.129
      - 0.8
 
 The words are timed against CLK_S at the mean arrival of the top's own registers.
-Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.623 ns (slow), 2.307 ns (typical) and 1.591 ns (fast) after the CLK_S edge at this block's pin (run 11).
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.735 ns (slow), 2.363 ns (typical) and 1.621 ns (fast) after the CLK_S edge at this block's pin (run 17).
 The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
 The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
 
@@ -296,7 +300,7 @@ The codes are timed against DCLK at the pin, so match the chip's delays of each 
 The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
 The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
 
-.. list-table:: DCLK insertion and the transfer window, in ns (run 11)
+.. list-table:: DCLK insertion and the transfer window, in ns (run 17)
    :header-rows: 1
 
    * - Figure
@@ -305,32 +309,32 @@ The window is found from each transfer register's own slacks, so it already hold
      - Fast
      - Limit
    * - DCLK insertion, latest sink, four channels
-     - 0.693 to 0.703
-     - 0.447 to 0.452
-     - 0.301 to 0.304
+     - 0.693 to 0.710
+     - 0.447 to 0.456
+     - 0.301 to 0.306
      - 1.2
    * - DCLK skew, four channels
-     - 0.075 to 0.076
+     - 0.075 to 0.077
      - 0.056 to 0.057
      - 0.037
      - 0.5
    * - ``L_S - L_D``, mean over each partition's transfer registers
-     - 2.514 to 2.859
-     - 1.626 to 1.815
-     - 1.122 to 1.237
+     - 3.195 to 3.362
+     - 2.028 to 2.112
+     - 1.382 to 1.399
      - 
    * - Window common to the four partitions
-     - 0.072 to 4.938
-     - -0.344 to 4.809
-     - -0.584 to 4.742
+     - 0.096 to 4.914
+     - -0.330 to 4.795
+     - -0.576 to 4.734
      - 
    * - Nearest window edge
-     - 2.079
-     - 1.979
-     - 1.712
+     - 1.553
+     - 2.362
+     - 1.959
      - 
 
-The transfer therefore closes with at least 1.71 ns to spare at every corner (run 11).
+The transfer therefore closes with at least 1.55 ns to spare at every corner (run 17).
 That spare is the block's timing margin, not extra range for the chip.
 The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
 
@@ -341,7 +345,7 @@ CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the ba
 SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
 The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
 
-.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 11)
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 17)
    :header-rows: 1
 
    * - Clock
@@ -349,13 +353,13 @@ The ring and scan ports are timed against their clock's mean arrival at the top'
      - Typical
      - Fast
    * - CLK_RING, ``func``
-     - 0.673
-     - 0.423
-     - 0.282
+     - 0.684
+     - 0.430
+     - 0.285
    * - SCAN_CLK, ``shift``
-     - 4.389
-     - 2.744
-     - 1.841
+     - 4.045
+     - 2.546
+     - 1.732
 
 Resets
 ~~~~~~
@@ -478,7 +482,7 @@ In ``shift`` the tester may therefore hold ``ring_in_valid``, ``ring_in_data`` a
 ``CLK_S``, ``CLK_RING`` and ``DCLK0`` to ``DCLK3`` are deselected by the clock muxes in ``shift``, and the scan shift simulation runs them freely.
 ``scripts/shift_exceptions.tcl`` proves every ``shift`` false path that ends on D pins, on the final netlist with the ``shift`` constraints.
 For each pin it checks that the cell is a scan flop whose Liberty function takes SCD when SCE is 1, and that case analysis holds its SCE at 1.
-It proves 100 D pins in 2 false paths in the partition and 490 D pins in 5 false paths at the top (run 11), and it fails when ``scan_en`` is held at 0.
+It proves 100 D pins in 2 false paths in the partition and 490 D pins in 5 false paths at the top (run 17), and it fails when ``scan_en`` is held at 0.
 
 The clock-domain crossings are declared to sign-off with their schemes.
 
@@ -520,17 +524,17 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-Each pin also holds the ends of its net's Metal1 rails at the west die edge, 0.16 um deep and one every second row, 373 shapes per net (run 11).
+They hold only TopMetal1 shapes, 176 for VDD and 175 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 17).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 11).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 17).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
 ``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
 The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
 
-.. list-table:: Static IR drop at 1.20 V on the workload (run 11)
+.. list-table:: Static IR drop at 1.20 V on the workload (run 17)
    :header-rows: 1
 
    * - Level
@@ -542,16 +546,16 @@ The chip's own drop down to the top's TopMetal1 pins is not part of these figure
      - 1.27 mV, 0.106%
      - 2%
    * - ``batur_cal``, own grid
-     - 1.35 mV, 0.113%
-     - 1.35 mV, 0.113%
+     - 1.24 mV, 0.104%
+     - 1.91 mV, 0.159%
      - 1%
    * - Sum
-     - 2.67 mV, 0.222%
-     - 2.62 mV, 0.219%
+     - 2.56 mV, 0.213%
+     - 3.19 mV, 0.265%
      - 3%
 
-On the testbench's workload the block takes 212.64 mW at the typical corner, which is 177.2 mA from 1.20 V (run 11).
-Each partition takes 48.76 mW, or 40.6 mA (run 11), and the top counts each partition at that figure.
+On the testbench's workload the block takes 212.56 mW at the typical corner, which is 177.1 mA from 1.20 V (run 17).
+Each partition takes 48.76 mW, or 40.6 mA (run 17), and the top counts each partition at that figure.
 
 Scan
 ----
@@ -566,7 +570,7 @@ Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchron
 Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
 Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
 
-.. list-table:: Scan cells per chain (run 11)
+.. list-table:: Scan cells per chain (run 17)
    :header-rows: 1
 
    * - Chain
@@ -590,10 +594,10 @@ Each partition has one such segment (its 50 DCLK-tree capture registers) and the
      - 470
      - 3,082
 
-A full load of the longest chain takes 3,386 SCAN_CLK cycles, 135.4 us at 40 ns (run 11).
+A full load of the longest chain takes 3,386 SCAN_CLK cycles, 135.4 us at 40 ns (run 17).
 The scan ports have 16 ns of input and output delay against SCAN_CLK.
-In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 11).
-The top's have +14.774 ns and +0.093 ns, and its least output hold is +0.027 ns at the fast corner, on ``ring_out_valid`` (run 11).
+In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 17).
+The top's have +14.781 ns and +0.101 ns, and its least output hold is +0.245 ns at the fast corner, on ``ch3_word[13]`` (run 17).
 The scan shift simulation of the final netlists finds every chain at its netlist length.
 It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
 
@@ -608,7 +612,7 @@ In test, some scan flops capture data launched from another clock tree, whose in
 Mask these endpoints in every capture pattern.
 ``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 11)
+.. list-table:: Capture mask classes (``scripts/capture_masks.py`` on the netlists of run 17)
    :header-rows: 1
 
    * - Class
@@ -634,7 +638,7 @@ Hold-repair cells may take at most 8% of the cell area in each partition and in 
 It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
 At the top it counts only the top's own cells, so the partitions are counted in their own run.
 
-.. list-table:: Hold-repair area by cause (run 11)
+.. list-table:: Hold-repair area by cause (run 17)
    :header-rows: 1
 
    * - Cause
@@ -645,36 +649,45 @@ At the top it counts only the top's own cells, so the partitions are counted in 
      - 0 cells, 0.00%
    * - SRAM pins
      - 292 cells, 4,768.2 um2, 1.45%
-     - 89 cells, 1,453.3 um2, 0.60%
+     - 95 cells, 1,551.3 um2, 0.64%
    * - Scan
      - 298 cells, 4,866.2 um2, 1.48%
-     - 155 cells, 2,523.8 um2, 1.04%
+     - 179 cells, 2,923.0 um2, 1.21%
    * - CLK_RING
      - 
-     - 16 cells, 261.3 um2, 0.11%
+     - 18 cells, 293.9 um2, 0.12%
    * - Other
      - 159 cells, 2,596.4 um2, 0.79%
-     - 102 cells, 1,665.6 um2, 0.69%
+     - 37 cells, 604.2 um2, 0.25%
    * - Total
      - 749 cells, 12,230.9 of 328,293.9 um2, 3.73%
-     - 362 cells, 5,904.1 of 242,171.6 um2, 2.44%
+     - 329 cells, 5,372.4 of 241,797.8 um2, 2.22%
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 must not go into a chip.
+If you integrated it, redo the following with the views of release 1.1 (run 17).
+The pins, the partitions' placement, the die and the port budgets are the same in both.
+
+- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 17).
+- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.822 to 3.981 ns at the slow corner, and the latest sink from 3.771 to 4.095 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.735, 2.363 and 1.621 ns at the slow, typical and fast corners (run 17). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
+- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through run 17's it reads 0.039 to 0.063 ns less.
+- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. Release 1.1's top core stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 17), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
 
 Estimates and open items
 ------------------------
 
 These figures are estimates:
 
-- Every timing figure of the top's sign-off rests on the partition's abstract. On the code inputs flat timing of both netlists reads up to 0.237 ns less ``func`` setup than the top's sign-off, at the slow corner (run 11).
+- Every timing figure of the top's sign-off rests on the partition's abstract. On the code inputs the top's sign-off reads up to 0.063 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 0.455 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 17). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
 - The power and current rest on the typical corner only, on the workload's activity and on the kit's typical SRAM models, and the top counts each partition at its own run's power.
 - The IR drops rest on that power. The partition's analysis takes its TopMetal1 pins as ideal supply, and the top sees each partition as its abstract, so the drop along a partition's TopMetal1 straps, which the top feeds only at the partition's edges, is in neither figure.
 - The kit has no SRAM timing view at -40 C, so the fast corner uses its -55 C view.
 
 These items are open:
 
-- In run 11's top, the released layout, the two tap stores abut at x = 944.10 um, and the kit's deck marks 101 M1.b and 2 NW.b1 markers there that sign-off's drc does not count. Run 12 moves the stores 1.92 um apart, where the kit's deck on the two stores finds none, but misses the CLK_S skew across the block.
-- Run 11's top reaches past its die: its rows start on the die's edge, so the outer rows' cells and the rail vias reach up to 0.39 um past it on the cell layers and 0.63 um on TopMetal1, in the GDS and in the abstract (the outline check on run 12's top, whose outline is laid out the same way). The tree from commit 0f94000 puts the top's core 2.4 um and one row inside the die, where run 13's top passes the outline check, but no sign-off run of that tree is on record; until one is, keep the chip's shapes 0.63 um clear of the released top on every layer.
-- Through run 11's partition view, which was timed at zero input slew, the top reads up to 0.26 ns more ``func`` setup on the code inputs than flat timing of both netlists (slow corner). The views of the tree from commit 0f94000 time the data inputs at 1.2 ns of input slew; on run 12's worst code path the view then reads 0.010 ns less setup than flat timing, and none of the 200 code inputs reads more. The views keep none of the SDC's 5% derates. Time the chip's paths into the partitions with that in mind, or flat from the netlists.
-- The tree from commit fec6504 balances the CLK_S groups again (flow/lib/clock_balance.tcl), which moves the partitions' flops later by up to about 0.5 ns and with them the arrival that the serializer is balanced to; the figures above are run 11's until a passing sign-off run of that tree is on record (run 14 of it puts the top's flops at 3.636 to 4.095 ns at the slow corner and fails the top's setup; runs/closure_signoff.rst, Run 14).
+- Sign-off's drc does not count markers between two of the kit's SRAMs, so at the tap stores ``scripts/store_pair_drc.py`` stands in for it.
 - Capture is not signed off, and the masks are the only provision for it.
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
 - Neither abstract carries antenna data.

@@ -230,3 +230,33 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.5% final
      - closure_signoff.rst
+   * - 15
+     - ``batur_cal``
+     - repair on extracted wires with placement estimates for the nets repair changes; from an empty build folder; stopped in the top's repair stage with EST-0104 (estimates read before the CLK_S balance)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - die 1887.085 x 2816.10 um
+     - closure_signoff.rst
+   * - 16
+     - ``batur_cal``
+     - balance before the estimates; from an empty build folder; stopped by hand in the repair stage, since the shift hold stage would stop with EST-0104
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - die 1887.085 x 2816.10 um
+     - closure_signoff.rst
+   * - 17
+     - ``batur_cal``
+     - release 1.1: GDS and full sign-off from an empty build folder (the sign-off steps run a second time on the same build); SIGNOFF PASS at both levels and every own step; one repair round; CLK_S skew across the block 0.479 ns
+     - +0.606 (sign-off, slow)
+     - 0
+     - +0.101 (sign-off, fast, both modes)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.6% final
+     - closure_signoff.rst

@@ -491,3 +491,130 @@ The flat partition windows lie about 0.08 to 0.2 ns later than the balance step 
 In ``shift`` the top's hold fell from +0.106 to +0.062 ns at the fast corner, and flat timing reads +0.045 ns there.
 The run's ``--record`` rewrote runs/signoff.csv in its clone; that file is not committed, since the top failed, and runs/signoff.csv keeps run 12's figures.
 ``--release`` and ``make handoff`` were not run on it.
+
+Runs 15 and 16: two stops in the repair stage
+=============================================
+
+Run 14's miss came from the resizer's view of the routed layout: after ``read_spef`` alone it has no estimate for a net that repair creates or changes, so a new buffer sees only its loads' pin capacitance (EST-0027).
+Commit 8ec6e3c reads each extraction over a placement estimate of every net (flow/lib/repair_parasitics.tcl), so that the extracted wires stand for every net that repair leaves alone, and the resizer estimates each net that it creates or changes from placement.
+It also makes the top's repair stage repair setup to 0.55 ns (``ECO_SETUP_SLACK_MARGIN``), since that stage reads extracted wires and the block keeps +0.5 ns of setup at the slow corner, and shift hold to 0.12 ns (``SHIFT_HOLD_SLACK_MARGIN``), since run 14's top kept only +0.062 ns after a margin of 0.05 ns.
+A small block's routed database showed the order that works (OpenROAD 26Q2): estimates first, then ``read_spef``, leaves the extracted figures on every untouched net and re-estimates each net that an inserted buffer changes.
+
+- Run 15 (``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record``, clean clone of 8ec6e3c, empty build folder) stopped in the top's repair stage: ``repair_design`` ended with EST-0104, inconsistent parasitics state. Trial sessions on a copy of the top built by the flow of commit 50ceac0 up to routing (which these commits do not change) placed it: with the estimates read before the CLK_S balance, whose trial cells are created and deleted, repair stopped; with the balance first, or without it, repair ran. Commit 5fd566f balances first.
+- Run 16 (clean clone of 5fd566f) was stopped by hand in the top's repair stage, because a trial of the shift hold stage on that copy stopped with EST-0104 too: there the estimates came before the fillers were removed. Commit af554e0 reads them after the fillers go and the incremental router starts, as in the repair stage.
+
+Run 17: release 1.1 from an empty build folder
+==============================================
+
+Run 17 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` on a clean clone of commit af554e0 with an empty build folder.
+The build of both levels took 80 minutes.
+In the first sign-off pass the partition's drc ended with an error, since one of its KLayout runs had been stopped by a kill signal meant for another job on the machine; the top's sign-off had just started, and it was stopped.
+``make signoff`` was then started again in the same clone and build folder, where it found every stage up to date and rebuilt nothing, and ran scripts/signoff_all.sh whole in 74 minutes.
+Every figure below comes from that second pass.
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS batur_cal: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Of the project's steps 31 passed and 0 failed, each bad input among them: the outline check passed at both levels and failed on its bad input, and the tap-store pair check found 0 markers at the 1.92 um gap and 101 M1.b on its bad input with the stores abutted.
+
+The top's repair stage took one round.
+On the extracted wires it read +0.285 ns of setup before repair, +0.605 ns after the first round, with no slew or capacitance miss, so no second round followed; ``repair_design`` inserted 41 buffers and resized 6 cells, and setup repair took one resize.
+The shift hold stage read +0.020 ns of hold on the extracted wires, repaired to 0.12 ns with 20 hold buffers, and read +0.101 ns after the reroute.
+The trial of both stages on that copy, with the scripts of commit af554e0, gave the same figures step for step, and the timing reports of a ``signoff run`` on its top, stopped before it ended, held the same setup and hold figures as run 17's in every mode and corner they reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (release 1.0)
+     - Run 12
+     - Run 17 (release 1.1)
+   * - Top sign-off setup, ``func``, slow / typ / fast (ns)
+     - +0.894 / +1.108 / +1.222
+     - +0.773 / +1.039 / +1.184
+     - +0.606 / +0.910 / +1.084
+   * - Top sign-off hold, ``func``, slow / typ / fast (ns)
+     - +0.246 / +0.165 / +0.093
+     - +0.345 / +0.194 / +0.106
+     - +0.333 / +0.182 / +0.101
+   * - Top sign-off setup, ``shift``, slow / typ / fast (ns)
+     - +10.505 / +12.688 / +13.949
+     - +10.873 / +12.817 / +13.957
+     - +11.037 / +12.986 / +14.100
+   * - Top sign-off hold, ``shift``, slow / typ / fast (ns)
+     - +0.210 / +0.092 / +0.027
+     - +0.345 / +0.195 / +0.106
+     - +0.353 / +0.189 / +0.101
+   * - Flat setup, ``func``, slow / typ / fast (ns)
+     - +0.494 / +0.978 / +1.150
+     - +0.494 / +0.894 / +1.103
+     - +0.494 / +0.972 / +1.146
+   * - Flat hold, ``shift``, slow / typ / fast (ns)
+     - +0.246 / +0.165 / +0.093
+     - +0.345 / +0.195 / +0.106
+     - +0.353 / +0.189 / +0.101
+   * - CLK_S skew across the block, slow / typ / fast (ns), limit 0.8
+     - 0.780 / 0.517 / 0.409
+     - **0.858** / 0.541 / 0.406
+     - 0.479 / 0.288 / 0.129
+   * - CLK_S insertion, slow (ns), limit 5.1
+     - 3.771
+     - 3.961
+     - 4.095
+   * - Top's own registers at the slow corner: earliest to latest, spread (ns)
+     - 3.477 to 3.771, 0.294
+     - 3.550 to 3.961, 0.412
+     - 3.616 to 3.844, 0.228
+   * - Partitions' flops at the slow corner (ns)
+     - see runs 09 and 10
+     - 3.104 to 3.670
+     - u_chan0 3.844 to 4.090, u_chan1 3.733 to 3.979, u_chan2 3.687 to 3.932, u_chan3 3.849 to 4.095
+   * - DCLK insertion, skew (slow, ns)
+     - 0.693 to 0.703, 0.075 to 0.076
+     - 0.693 to 0.703, 0.075 to 0.076
+     - 0.693 to 0.710, 0.075 to 0.077
+   * - Hold repair, share of the top's own cell area
+     - 2.44%
+     - 3.83%
+     - 2.22% (SRAM pins 0.64, scan 1.21, CLK_RING 0.12, other 0.25)
+   * - Band utilization at placement, final
+     - 54.7%, 62.4%
+     - 54.7%, 62.9%
+     - 54.9%, 62.6%
+   * - Static IR drop of the top, VDD / VSS; summed with the partition
+     - 0.113% / 0.113%; 0.222% / 0.219%
+     - 0.164% / 0.129%; 0.274% / 0.234%
+     - 0.104% / 0.159%; 0.213% / 0.265%
+   * - Power on the workload
+     - 212.64 mW
+     - 212.65 mW
+     - 212.56 mW
+   * - DRC, LVS, router; tap-store pair; outline
+     - 0, clean, 0; 101 M1.b and 2 NW.b1 between the abutted stores; 0.63 um past the die
+     - 0, clean, 0; 0 markers; not checked
+     - 0, clean, 0; 0 markers at 1.92 um; 0 of 34 layers past the die at both levels
+
+The partition is the same as in runs 09 to 14, and its figures are unchanged: sign-off setup +0.494 / +1.434 / +1.421 ns and hold +0.393 / +0.221 / +0.121 ns in ``func``, hold +0.385 / +0.213 / +0.114 ns in ``shift``, CLK_S 1.790 ns with 0.245 ns of skew, DCLK 0.679 ns with 0.073 ns, hold repair 3.73%, IR 0.110% and 0.106%, 53.2% at placement.
+
+The top's least ``func`` setup is now on the code path from ``ch2_code_a[24]`` into ``u_chan2`` (+0.606 ns at the slow corner); flat timing finds its least setup inside the partition, on a bin memory's read path (+0.494 ns, the partition's own figure), and reads 0.062 and 0.063 ns more setup than sign-off at the typical and fast corners, where the view is now the more pessimistic.
+The top's least hold at the fast corner is at a tap store's address pin (``A_ADDR[5]``) in both modes.
+
+Release runs (run 17)
+---------------------
+
+``signoff run signoff/NAME.toml --release`` on run 17's layouts, each with its own ``--out``, after ``make signoff`` had written the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs leave out the kit's extra rules, since each level has over 10,000 cells (the command's own note).
+The partition's release run began on the layout after the first sign-off pass, which the second pass did not change.
+
+What was not checked
+--------------------
+
+- The two sign-off passes of run 17 are one build: the second pass rebuilt nothing, but the run is not one uninterrupted ``make signoff``.
