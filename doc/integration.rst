@@ -10,6 +10,7 @@ Figures that depend on the layout name the run they were measured on.
 They come from run 17, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit af554e0 with an empty build folder, which built both levels to GDS and ran the sign-off command and the project's own checks on them.
 Both levels give SIGNOFF PASS in it, and every one of the project's own checks passes, with each run on a bad input failing as it must.
 These notes describe release 1.1, whose layouts are those of run 17.
+Both levels also pass ``signoff run --release`` on them, and ``make handoff`` wrote the views below from run 17's build folder, with a manifest of 30 files that names commit c45ddae, a clean tree with the same flow as commit af554e0.
 It supersedes release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die, and the section Changes from release 1.0 lists what you must redo if you used it.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
@@ -612,7 +613,7 @@ In test, some scan flops capture data launched from another clock tree, whose in
 Mask these endpoints in every capture pattern.
 ``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-.. list-table:: Capture mask classes (``scripts/capture_masks.py`` on the netlists of run 17)
+.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 17)
    :header-rows: 1
 
    * - Class

@@ -611,6 +611,13 @@ Release runs (run 17)
    SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
 
+.. code-block:: text
+
+   HANDOFF PASS: 30 files of 2 levels, commit c45ddae (clean)
+   CAPTURE MASKS chan_cal: 50 endpoints
+   CAPTURE MASKS batur_cal: 234 endpoints
+
+``make handoff`` ran on run 17's build folder after commit c45ddae, which records the run, had been checked out there; the flow of that commit is af554e0's, and the hand-off took 2 minutes.
 The release runs leave out the kit's extra rules, since each level has over 10,000 cells (the command's own note).
 The partition's release run began on the layout after the first sign-off pass, which the second pass did not change.
 

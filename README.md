@@ -17,7 +17,8 @@ From there on an RTL change needs a reason from a report, a review or a failing 
 ## Release 1.1
 
 Release 1.1 is the tree of commit af554e0, with the layouts of run 17.
-`signoff run signoff/chan_cal.toml --release` and `signoff run signoff/batur_cal.toml --release` both end in SIGNOFF PASS on them, and `make handoff` writes every view of both levels with build/handoff/MANIFEST.txt.
+`signoff run signoff/chan_cal.toml --release` (30 passed) and `signoff run signoff/batur_cal.toml --release` (31 passed) both end in SIGNOFF PASS on them.
+`make handoff` on run 17's build folder writes every view of both levels with build/handoff/MANIFEST.txt: HANDOFF PASS, 30 files of 2 levels, commit c45ddae (clean), whose flow is that of commit af554e0.
 doc/integration.rst is the integrator's guide, with run 17's figures and a list of what to redo against release 1.0.
 
 Changes from release 1.0:
