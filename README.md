@@ -27,7 +27,7 @@ Changes from release 1.0:
 - The top's core stands inside its die, so that no shape of the GDS or the abstract lies outside the outline (scripts/outline_check.py at both levels, in `make signoff` and `make handoff`). Release 1.0's top reaches 0.63 um past the die on TopMetal1.
 - The CLK_S groups are balanced after the tree and again on extracted wires (flow/lib/clock_balance.tcl): CLK_S skew across the block is 0.479 ns at the slow corner (release 1.0: 0.780, run 12: 0.858), and the partitions' flops arrive later than in release 1.0.
 - The partition's timing views time the data inputs at 1.2 ns of input slew, so that the top no longer reads more setup through them than flat timing does on the code inputs.
-- The repair stage reads extracted wires with placement estimates for the nets that it changes (flow/lib/repair_parasitics.tcl), and the top repairs setup to 0.55 ns and shift hold to 0.12 ns.
+- The top's repair and shift hold stages read extracted wires with placement estimates for the nets that they change (flow/lib/repair_parasitics.tcl), and repair setup to 0.55 ns and shift hold to 0.12 ns; the partition's repair stage is unchanged.
 
 ## Release 1.0 (superseded)
 
@@ -38,7 +38,7 @@ It is superseded by release 1.1, and must not be integrated: its tap stores abut
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
 Every figure is from run 17 (commit af554e0).
-CI figures come from `.ci/run` on a clean clone with an empty HOME (commit e0a0173: 9 passed, 0 failed, 15.8 minutes; the flow through placement, which CI runs, is the same in commit af554e0).
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit c45ddae, whose code and flow are those of af554e0: 9 passed, 0 failed, 15.6 minutes).
 
 | Target | Specification | Measured |
 |---|---|---|
