@@ -625,3 +625,4 @@ What was not checked
 --------------------
 
 - The two sign-off passes of run 17 are one build: the second pass rebuilt nothing, but the run is not one uninterrupted ``make signoff``.
+- ``signoff run --only drc`` on a copy of run 17's top GDS with the east tap store moved 1.92 um west, so that the stores abut, was run to try the 'tool:' row on sign-off's drc again (signoff 1.6d, 4 jobs). Its wells deck marked the 2 NW.b1 markers between the stores; after 90 minutes its main deck and two of the kit's extra rule decks had not finished, so it gave no verdict, and it was stopped.

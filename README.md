@@ -78,7 +78,7 @@ Open:
 - The partition's views drop the SDC's 5% derates (write_timing_model keeps none). In run 17 flat timing of both netlists reads the same `func` hold as the top's sign-off at the typical and fast corners and 0.008 ns less at the slow one; on run 12's netlists the top read hold through the views up to 0.034 ns better on the code pins than flat timing. No check compares the two path by path.
 - Hold at the top's fast corner is +0.101 ns in both modes, only just over the +0.1 ns margin that the flow repairs to in `func` (0.12 ns in `shift`, where rerouting after the repair took 0.02 ns of it).
 - The repeated blocks that `duplicates` lists in flow/lib/clock_balance.tcl (the two chain-insertion procedures) and flow/lib/eco_shift.tcl (~ eco.tcl) stay, since the flow ran with them.
-- Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them; `signoff run --only drc` of signoff 1.6d on run 11's layout, tried again, counted 0 violations with the same 101 and 2 markers in its marker files. The stores now stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there (run 17: 0 markers; 101 M1.b on its bad input with the stores abutted).
+- Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them; `signoff run --only drc` of signoff 1.6d on run 11's layout, tried again, counted 0 violations with the same 101 and 2 markers in its marker files. A third try, `signoff run --only drc` (signoff 1.6d) on run 17's top with one store moved 1.92 um to abut the other, had put the 2 NW.b1 markers between the stores into its wells marker file but had not finished the kit's extra rules after 90 minutes, so it gave no verdict and was stopped. The stores now stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there (run 17: 0 markers; 101 M1.b on its bad input with the stores abutted).
 - One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
 
 ## Using the repository
