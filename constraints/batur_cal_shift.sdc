@@ -76,7 +76,8 @@ set_false_path -hold -from [get_ports {rst_s_n rst_ring_n}]
 # from the other tree are not selected; their checks between the CLK_RING and
 # CLK_S trees are not real in shift.
 set_false_path -from [get_pins {u_bridge_ring.*/CLK}] \
-  -to [get_pins {u_bridge_sample.u_request_sync.stage1*/D u_bridge_sample.access_write*/D u_bridge_sample.access_address*/D}]
+  -to [get_pins {u_bridge_sample.u_reset_seen_sync.stage1*/D u_bridge_sample.u_request_sync.stage1*/D \
+    u_bridge_sample.access_write*/D u_bridge_sample.access_address*/D}]
 # The same holds for the ring side's captures from the CLK_S side.
 set_false_path -from [get_pins {u_bridge_sample.*/CLK}] \
   -to [get_pins {u_bridge_ring.u_acknowledge_sync.stage1*/D u_bridge_ring.u_busy_sync.stage1*/D u_bridge_ring.read_data*/D}]

@@ -32,9 +32,9 @@ lib = { slow = "build/flow/chan_cal/chan_cal_slow.lib", typical = "build/flow/ch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge_ring.request", "u_bridge_sample.acknowledge", "u_bridge_sample.busy"]
+from = ["u_bridge_ring.reset_seen", "u_bridge_ring.request", "u_bridge_sample.acknowledge", "u_bridge_sample.busy"]
 modes = ["func"]
-reason = "four-phase handshake of the ring bridge: request into CLK_S, acknowledge and busy back into CLK_RING, each through a two-flop synchronizer"
+reason = "four-phase handshake of the ring bridge: the ring side's CLK_S reset flag and request into CLK_S, acknowledge and busy back into CLK_RING, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

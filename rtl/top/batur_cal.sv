@@ -56,6 +56,7 @@ module batur_cal
   logic [15:0] bridge_read_data;
 
   // crossing between the bridge halves
+  logic        reset_seen;
   logic        request;
   logic        request_write;
   logic [9:0]  request_address;
@@ -170,6 +171,7 @@ module batur_cal
     .rst_n          (rst_ring_sync_n),
     .clk_s_reset_n  (clk_s_reset_ring_n),
     .clk_s_reset    (clk_s_reset),
+    .reset_seen     (reset_seen),
     .start          (bridge_start),
     .write          (bridge_write),
     .address        (bridge_address),
@@ -191,6 +193,7 @@ module batur_cal
   ring_bridge_sample u_bridge_sample (
     .clk              (clk_s),
     .rst_n            (rst_s_sync_n),
+    .reset_seen       (reset_seen),
     .request          (request),
     .request_write    (request_write),
     .request_address  (request_address),

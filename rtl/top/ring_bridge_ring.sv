@@ -4,6 +4,7 @@ module ring_bridge_ring (
   input  logic        rst_n,
   input  logic        clk_s_reset_n,
   output logic        clk_s_reset,
+  output logic        reset_seen,
   input  logic        start,
   input  logic        write,
   input  logic [9:0]  address,
@@ -41,6 +42,19 @@ module ring_bridge_ring (
 
   assign clk_s_reset = ~clk_s_reset_n_sync;
 
+  // Tell the CLK_S side that the reset has been seen here.
+  // It falls one ring cycle after clk_s_reset, so a request that the reset
+  // ended has fallen a full cycle before, and no new request starts until it
+  // has fallen. The CLK_S side serves nothing after its reset until it has
+  // seen this level rise and fall.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= clk_s_reset;
+    end
+  end
+
   // Handshake return.
   // Both reset to 1, so that after a ring reset no request starts before the
   // CLK_S side is seen idle, even if it still serves a request caught before.
@@ -69,7 +83,7 @@ module ring_bridge_ring (
 
   // End a request on acknowledge or on a CLK_S reset
   assign finish = request & (acknowledge_sync | clk_s_reset);
-  assign idle = ~request & ~acknowledge_sync & ~busy_sync;
+  assign idle = ~request & ~acknowledge_sync & ~busy_sync & ~reset_seen;
 
   // Request level
   always_ff @(posedge clk or negedge rst_n) begin

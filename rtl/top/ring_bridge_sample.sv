@@ -2,6 +2,7 @@
 module ring_bridge_sample (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_seen,
   input  logic        request,
   input  logic        request_write,
   input  logic [9:0]  request_address,
@@ -17,23 +18,38 @@ module ring_bridge_sample (
   input  logic [15:0] access_read_data
 );
 
-  typedef enum logic [1:0] {
-    BRIDGE_WAIT_LOW,
+  typedef enum logic [2:0] {
+    BRIDGE_WAIT_RESET,
+    BRIDGE_WAIT_RELEASE,
     BRIDGE_IDLE,
     BRIDGE_ACCESS,
     BRIDGE_DONE
   } bridge_state_t;
 
   bridge_state_t state;
+  logic          reset_seen_sync;
   logic          request_sync;
   logic          take;
 
-  // Request level.
-  // The synchronizer resets to 1, so that after a CLK_S reset a request is
-  // served only once it has been seen low.
+  // Ring side's view of the CLK_S reset.
+  // A short reset can end here before the ring side has seen it, while that
+  // side still raises a request that it will answer with RESET. Nothing is
+  // served after a reset until the ring side's flag has been seen to rise and
+  // fall, and by then any request that the reset ended has fallen.
   sync_2ff #(
     .WIDTH      (1),
-    .RESET_VALUE(1'b1)
+    .RESET_VALUE(1'b0)
+  ) u_reset_seen_sync (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .async_in(reset_seen),
+    .sync_out(reset_seen_sync)
+  );
+
+  // Request level
+  sync_2ff #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
   ) u_request_sync (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -46,15 +62,20 @@ module ring_bridge_sample (
   // Handshake state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= BRIDGE_WAIT_LOW;
+      state <= BRIDGE_WAIT_RESET;
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
       busy <= 1'b0;
     end else begin
       access_valid <= take;
       case (state)
-        BRIDGE_WAIT_LOW: begin
-          if (!request_sync) begin
+        BRIDGE_WAIT_RESET: begin
+          if (reset_seen_sync) begin
+            state <= BRIDGE_WAIT_RELEASE;
+          end
+        end
+        BRIDGE_WAIT_RELEASE: begin
+          if (!reset_seen_sync) begin
             state <= BRIDGE_IDLE;
           end
         end
@@ -76,6 +97,9 @@ module ring_bridge_sample (
             acknowledge <= 1'b0;
             busy <= 1'b0;
           end
+        end
+        default: begin
+          state <= BRIDGE_WAIT_RESET;
         end
       endcase
     end
