@@ -475,7 +475,7 @@ There is no blanket false path.
      - False path from the capture registers to the transfer registers' D pins
      - SCAN_CLK reaches both ends through trees that differ in insertion, and the transfer registers' D pins are deselected by ``scan_en``.
    * - top, ``shift``
-     - False paths from the ring-side bridge registers to the CLK_S side's request synchronizer and request-field registers, and from the CLK_S side to the ring side's acknowledge and busy synchronizers and read-data registers
+     - False paths from the ring-side bridge registers to the CLK_S side's reset-flag and request synchronizers and request-field registers, and from the CLK_S side to the ring side's acknowledge and busy synchronizers and read-data registers
      - The same reason as the DCLK transfer, between the CLK_RING and CLK_S trees.
 
 The kit's Liberty times a scan flop's D pin whatever its scan enable, which is why the ``shift`` false paths are needed at all (the specification, section Scan).
@@ -494,7 +494,7 @@ The clock-domain crossings are declared to sign-off with their schemes.
      - Crossing
      - Scheme
    * - top
-     - Ring bridge request into CLK_S, acknowledge and busy back into CLK_RING
+     - Ring bridge reset flag and request into CLK_S, acknowledge and busy back into CLK_RING
      - Four-phase handshake, each line through a two-flop synchronizer
    * - top
      - Request fields (write flag, address, data) into the CLK_S side
@@ -623,8 +623,8 @@ Mask these endpoints in every capture pattern.
      - Transfer registers of each partition, the first CLK_S stage after the DCLK capture registers
      - 200 (50 a partition)
    * - ``bridge_request``
-     - CLK_S-side bridge registers that take the request fields, and the request synchronizer's first stage
-     - 16
+     - CLK_S-side bridge registers that take the request fields, and the first stages of the reset-flag and request synchronizers
+     - 17
    * - ``bridge_reply``
      - Ring-side bridge registers that take the read data, and the acknowledge and busy synchronizers' first stages
      - 18

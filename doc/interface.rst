@@ -190,7 +190,7 @@ The data word of a read is ignored.
    * - 15
      - write flag of the request
    * - 14:13
-     - status: 0 ``OK``, 1 ``RESET`` (CLK_S is or was in reset during the access), 2 ``DECODE`` (unmapped address or reserved bits set)
+     - status: 0 ``OK``, 1 ``RESET`` (CLK_S is or was in reset during the access, and the access was not carried out), 2 ``DECODE`` (unmapped address or reserved bits set)
    * - 12:10
      - zero
    * - 9:0
@@ -253,7 +253,7 @@ A write to a read-only register is ignored and answered ``OK``.
      - ``MU_OFFSET``
      - CLK_S
      - RW
-     - 1
+     - 2
      - 3:0 extra shift of offset updates
    * - 0x014
      - ``ENGINE_STATUS``

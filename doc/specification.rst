@@ -252,9 +252,55 @@ Each coefficient of the half-stage under calibration is updated as
 
 where ``L`` is the exponent that the processed block ran with, and the shift is ``L + 2 + MU_GAIN`` for the gain and the memory taps, ``L - 3 + MU_OFFSET`` for the level offsets and ``L + MU_OFFSET`` for the inter-half offset.
 The shifts scale with ``L``, so the step does not depend on the block length.
-With the reset values (``MU_GAIN = MU_OFFSET = 1``) and codes spread evenly over the levels, a step removes about half of one half's own gain, memory or offset error.
-Both halves update the same stage in one block, so the difference between them moves about twice as far, which is close to the stability limit.
-Raise ``MU_GAIN`` and ``MU_OFFSET`` for inputs that dwell on the outer levels.
+With codes spread evenly over the seven levels, a step removes the share of one coefficient's own error that the table gives.
+The eight coefficients of a half-stage and the inter-half offset are updated together from one block's bins, and their regressors overlap.
+A level-dependent error is taken at once by the gain and by the level offsets, and a constant by the level offsets of both halves and by the inter-half offset.
+When the halves' codes agree on most samples, as they do with thresholds at fixed offsets, the steps of both halves also add.
+The loop is therefore judged by the loop gain of each direction of the update, which must stay below 2.
+The table gives the largest loop gain at three calibrated stages, with thresholds 0.21 and -0.23 of the stage weight from nominal (fixed) or redrawn by up to 0.3 on every sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MU_GAIN``, ``MU_OFFSET``
+     - Gain and taps
+     - Level offset
+     - Inter-half offset
+     - Codes even over seven levels
+     - Inner levels (input 0.3 of full scale)
+     - Two slow sines (peak 0.46 or 0.61)
+   * - 1, 1
+     - 1/2
+     - 4/7
+     - 1/2
+     - 2.26 to 2.64, unstable
+     - 2.36 to 2.75, unstable
+     - 2.66 to 3.23, unstable
+   * - 1, 2 (reset)
+     - 1/2
+     - 2/7
+     - 1/4
+     - 1.42 to 1.55
+     - 1.44 to 1.63
+     - 1.61 to 2.06, at the limit with fixed thresholds
+   * - 1, 3
+     - 1/2
+     - 1/7
+     - 1/8
+     - 1.19
+     - 1.00 to 1.09
+     - 1.15 to 1.66
+   * - 2, 3
+     - 1/4
+     - 1/7
+     - 1/8
+     - 0.71 to 0.78
+     - 0.72 to 0.81
+     - 0.81 to 1.03
+
+Set ``MU_OFFSET`` to 3 for inputs that dwell near their peaks, such as slow sines, or for halves whose thresholds sit more than about 0.3 of the stage weight from nominal, and raise ``MU_GAIN`` too for inputs that stay on one level for many samples, where the gain and both taps act as one coefficient.
+Note that a larger ``MU_OFFSET`` also slows the split of a constant between the inter-half offset and the level offsets, which is seen only on samples at levels 0 and +3.
+With ``MU_OFFSET = 2`` that split takes about twice as many blocks as with 1.
 
 A gain shared by every calibrated stage of both halves, against the uncalibrated stages and the flash, is seen only through the differences of the halves' back-end values, and settles far more slowly than the other directions.
 The word then carries a small straight gain error and a step of that relative size at each transition of the last calibrated stage.
@@ -315,7 +361,9 @@ What each reset does alone:
   One that the CLK_S side had completed is answered ``OK`` with the value read before the reset, because its result is already held on the ring side.
   A ring access to a CLK_S register while CLK_S is in reset is answered with status ``RESET`` at once.
   The ring node learns of a CLK_S reset through a reset synchronizer of ``rst_s_n`` in the CLK_RING domain, which catches a pulse of any width.
-  After a CLK_S reset the CLK_S side of the bridge ignores a request that is still raised until it has seen the request low, so a request is never served twice.
+  The ring side learns of the reset up to two CLK_RING cycles after the CLK_S side, and until then it can still raise a request, which it answers with ``RESET`` once it sees the reset.
+  The ring side therefore holds a flag (``reset_seen``) while it sees the CLK_S reset and for one CLK_RING cycle after, and starts no request while the flag is set.
+  After its reset the CLK_S side serves no request until it has seen that flag rise and fall, so an access answered ``RESET`` is never carried out, and a request is never served twice.
 - A ring reset clears the ring node and the ring side of the bridge and leaves calibration running with its last settings.
   The node takes words from the third CLK_RING edge after ``rst_ring_n`` is released, once its reset synchronizer has let go.
   A frame whose header came before that is dropped whole, without a reply: after its reset the node takes a word as a header only if no word came on the edge before, until it first sees ``ring_in_valid`` low.

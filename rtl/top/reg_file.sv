@@ -91,7 +91,7 @@ module reg_file
       cfg_enable <= 1'b1;
       cfg_block_log2 <= 4'd15;
       cfg_mu_gain <= 4'd1;
-      cfg_mu_offset <= 4'd1;
+      cfg_mu_offset <= 4'd2;
     end else if (write_enable) begin
       if (access_address == ADDRESS_CTRL) begin
         cfg_enable <= access_write_data[0];
