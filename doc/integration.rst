@@ -366,6 +366,7 @@ Resets
 ~~~~~~
 
 ``rst_s_n`` and ``rst_ring_n`` may be asserted at any time and in either order.
+Hold ``rst_s_n`` low for at least 12.2 ns and ``rst_ring_n`` for at least 8.2 ns at the pins (the specification, section Clocks, resets and modes), because a shorter pulse can reset some of the block's synchronizers and not others.
 Both assert asynchronously and are released through synchronizers in their own domains, and each partition synchronizes ``rst_s_n`` itself.
 After ``rst_s_n`` is released, the partitions clear their bins (512 cycles) and the engine writes nominal coefficients.
 ``ch{n}_word`` and ``ch{n}_ovr`` are 0 until the ninth CLK_S edge after the release and carry words with nominal coefficients from then on.

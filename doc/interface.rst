@@ -190,7 +190,7 @@ The data word of a read is ignored.
    * - 15
      - write flag of the request
    * - 14:13
-     - status: 0 ``OK``, 1 ``RESET`` (CLK_S is or was in reset during the access, and the access was not carried out), 2 ``DECODE`` (unmapped address or reserved bits set)
+     - status: 0 ``OK``, 1 ``RESET`` (CLK_S is or was in reset during the access, and the access was not carried out), 2 ``DECODE`` (unmapped address or reserved bits set); ``DECODE`` takes precedence over ``RESET``
    * - 12:10
      - zero
    * - 9:0
@@ -203,11 +203,21 @@ After ``rst_s_n`` is released the words carry samples again from the ninth CLK_S
 A request whose header arrives before the reply to the previous request has been sent is discarded whole, gets no reply, and sets ``RING_STATUS.overrun``.
 A header taken on the same edge as the last word of a reply is accepted.
 
+While CLK_S runs, the reply header leaves (``ring_out_valid`` rises) at most 1 CLK_RING edge after the edge that takes the request's data word for a CLK_RING register or a reply with status ``DECODE``, 7 edges for a CLK_S register, and 23 edges for a ``COEF`` read, which can wait up to 72 CLK_S cycles while the engine updates a half.
+These bounds include the 8.0 ns that the constraints allow each crossing between CLK_RING and CLK_S.
+A ``COEF`` read also waits while the engine clears the tap stores, in the 256 CLK_S cycles after the engine leaves reset, so the first one after a CLK_S reset can take up to 55 edges.
+The first request after a ring reset can also wait for an access that the CLK_S side took before the reset.
+
 Registers
 ~~~~~~~~~
 
 Registers in the CLK_RING domain answer whatever the state of CLK_S.
-The others are in the CLK_S domain and answer with status ``RESET`` while CLK_S is in reset, and until four CLK_RING cycles after ``rst_s_n`` is released, which is as long as ``RING_STATUS.clk_s_reset`` reads 1.
+The others are in the CLK_S domain and answer with status ``RESET`` while ``RING_STATUS.clk_s_reset`` reads 1, which is while CLK_S is in reset and for up to five CLK_RING edges after ``rst_s_n`` rises.
+Counting CLK_RING edges at the pins from the first one after ``rst_s_n`` rises, an access whose data word comes on the third edge or earlier is answered ``RESET``, and one on the fifth or later is served.
+One on the fourth can get either (RTL simulation serves it), because the release passes a synchronizer.
+If ``rst_s_n`` rises less than 1 ns after a CLK_RING edge, that edge can count as the first, so one on the third can also get either.
+CLK_S must run while ``rst_s_n`` is high.
+An access to a CLK_S register while CLK_S is stopped is answered when CLK_S runs again, or with ``RESET`` when ``rst_s_n`` asserts.
 A write to a read-only register is ignored and answered ``OK``.
 
 .. list-table::
@@ -242,7 +252,7 @@ A write to a read-only register is ignored and answered ``OK``.
      - CLK_S
      - RW
      - 15
-     - 3:0 block length exponent ``L``; a written value below 8 is stored as 8, and bits 15:4 are ignored
+     - 3:0 block length exponent ``L``; bits 15:4 are ignored, and a value of bits 3:0 below 8 is stored as 8
    * - 0x012
      - ``MU_GAIN``
      - CLK_S
@@ -304,6 +314,8 @@ A write to a read-only register is ignored and answered ``OK``.
      - 0
      - bits 31:16 of tap-store word ``address[7:0]`` of store A (``address[8]`` 0) or B (1)
 
+Bits that the table does not list read as 0, and writes to them are ignored.
+
 The monitor, illegal-count and ``BLOCKS`` registers of a channel change together, in one cycle, when the engine has taken the channel's last drain word.
 Read ``BLOCKS`` before and after ``MON0`` to ``MON2`` to detect a read that straddles an update.
 
@@ -319,6 +331,8 @@ Where requests meet
      - the engine goes first; the read waits for a free cycle and then returns the stored value
    * - ring write of ``BLOCK_LOG2``, ``MU_GAIN`` or ``MU_OFFSET`` during a block
      - takes effect at the next start command (``L``) or the next update (shifts); the current block keeps its length
+   * - ring write of ``MU_GAIN`` or ``MU_OFFSET`` while the engine updates a channel
+     - each coefficient takes the value current when it is updated, in the order gain, ``m1``, ``m2``, offsets of levels -3 to +2 of half A, then of half B, then the inter-half offset
    * - ring write of ``CTRL.enable`` to 0 during a block
      - the current block is drained and its coefficients are updated; no new start is sent
    * - two updates of one bin at distance 1, 2 or 3
@@ -335,3 +349,5 @@ Where requests meet
      - completed intact at the CLK_S side if it had reached it, else dropped whole; no reply
    * - a request before the previous reply
      - discarded, no reply, ``RING_STATUS.overrun`` set
+   * - a write that clears ``RING_STATUS.overrun``, and a header that arrives after its data word and before its reply
+     - the header is discarded and sets ``RING_STATUS.overrun`` again; a new overrun wins over a clear on the same edge

@@ -311,7 +311,8 @@ The engine takes half A's 512 words, holds ``bin_ready`` low while it updates ha
 Each copy is written to the partition's staging registers, and a commit then makes the half-stage's set current on one edge.
 The inter-half offset is committed with half B's set.
 The engine then sends the next start to the partition, with the stage index advanced by one (modulo ``S``) for both halves, and serves the next channel.
-When ``CTRL.enable`` is 0 no start is sent; the engine sends the start as soon as ``CTRL.enable`` returns to 1.
+When ``CTRL.enable`` is 0 no start is sent.
+A partition that waits for its start enters ACCUMULATE on the fourth CLK_S edge after the edge at which a write sets ``CTRL.enable`` back to 1.
 
 Clocks, resets and modes
 ------------------------
@@ -350,6 +351,10 @@ Clock gates are sg13g2_slgcp_1 cells with their test enable on ``scan_en``.
 ``rst_s_n`` resets the CLK_S logic of every level and ``rst_ring_n`` the ring node.
 Both assert asynchronously and release through a two-flop synchronizer in their own domain, which ``scan_mode`` bypasses.
 Each partition synchronizes ``rst_s_n`` itself.
+A low pulse on ``rst_s_n`` must last at least 12.2 ns at the block's pin, and one on ``rst_ring_n`` at least 8.2 ns.
+``rst_s_n`` reaches six synchronizers by separate paths (the top's CLK_S and CLK_RING ones and one in each partition), and a narrower pulse can reset some of them and not others.
+The figures are the minimum pulse width of a reset pin in the kit's slow Liberty, 4.14 ns at the 2.51 ns slew limit that sign-off applies to the reset nets, plus the most by which the constraints let a pulse narrow on its way to a synchronizer.
+That is 8.0 ns for ``rst_s_n`` (4.0 ns to a partition's pin and 4.0 ns inside it) and 4.0 ns for ``rst_ring_n``, because the rising and the falling edge can each take any delay up to that bound.
 The capture registers and the bins have no reset.
 
 What each reset does alone:
@@ -360,7 +365,7 @@ What each reset does alone:
   A ring access that is pending in the bridge when the CLK_S reset asserts, and that the CLK_S side has not completed, is answered with exactly one reply of status ``RESET``.
   One that the CLK_S side had completed is answered ``OK`` with the value read before the reset, because its result is already held on the ring side.
   A ring access to a CLK_S register while CLK_S is in reset is answered with status ``RESET`` at once.
-  The ring node learns of a CLK_S reset through a reset synchronizer of ``rst_s_n`` in the CLK_RING domain, which catches a pulse of any width.
+  The ring node learns of a CLK_S reset through a reset synchronizer of ``rst_s_n`` in the CLK_RING domain, which catches any pulse of that minimum width.
   The ring side learns of the reset up to two CLK_RING cycles after the CLK_S side, and until then it can still raise a request, which it answers with ``RESET`` once it sees the reset.
   The ring side therefore holds a flag (``reset_seen``) while it sees the CLK_S reset and for one CLK_RING cycle after, and starts no request while the flag is set.
   After its reset the CLK_S side serves no request until it has seen that flag rise and fall, so an access answered ``RESET`` is never carried out, and a request is never served twice.

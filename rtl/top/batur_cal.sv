@@ -138,7 +138,8 @@ module batur_cal
 
   // CLK_S reset seen on the ring clock.
   // Its asynchronous assertion holds the output low until two ring edges
-  // after the release, so a pulse of any width is seen by the ring side.
+  // after the release, so a pulse of the specified minimum width is seen by
+  // the ring side.
   reset_sync u_clk_s_reset_ring_sync (
     .clk      (clk_ring),
     .rst_in_n (rst_s_n),

@@ -46,7 +46,7 @@ CI figures come from `.ci/run` on a clean clone with an empty HOME (commit c45dd
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 (bench `workload`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 19 of 20; `batur_cal` 29 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.8%, 97.2% |
-| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis, ten SRAMs |
+| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis with CAL_STAGES = 3, ten SRAMs |
 | Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.606 ns (both slow, `func`; top +0.910 typ, +1.084 fast) |
 | Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.101 ns (fast, `func` and `shift`) |
 | Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 2.22% (SRAM pins 0.64%, scan 1.21%, CLK_RING 0.12%, other 0.25%, DCLK transfer 0) |
