@@ -43,7 +43,7 @@ Neither a smaller step nor holding the offsets of levels 0 and +1 in place of 0 
 Testbench
 ---------
 
-tb/batur_cal_tb.sv drives all four channels from a half-converter model with gain, memory and offset errors, sweeps the DCLK offset (1.0 to 2.4 ns) and duty (45 to 55%) across channels and runs, and talks to the register ring as the ring master would.
+tb/batur_cal_tb.sv drives all four channels from a half-converter model with gain, memory and offset errors, whose thresholds move by 0.45 of a step in a direction drawn per sample or stay at a fixed shift per half, sweeps the DCLK offset (1.0 to 2.4 ns) and duty (45 to 55%) across channels and runs, and talks to the register ring as the ring master would.
 Each run ends with ``BENCH PASS`` only when every check held.
 Each run powers up with both resets high and the clocks running for three edges, and then asserts the resets, so that every reset synchronizer's output falls and every register sees a reset edge from any start state.
 The ring master and the design's assertions are armed with that reset, since the random state before it is not judged.
@@ -60,10 +60,12 @@ The runs and their plusargs are listed in design.json.
      - sustained load with 32,768-sample blocks; every word against the nominal correction; prints ``FIGURE words_per_cycle`` and ``FIGURE latency_cycles``
      - 
    * - ``converge_a``, ``converge_b``
-     - an error in one half at a time is removed, judged from the monitor power read over the ring; half B includes a 160-LSB inter-half offset
+     - an error in one half at a time is removed, judged from the monitor power read over the ring; half B includes a 160-LSB inter-half offset.
+       ``converge_a`` then starts again from the reset step sizes, with only ``BLOCK_LOG2`` written (8), small errors in both halves, half A's thresholds fixed 0.21 of a step above nominal and half B's 0.23 below, and uniform or two-sine input; over six rounds of the calibrated stages the monitor power must end at most half of the first round's, with no later round above the first, and the fit residual of the words must stay within 1.25 times its value with nominal coefficients
      - R1, R5, S1
    * - ``reset_s``
-     - CLK_S reset alone in mid-traffic, an access in the first cycle after, an access during the reset, and a 25 ns reset pulse during a pending read
+     - CLK_S reset alone in mid-traffic, an access in the first cycle after, an access during the reset, and a 25 ns reset pulse during a pending read.
+       Writes of ``CTRL``, ``BLOCK_LOG2``, ``MU_GAIN`` and ``MU_OFFSET`` are cut by reset pulses of 50 ps to 60 ns that assert 0 to 60 ns after the data word's edge, and each register is read back once ``RING_STATUS.clk_s_reset`` reads 0: its reset value after a ``RESET`` reply, the written value after ``OK``, with exactly one reply per request
      - R2, S3
    * - ``reset_ring``
      - ring reset alone in mid-traffic, a ring reset during a pending write, an access in the first cycle after, and a ring reset while a COEF read waits at the CLK_S side behind the engine's clear pass

@@ -12,6 +12,8 @@ module batur_cal_tb;
   localparam int SOURCE_MODEL = 0;
   localparam int SOURCE_PATTERN = 1;
   localparam int SOURCE_RANDOM = 2;
+  localparam int SOURCE_SINE = 3;
+  localparam real PI = 3.14159265358979;
 
   // Word checks
   localparam int CHECK_OFF = 0;
@@ -138,6 +140,14 @@ module batur_cal_tb;
   int model_d1 [CHANNELS][2][8];
   int model_d2 [CHANNELS][2][8];
 
+  // Fixed threshold shift per half, in stage weights, in place of the random one
+  bit fixed_thresholds [CHANNELS];
+  real threshold_shift [CHANNELS][2];
+
+  // Two sines, the second at half the frequency, and uniform noise
+  real sine_cycles [CHANNELS];
+  longint noise [CHANNELS];
+
   // Periodic code patterns
   logic [24:0] pattern_a [CHANNELS][16];
   logic [24:0] pattern_b [CHANNELS][16];
@@ -213,6 +223,12 @@ module batur_cal_tb;
     end
   endfunction
 
+  // Count a failure and print it past the limit of printed messages
+  function automatic void fail_shown(string message);
+    failures = failures + 1;
+    $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
   task automatic note(string message);
     $display("[%0t] %s", $time, message);
   endtask
@@ -274,7 +290,8 @@ module batur_cal_tb;
   // Converter model
 
   // Each half moves its thresholds by 0.45 of a step, the two halves in opposite directions, with a sign drawn per
-  // sample and stage. Both halves then use every level, and their codes differ in most samples.
+  // sample and stage. Both halves then use every level, and their codes differ in most samples. With fixed
+  // thresholds, each half keeps its own shift, and the halves' codes agree in most samples.
   function automatic void convert(int channel, longint x, output logic [24:0] result_a, output logic [24:0] result_b);
     int unsigned signs;
     seed[channel] = next_random(seed[channel]);
@@ -289,6 +306,9 @@ module batur_cal_tb;
         int d;
         if (half == 1) begin
           threshold = -threshold;
+        end
+        if (fixed_thresholds[channel]) begin
+          threshold = -threshold_shift[channel][half];
         end
         ratio = real'(residue) / real'(stage_weight(stage)) + threshold;
         d = int'(clamp(longint'($rtoi($floor(ratio + 0.5))), -3, 3));
@@ -386,6 +406,14 @@ module batur_cal_tb;
             has_x = 0;
           end
         end
+      end
+      SOURCE_SINE: begin
+        real phase = 2.0 * PI * sine_cycles[channel] * real'(sample_count[channel]);
+        real level = real'(amplitude[channel]) * (0.7 * $sin(phase) + 0.3 * $sin(0.5 * phase));
+        seed[channel] = next_random(seed[channel]);
+        x = longint'($rtoi(level)) + longint'(seed[channel] % (2 * noise[channel] + 1)) - noise[channel];
+        convert(channel, x, value_a, value_b);
+        has_x = 1;
       end
       SOURCE_PATTERN: begin
         value_a = pattern_a[channel][pattern_position[channel]];
@@ -765,8 +793,8 @@ module batur_cal_tb;
       copy_inter[channel] = 0;
       blocks_done[channel] = 0;
     end
-    mu_gain = 1;
-    mu_offset = 1;
+    mu_gain = int'(RESET_MU_GAIN);
+    mu_offset = int'(RESET_MU_OFFSET);
   endtask
 
   // Release rst_s_n away from a CLK_S edge and arm the word checks
@@ -1226,6 +1254,7 @@ module batur_cal_tb;
         end
       end
       error_inter[channel] = 0;
+      fixed_thresholds[channel] = 0;
     end
   endtask
 
@@ -1465,6 +1494,163 @@ module batur_cal_tb;
     end
     $display("FIGURE monitor_ratio %.4f", worst_monitor);
     $display("FIGURE word_residual_ratio %.4f", worst_words);
+    if (half == 0) begin
+      test_fixed_thresholds();
+    end
+  endtask
+
+  // Errors of the calibrated stages in both halves, at most 20 flash LSBs of stage 1 gain per code step, 6 and 3 of
+  // memory, 8 of level offset, divided by the stage number in stages 2 and 3
+  task automatic set_small_errors();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int sign = (channel % 2) ? -1 : 1;
+      for (int stage = 1; stage <= 3; stage++) begin
+        set_stage_error(channel, 0, stage, sign, 320 / stage, 96 / stage, -48 / stage, 128 / stage, -96 / stage,
+                        64 / stage, -112 / stage, 80 / stage);
+        set_stage_error(channel, 1, stage, (channel < 2) ? 1 : -1, -256 / stage, -64 / stage, 48 / stage, -80 / stage,
+                        112 / stage, -128 / stage, 96 / stage, -64 / stage);
+      end
+      // half B reads 1.5 flash LSBs high
+      error_inter[channel] = -24;
+    end
+  endtask
+
+  // Calibrate from the reset step sizes with both halves' thresholds fixed, half A 0.21 of a step above nominal and
+  // half B 0.23 below. CTRL, MU_GAIN and MU_OFFSET keep their reset values; only BLOCK_LOG2 is written.
+  task automatic test_fixed_thresholds();
+    int target = 6 * CAL_STAGES;
+    int seen [CHANNELS];
+    longint monitors [CHANNELS][64];
+    real start_residual [CHANNELS];
+    real end_residual [CHANNELS];
+    logic [1:0] status;
+    logic [15:0] value;
+    bit replied;
+    bit done = 0;
+    int unsigned deadline;
+    clear_errors();
+    set_small_errors();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      fixed_thresholds[channel] = 1;
+      threshold_shift[channel][0] = 0.21;
+      threshold_shift[channel][1] = -0.23;
+      // uniform input on channels 1 and 3, two sines and noise on channels 0 and 2
+      source_mode[channel] = (channel % 2) ? SOURCE_MODEL : SOURCE_SINE;
+      amplitude[channel] = (FULL_SCALE * ((channel == 0) ? 46 : 61)) / 100;
+      quantize[channel] = 0;
+      sine_cycles[channel] = 0.008 + 0.001 * channel;
+      noise[channel] = 3000 * 16;
+      marker_every[channel] = 0;
+      clip_every[channel] = 0;
+    end
+    note("phase fixed thresholds from the reset step sizes");
+
+    // Return every register to its reset value
+    @(negedge CLK_S);
+    rst_s_n = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_from[channel] = 32'hFFFF_FFFF;
+    end
+    wait_cycles(4);
+    release_clk_s_reset();
+    set_checks(CHECK_LOOSE);
+
+    // Write BLOCK_LOG2 before the engine's first start
+    done = 0;
+    for (int attempt = 0; attempt < 40 && !done; attempt++) begin
+      ring.access(1, REG_BLOCK_LOG2, 16'h0008, status, value, replied);
+      done = replied && (status == STATUS_OK);
+    end
+    read_reg(REG_ENGINE_STATUS, value);
+    if (!done || value[0]) begin
+      fail($sformatf("BLOCK_LOG2 not written before the first start (written %0d, ENGINE_STATUS %h)", done, value));
+    end
+
+    // Measure the words with nominal coefficients, before the first commit
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      clear_stats(channel);
+      stats_on[channel] = 1;
+      seen[channel] = 0;
+    end
+    while (s_edge < release_edge + 1536) begin
+      @(posedge CLK_S);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      stats_on[channel] = 0;
+      start_residual[channel] = fit_residual(channel);
+    end
+    read_blocks(0, seen[0]);
+    if (seen[0] != 0) begin
+      fail("a block finished before the words with nominal coefficients were measured");
+    end
+
+    // Follow the monitor block by block
+    done = 0;
+    deadline = s_edge + 40000 * target;
+    while (!done) begin
+      done = 1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int blocks;
+        longint monitor;
+        read_blocks(channel, blocks);
+        if (blocks != seen[channel]) begin
+          read_monitor(channel, monitor, blocks);
+          if (blocks != seen[channel] + 1) begin
+            fail($sformatf("channel %0d block count jumped from %0d to %0d between reads", channel, seen[channel],
+                           blocks));
+          end
+          if (blocks >= 1 && blocks <= 64) begin
+            monitors[channel][blocks - 1] = monitor;
+          end
+          seen[channel] = blocks;
+          if (blocks % CAL_STAGES == 0) begin
+            note($sformatf("channel %0d block %0d monitor %0d", channel, blocks, monitor));
+          end
+        end
+        done = done && (seen[channel] >= target);
+      end
+      if (s_edge > deadline) begin
+        fail("fixed-threshold blocks did not finish");
+        break;
+      end
+    end
+
+    // Measure the words while calibration goes on
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      clear_stats(channel);
+      stats_on[channel] = 1;
+    end
+    wait_cycles(4096);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      real first = 0.0;
+      real last = 0.0;
+      real highest = 0.0;
+      int groups = target / CAL_STAGES;
+      stats_on[channel] = 0;
+      end_residual[channel] = fit_residual(channel);
+      for (int group = 0; group < groups; group++) begin
+        real sum = 0.0;
+        for (int b = 0; b < CAL_STAGES; b++) begin
+          sum += real'(monitors[channel][group * CAL_STAGES + b]);
+        end
+        if (group == 0) begin
+          first = sum;
+        end else if (sum > highest) begin
+          highest = sum;
+        end
+        last = sum;
+      end
+      note($sformatf("channel %0d fixed thresholds: monitor %.4g -> %.4g (highest later group %.4g); fit residual %.3f -> %.3f LSB",
+                     channel, first, last, highest, start_residual[channel], end_residual[channel]));
+      if (first <= 0.0 || highest >= first || last > 0.5 * first) begin
+        fail_shown($sformatf("channel %0d monitor with fixed thresholds did not fall: first group %.4g, highest later %.4g, last %.4g",
+                       channel, first, highest, last));
+      end
+      if (end_residual[channel] > 1.25 * start_residual[channel]) begin
+        fail_shown($sformatf("channel %0d words with fixed thresholds got worse: fit residual %.3f -> %.3f LSB", channel,
+                       start_residual[channel], end_residual[channel]));
+      end
+    end
   endtask
 
   task automatic test_reset_s();
@@ -1577,13 +1763,13 @@ module batur_cal_tb;
     ring.access(0, REG_MU_GAIN, 16'h0000, status, value, replied);
     if (!replied) begin
       fail("no reply to the access in the first ring cycle after the CLK_S reset");
-    end else if (!((status == STATUS_RESET && value == 16'h0000) || (status == STATUS_OK && value == 16'h0001))) begin
+    end else if (!((status == STATUS_RESET && value == 16'h0000) || (status == STATUS_OK && value == RESET_MU_GAIN))) begin
       fail($sformatf("access after the CLK_S reset: status %0d value %h", status, value));
     end else begin
       note($sformatf("access in the first ring cycle after the reset answered with status %0d", status));
     end
     configure_after_reset(8);
-    expect_reg(REG_MU_GAIN, 16'h0001, "MU_GAIN after a write during the reset");
+    expect_reg(REG_MU_GAIN, RESET_MU_GAIN, "MU_GAIN after a write during the reset");
     expect_reg(REG_RING_STATUS, 16'h0000, "RING_STATUS after the CLK_S reset");
 
     note("phase first block after the reset from cleared bins");
@@ -1599,6 +1785,130 @@ module batur_cal_tb;
       check_pattern_block(channel, 8);
     end
     check_learned_words(1500);
+
+    note("phase writes cut by short CLK_S reset pulses");
+    set_checks(CHECK_OFF);
+    cut_writes_by_clk_s_reset();
+    expect_reg(REG_RING_STATUS, 16'h0000, "RING_STATUS after the cut writes");
+
+    // Words again after one more reset
+    @(negedge CLK_S);
+    rst_s_n = 0;
+    wait_cycles(4);
+    release_clk_s_reset();
+    set_checks(CHECK_EXACT);
+    wait_cycles(400);
+  endtask
+
+  // Writes cut by CLK_S reset pulses, by reply
+  int unsigned cut_frames;
+  int cut_reset;
+  int cut_ok;
+  int cut_wrong;
+
+  // Write one register and cut the write by a CLK_S reset pulse that asserts after the data word's edge, before the
+  // request can reach the CLK_S side. A write answered RESET must leave the reset value, and one answered OK must
+  // hold the written value.
+  task automatic cut_one_write(input logic [9:0] address, input logic [15:0] data, input logic [15:0] reset_value,
+                               input real delay, input real width);
+    logic [15:0] header = {1'b1, 5'b00000, address};
+    logic [15:0] value;
+    logic [1:0] status;
+    bit replied;
+    int unsigned start_frames = ring.frames;
+    if (start_frames != cut_frames) begin
+      fail($sformatf("%0d reply frames where %0d requests were sent, before the write of %h", start_frames, cut_frames,
+                     header));
+    end
+
+    // Header on one edge, data on the next, then the pulse
+    @(posedge CLK_RING);
+    fork
+      ring.send_frame(header, data);
+    join_none
+    @(posedge CLK_RING);
+    @(posedge CLK_RING);
+    #(delay);
+    rst_s_n = 0;
+    #(width);
+    rst_s_n = 1;
+    ring.wait_reply(start_frames, 200, replied);
+    cut_frames = start_frames + 1;
+    status = ring.last_header[14:13];
+    if (!replied) begin
+      fail($sformatf("write %h %h cut %.2f ns after its data edge for %.2f ns: no reply", header, data, delay, width));
+      return;
+    end
+    if (ring.last_header != {1'b1, status, 3'b000, address} || ring.last_data != 16'h0000 ||
+        !(status == STATUS_OK || status == STATUS_RESET)) begin
+      fail($sformatf("write %h %h cut %.2f ns after its data edge for %.2f ns: reply %h %h", header, data, delay, width,
+                     ring.last_header, ring.last_data));
+    end
+
+    // Read back once the CLK_S reset is over
+    value = 16'h0002;
+    for (int attempt = 0; attempt < 20 && value[1]; attempt++) begin
+      read_reg(REG_RING_STATUS, value);
+      cut_frames++;
+    end
+    if (value[1]) begin
+      fail("RING_STATUS.clk_s_reset stayed 1 after a reset pulse");
+    end
+    read_reg(address, value);
+    cut_frames++;
+    if (status == STATUS_RESET) begin
+      cut_reset++;
+    end else begin
+      cut_ok++;
+    end
+    if (value != ((status == STATUS_RESET) ? reset_value : data)) begin
+      cut_wrong++;
+      fail($sformatf("write %h %h cut %.2f ns after its data edge for %.2f ns: answered %s, reads %h", header, data, delay,
+                     width, (status == STATUS_RESET) ? "RESET" : "OK", value));
+    end
+  endtask
+
+  // Cut writes of every RW register by pulses of 50 ps to 60 ns that assert 0 to 60 ns after the data word's edge
+  task automatic cut_writes_by_clk_s_reset();
+    logic [9:0] addresses [4];
+    logic [15:0] reset_values [4];
+    logic [15:0] written [4];
+    real delays [13];
+    real widths [10];
+    addresses = '{REG_CTRL, REG_BLOCK_LOG2, REG_MU_GAIN, REG_MU_OFFSET};
+    reset_values = '{RESET_CTRL, RESET_BLOCK_LOG2, RESET_MU_GAIN, RESET_MU_OFFSET};
+    written = '{16'h0000, 16'h000B, 16'h000B, 16'h0006};
+    delays = '{0.0, 1.0, 2.6, 7.0, 13.0, 19.5, 26.0, 33.0, 39.5, 41.0, 48.0, 57.0, 60.0};
+    widths = '{0.05, 0.6, 3.0, 8.5, 14.0, 20.7, 29.0, 38.0, 49.0, 60.0};
+    for (int index = 0; index < 4; index++) begin
+      if (written[index] == reset_values[index]) begin
+        fail($sformatf("register %h written with its reset value", addresses[index]));
+      end
+    end
+    cut_frames = ring.frames;
+    cut_reset = 0;
+    cut_ok = 0;
+    cut_wrong = 0;
+
+    // MU_GAIN written with 11, cut 2.6 ns after the data edge for 20.7 ns
+    cut_one_write(REG_MU_GAIN, 16'h000B, RESET_MU_GAIN, 2.6, 20.7);
+
+    for (int index = 0; index < 4; index++) begin
+      int wrong_before = cut_wrong;
+      foreach (delays[d]) begin
+        foreach (widths[w]) begin
+          cut_one_write(addresses[index], written[index], reset_values[index], delays[d], widths[w]);
+        end
+      end
+      note($sformatf("register %h: %0d of %0d cut writes read back wrong", addresses[index], cut_wrong - wrong_before,
+                     $size(delays) * $size(widths)));
+    end
+    repeat (20) @(negedge CLK_RING);
+    if (ring.frames != cut_frames) begin
+      fail($sformatf("%0d reply frames where %0d requests were sent, after the cut writes", ring.frames, cut_frames));
+    end
+    note($sformatf("writes cut by CLK_S reset pulses: %0d answered RESET, %0d answered OK, %0d read back wrong",
+                   cut_reset, cut_ok, cut_wrong));
   endtask
 
   // Cut a write of MU_GAIN (0x5 before) by a ring reset at eight points of its way to CLK_S. Each write must be
@@ -2312,8 +2622,8 @@ module batur_cal_tb;
     expect_reg(REG_ID, ID_VALUE, "ID");
     expect_reg(REG_RING_STATUS, 16'h0000, "RING_STATUS");
     expect_reg(REG_CTRL, 16'h0001, "CTRL");
-    expect_reg(REG_MU_GAIN, 16'h0001, "MU_GAIN reset value");
-    expect_reg(REG_MU_OFFSET, 16'h0001, "MU_OFFSET reset value");
+    expect_reg(REG_MU_GAIN, RESET_MU_GAIN, "MU_GAIN reset value");
+    expect_reg(REG_MU_OFFSET, RESET_MU_OFFSET, "MU_OFFSET reset value");
 
     note("phase decode errors");
     for (int bit_index = 10; bit_index < 15; bit_index++) begin
@@ -2356,8 +2666,8 @@ module batur_cal_tb;
     expect_reg(REG_MU_GAIN, 16'h0007, "MU_GAIN");
     write_reg(REG_MU_OFFSET, 16'h0003);
     expect_reg(REG_MU_OFFSET, 16'h0003, "MU_OFFSET");
-    write_reg(REG_MU_GAIN, 16'h0001);
-    write_reg(REG_MU_OFFSET, 16'h0001);
+    write_reg(REG_MU_GAIN, RESET_MU_GAIN);
+    write_reg(REG_MU_OFFSET, RESET_MU_OFFSET);
     write_reg(REG_BLOCK_LOG2, 16'h000C);
     expect_reg(REG_BLOCK_LOG2, 16'h000C, "BLOCK_LOG2");
     write_reg(REG_BLOCK_LOG2, 16'h0008);
@@ -2483,6 +2793,10 @@ module batur_cal_tb;
       source_mode[channel] = SOURCE_MODEL;
       seed[channel] = 32'h1234_5678 + 32'h0101_0101 * (channel + 1);
       amplitude[channel] = STAGE1_WEIGHT;
+      sine_cycles[channel] = 0.0;
+      noise[channel] = 0;
+      threshold_shift[channel][0] = 0.0;
+      threshold_shift[channel][1] = 0.0;
       quantize[channel] = 1;
       marker_every[channel] = 0;
       clip_every[channel] = 0;

@@ -28,6 +28,12 @@ package batur_tb_pkg;
 
   localparam logic [15:0] ID_VALUE = 16'hBA7C;
 
+  // Reset values of the RW registers
+  localparam logic [15:0] RESET_CTRL = 16'h0001;
+  localparam logic [15:0] RESET_BLOCK_LOG2 = 16'h000F;
+  localparam logic [15:0] RESET_MU_GAIN = 16'h0001;
+  localparam logic [15:0] RESET_MU_OFFSET = 16'h0002;
+
   // Fine-unit weight of stage 1 to 7
   function automatic longint stage_weight(int stage);
     return longint'(16) <<< (17 - 2 * stage);
