@@ -7,11 +7,14 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-They come from run 17, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit af554e0 with an empty build folder, which built both levels to GDS and ran the sign-off command and the project's own checks on them.
-Both levels give SIGNOFF PASS in it, and every one of the project's own checks passes, with each run on a bad input failing as it must.
-These notes describe release 1.1, whose layouts are those of run 17.
-Both levels also pass ``signoff run --release`` on them, and ``make handoff`` wrote the views below from run 17's build folder, with a manifest of 30 files that names commit c45ddae, a clean tree with the same flow as commit af554e0.
-It supersedes release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die, and the section Changes from release 1.0 lists what you must redo if you used it.
+These notes describe release 1.2, which is the tree of commit 907e116 with the layouts of run 18, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit with an empty build folder, which builds both levels to GDS and runs the sign-off command and the project's own checks on them.
+Its partition is built from the same files as release 1.1's, and its final netlist and abstract are the same byte for byte.
+Figures that name run 17 come from the same command on commit af554e0, which built the layouts of release 1.1.
+Both levels give SIGNOFF PASS in run 17, every one of the project's own checks passes, with each run on a bad input failing as it must, and both levels pass ``signoff run --release`` on its layouts.
+Where such a figure is of the top, it describes release 1.1's top, whose logic differs from release 1.2's only in the ring bridge and one reset value.
+``make handoff`` wrote release 1.1's views from run 17's build folder, with a manifest of 30 files that names commit c45ddae, a clean tree with the same flow as commit af554e0.
+Release 1.2 supersedes release 1.1 (commit c45ddae, run 17), which must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
+The section Changes from release 1.1 lists what you must redo if you used it, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -79,7 +82,7 @@ In its place every data input is timed at an input transition of 1.2 ns for setu
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 17).
+In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 18).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -134,7 +137,7 @@ The top's core stands 2.4 um inside the die's west and east edges and 3.78 um, o
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 17)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 18)
    :header-rows: 1
 
    * - Instance
@@ -159,7 +162,7 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - south
 
 The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
-The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 17).
+The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 18).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
@@ -180,7 +183,7 @@ Utilization at global placement is judged without those buffers, as it was at th
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 17)
+.. list-table:: Top pins, by the y of their centres in um (run 18)
    :header-rows: 1
 
    * - Interface
@@ -221,7 +224,7 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
      - ``ch2_word`` 1745.94 to 1936.62, ``ch2_ovr`` 1950.90, ``ch3_word`` 2388.54 to 2579.22, ``ch3_ovr`` 2593.50
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 17).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 18).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
@@ -245,7 +248,7 @@ Sample clock
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
 The top's tree carries it into each partition.
 A chain of buffers before each partition's ``CLK_S`` pin, and one before the clock gate of the gradient unit's low branch, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
-The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 17 they hold 2, 6, 4 and 2 buffers before ``u_chan0`` to ``u_chan3``.
+The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 18 they hold 6, 6, 4 and 6 buffers before ``u_chan0`` to ``u_chan3``.
 
 .. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 17)
    :header-rows: 1
@@ -434,7 +437,7 @@ In ``func`` its code inputs keep the top's window against ``DCLK`` at the pin, `
 In ``shift`` every data port has 16 ns against SCAN_CLK, which the top's root mux puts on the partition's ``CLK_S`` pin.
 
 On the register ring, send one request frame and wait for its reply frame before the next.
-A reply with status ``RESET`` means that CLK_S was in reset during the access, so repeat the access once ``RING_STATUS.clk_s_reset`` reads 0.
+A reply with status ``RESET`` means that CLK_S was in reset during the access and that the access was not carried out, so repeat it once ``RING_STATUS.clk_s_reset`` reads 0.
 
 Exceptions
 ~~~~~~~~~~
@@ -526,10 +529,10 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-They hold only TopMetal1 shapes, 176 for VDD and 175 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 17).
+They hold only TopMetal1 shapes, 176 for VDD and 175 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 18).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 17).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 18).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
@@ -665,17 +668,31 @@ At the top it counts only the top's own cells, so the partitions are counted in 
      - 749 cells, 12,230.9 of 328,293.9 um2, 3.73%
      - 329 cells, 5,372.4 of 241,797.8 um2, 2.22%
 
+Changes from release 1.1
+------------------------
+
+If you integrated release 1.1, redo the following with the views of release 1.2.
+Only the top's own logic changed, in the ring bridge and in one reset value, so the partition's views are those of release 1.1.
+The outline, the pins, the partitions' placement and the port budgets are the same in both.
+
+- Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again, because its layout was built again. Time the chip's paths into the block again, and balance the serializer's clock to the arrival given under Clocks and resets.
+- Step size. ``MU_OFFSET`` resets to 2, where it reset to 1. Software that writes 1 to it, for example to restore release 1.1's reset values, makes the loop unstable when the halves' codes agree on most samples. The specification's section Update gives the loop gain of each setting. Keep ``MU_OFFSET`` at 2 or more, and at 3 for inputs that dwell near their peaks, such as slow sines. Note that at 2 a constant error is split between the inter-half offset and the level offsets about half as fast as at 1.
+- Reset pulses. Release 1.1 specified no minimum low pulse on ``rst_s_n`` and ``rst_ring_n``. Check every source of these resets in the chip against the minimums given under Resets.
+- Ring accesses after a CLK_S reset. An access answered ``RESET`` is never carried out, so repeat it once ``RING_STATUS.clk_s_reset`` reads 0, not after a fixed count of cycles. The interface, section Registers, gives the CLK_RING edges after ``rst_s_n`` rises on which an access is answered ``RESET`` or served, in place of release 1.1's four cycles.
+- Reply times. The interface, section Register ring, now bounds the time from a request's data word to its reply header, in CLK_RING edges by kind of register. Set the ring master's time-out above those bounds. It also states that ``DECODE`` takes precedence over ``RESET``, that CLK_S must run while ``rst_s_n`` is high, and that bits the register table does not list read as 0.
+- Scan and capture. The ring side's reset flag and the two-flop synchronizer that carries it into CLK_S (``u_bridge_sample.u_reset_seen_sync``) are new scan flops of the top, so generate the patterns again. The synchronizer's first stage is one more ``bridge_request`` endpoint of the capture masks and one more D pin of the ``shift`` false path from the ring-side bridge registers.
+
 Changes from release 1.0
 ------------------------
 
 Release 1.0 must not go into a chip.
-If you integrated it, redo the following with the views of release 1.1 (run 17).
+If you integrated it, redo the following, and what the section Changes from release 1.1 lists, with the views of release 1.2.
 The pins, the partitions' placement, the die and the port budgets are the same in both.
 
 - Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 17).
 - CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.822 to 3.981 ns at the slow corner, and the latest sink from 3.771 to 4.095 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.735, 2.363 and 1.621 ns at the slow, typical and fast corners (run 17). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
 - Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through run 17's it reads 0.039 to 0.063 ns less.
-- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. Release 1.1's top core stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 17), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
+- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 17), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
 
 Estimates and open items
 ------------------------

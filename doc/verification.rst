@@ -164,7 +164,7 @@ The sign-off's mutants check draws its mutants from the RTL's text. Four survivo
 
 - ``chan_drain_buffer.sv``: ``data_q`` never reset. An entry is read only while the write pointer differs from the read pointer, and both reset to 0, so every entry read was written after the reset. A k-induction proof of the drain buffer against the mutant, with free inputs and resets at any time, passed (run by hand with sby; not part of ``make signoff``).
 - ``chan_monitor.sv``: the accumulate condition ``s3_valid_q`` stuck at 1. The stage-1 difference is forced to zero unless an update passes, so ``s3_square_q`` is nonzero only while ``s3_valid_q`` is 1 and the mutant adds only zeros. A proof of the same kind passed (by hand, not in ``make signoff``).
-- ``cal_engine.sv``: ``found`` stuck at 1 as the load condition of ``serving``. ``serving`` is read only in FINISH, and every path from IDLE to FINISH passes IDLE with ``found`` set, which writes the same value in both versions (reasoning on the state machine, not proved by a tool).
+- ``cal_gradient.sv``: ``operand_valid`` never reset. It takes ``prepared_valid`` on every CLK_S edge, and ``prepared_valid`` is held at 0 in reset, so the first CLK_S edge of a reset clears it as the reset would. The reset synchronizer holds the engine in reset for at least two CLK_S edges, so while CLK_S runs in reset no port can see the difference (reasoning, not proved by a tool).
 - ``chan_block_control.sv``: the load condition of ``held_stage_b_q`` inverted. It differs only if a start arrives in the last cycle before WAIT with another stage than the previous start; the engine sends a start three cycles after the partition is back in WAIT, and the first start after a reset carries stage 0, equal to the reset value (reasoning, not proved). The partition's check treats the coefficient link as free inputs, which is why it counts there.
 
 The scan shift run is two-state, with random initial values standing for X, and has no delays, so it shows chain order and clocking but not lockup-latch timing.

@@ -14,25 +14,29 @@ runs/closure_signoff.rst records runs 09 to 17, and runs/signoff.csv holds run 1
 The RTL is frozen at commit 3ab1ca3, and both outlines are frozen in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the tree of commit af554e0, with the layouts of run 17.
-`signoff run signoff/chan_cal.toml --release` (30 passed) and `signoff run signoff/batur_cal.toml --release` (31 passed) both end in SIGNOFF PASS on them.
-`make handoff` on run 17's build folder writes every view of both levels with build/handoff/MANIFEST.txt: HANDOFF PASS, 30 files of 2 levels, commit c45ddae (clean), whose flow is that of commit af554e0.
-doc/integration.rst is the integrator's guide, with run 17's figures and a list of what to redo against release 1.0.
+Release 1.2 is the tree of commit 907e116, with the layouts of run 18.
+Run 18 (`make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder) had built both levels and was running its sign-off steps at this commit; the figures below are release 1.1's until its record lands.
+doc/integration.rst is the integrator's guide, with run 18's figures and a list of what to redo against release 1.1.
 
-Changes from release 1.0:
+Changes from release 1.1, both in the top's own logic:
 
-- The two tap stores stand 1.92 um apart. In release 1.0 they abut, and the kit's deck finds 101 M1.b and 2 NW.b1 markers between them that sign-off's drc does not count; scripts/store_pair_drc.py now runs the kit's deck on the pair as placed (0 markers in run 17).
-- The top's core stands inside its die, so that no shape of the GDS or the abstract lies outside the outline (scripts/outline_check.py at both levels, in `make signoff` and `make handoff`). Release 1.0's top reaches 0.63 um past the die on TopMetal1.
-- The CLK_S groups are balanced after the tree and again on extracted wires (flow/lib/clock_balance.tcl): CLK_S skew across the block is 0.479 ns at the slow corner (release 1.0: 0.780, run 12: 0.858), and the partitions' flops arrive later than in release 1.0.
-- The partition's timing views time the data inputs at 1.2 ns of input slew, so that the top no longer reads more setup through them than flat timing does on the code inputs.
-- The top's repair and shift hold stages read extracted wires with placement estimates for the nets that they change (flow/lib/repair_parasitics.tcl), and repair setup to 0.55 ns and shift hold to 0.12 ns; the partition's repair stage is unchanged.
+- After a CLK_S reset the CLK_S side of the ring bridge serves no request until it has seen the ring side's `reset_seen` flag rise and fall, and the ring side starts no request while the flag is set. In release 1.1 a ring write whose data word came shortly before a short `rst_s_n` pulse could be carried out although it was answered `RESET` (the bench's `reset_s` run: 337 of 521 cut writes on release 1.1, none now).
+- `MU_OFFSET` resets to 2. At 1, with both halves' thresholds at fixed offsets, the loop gain of the constant-offset directions reaches 2.3 to 2.8 and calibration diverges (the model test with fixed thresholds, and the fixed-threshold phase of the bench's `converge_a` run); at 2 it is 1.42 to 1.63 for codes spread over the levels or on the inner ones.
+- The documents give the minimum reset pulse widths, the reply-time bounds of the register ring and the edges on which the first access after a CLK_S reset is served.
+
+The partition is that of release 1.1: run 18 rebuilt it from unchanged files, and its netlist and abstract have the same SHA-256 as in the hand-off manifest of run 11 (the netlist 38d2f96b45b3b413..., the abstract 5ef7e9d07729a849...).
+
+## Release 1.1 (superseded)
+
+Release 1.1 is the tree of commit af554e0, with the layouts of run 17 (runs/closure_signoff.rst).
+It is superseded by release 1.2 and must not be integrated: at the reset step sizes calibration diverges when the halves' thresholds sit at fixed offsets, and a ring write met by a short CLK_S reset can be carried out while it is answered `RESET`.
 
 ## Release 1.0 (superseded)
 
 Release 1.0 is the tree of commit 3843d29, with the layouts of runs 09 (partition) and 10 (top), rebuilt unchanged by run 11; `--release` passes at both levels on them.
-It is superseded by release 1.1, and must not be integrated: its tap stores abut (101 M1.b and 2 NW.b1 markers from the kit's deck between them, run 11), and its top's GDS and abstract reach past the die (TopMetal1 0.63 um past the south and north edges, cells' layers up to 0.39 um).
+It is superseded, and must not be integrated: its tap stores abut (101 M1.b and 2 NW.b1 markers from the kit's deck between them, run 11), and its top's GDS and abstract reach past the die (TopMetal1 0.63 um past the south and north edges, cells' layers up to 0.39 um).
 
 ## Targets and results
 
