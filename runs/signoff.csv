@@ -21,10 +21,10 @@ batur_cal,timed_endpoints,12558
 batur_cal,wire_length_um,919436
 chan_cal,bench_cycles,39826
 chan_cal,bench_latency_cycles,7
-chan_cal,bench_monitor_ratio,0.078
+chan_cal,bench_monitor_ratio,0.0187
 chan_cal,bench_steady_end_ns,268875
 chan_cal,bench_steady_start_ns,8459
-chan_cal,bench_word_residual_ratio,0.6651
+chan_cal,bench_word_residual_ratio,0.6089
 chan_cal,bench_words_per_cycle,1
 chan_cal,cell_area_um2,328403
 chan_cal,core_area_um2,1.07675e+06
@@ -34,7 +34,7 @@ chan_cal,exceptions,10
 chan_cal,hold_slack_ns,0.113703
 chan_cal,max_delays_ns,20
 chan_cal,period_ns,8.138
-chan_cal,power_mw,48.7562
+chan_cal,power_mw,48.78
 chan_cal,setup_slack_ns,0.493794
 chan_cal,synth_cells,14367
 chan_cal,timed_endpoints,16129

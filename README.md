@@ -6,18 +6,18 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 
 ![batur_cal routed](runs/batur_cal_routed.png)
 
-Both levels are signed off with **SIGNOFF PASS** from the machine's `signoff` command, and release 1.1 is on record (below).
-Its figures come from run 17: `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of commit af554e0 with an empty build folder, which ended in SIGNOFF PASS for `chan_cal` (29 passed) and for `batur_cal` (30 passed), with every one of the project's own steps passed.
-The partition's sign-off step of that run was started twice: its first drc was stopped by a kill signal meant for another job on the machine, and `make signoff` was started again on the same build folder, where it rebuilt nothing (runs/closure_signoff.rst, Run 17).
-runs/closure_signoff.rst records runs 09 to 17, and runs/signoff.csv holds run 17's recorded figures.
+Release 1.1 (run 17, commit af554e0) is signed off at both levels with **SIGNOFF PASS** from the machine's `signoff` command, but is superseded for two functional faults of the top (below).
+Release 1.2 repairs them; its partition is signed off in run 18, and the top's sign-off of that run had not ended at this commit.
+runs/closure_signoff.rst records runs 09 to 17 and runs/release_1_2.rst run 18; runs/signoff.csv holds run 18's recorded figures of the partition and run 17's of the top.
 
 The RTL is frozen at commit 3ab1ca3, and both outlines are frozen in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+Since then the top's RTL has changed twice, each for a test that fails on release 1.1: the ring bridge at commit 26c63a7 and the reset value of `MU_OFFSET` at commit 6707459.
 
 ## Release 1.2
 
 Release 1.2 is the tree of commit 907e116, with the layouts of run 18.
-Run 18 (`make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder) had built both levels and was running its sign-off steps at this commit; the figures below are release 1.1's until its record lands.
+Run 18 (`make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder) built both levels, gave SIGNOFF PASS for `chan_cal` (29 passed) with every partition step of the project's own passed, and `signoff run signoff/chan_cal.toml --release` then passed (30 passed); the top's sign-off had not ended at this commit (runs/release_1_2.rst), so release 1.2 is not yet signed off, and the targets table below is still release 1.1's.
 doc/integration.rst is the integrator's guide, with run 18's figures and a list of what to redo against release 1.1.
 
 Changes from release 1.1, both in the top's own logic:
