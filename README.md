@@ -42,7 +42,7 @@ It is superseded, and must not be integrated: its tap stores abut (101 M1.b and 
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
 Every figure is from run 17 (commit af554e0).
-CI figures come from `.ci/run` on a clean clone with an empty HOME (commit c45ddae, whose code and flow are those of af554e0: 9 passed, 0 failed, 15.6 minutes).
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 907e116: 9 passed, 0 failed, 25.7 minutes on a machine shared with run 18's build; mutants `chan_cal` 30 of 30 and 19 of 20, `batur_cal` 29 of 30 and 18 of 20; coverage `chan_cal` 99.3% and 97.8%, `batur_cal` 98.7% and 97.0%).
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -78,12 +78,18 @@ Closed:
 
 Open:
 
-- Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the engine's `found` load condition); the verification plan gives the reason for each.
+- Release 1.2's top: run 18's top sign-off, the project's top steps, `signoff run signoff/batur_cal.toml --release` and `make handoff` had not ended at this commit.
+- Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the gradient's unreset `operand_valid`); the verification plan gives the reason for each.
 - The partition's views drop the SDC's 5% derates (write_timing_model keeps none). In run 17 flat timing of both netlists reads the same `func` hold as the top's sign-off at the typical and fast corners and 0.008 ns less at the slow one; on run 12's netlists the top read hold through the views up to 0.034 ns better on the code pins than flat timing. No check compares the two path by path.
 - Hold at the top's fast corner is +0.101 ns in both modes, only just over the +0.1 ns margin that the flow repairs to in `func` (0.12 ns in `shift`, where rerouting after the repair took 0.02 ns of it).
 - The repeated blocks that `duplicates` lists in flow/lib/clock_balance.tcl (the two chain-insertion procedures) and flow/lib/eco_shift.tcl (~ eco.tcl) stay, since the flow ran with them.
 - Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them; `signoff run --only drc` of signoff 1.6d on run 11's layout, tried again, counted 0 violations with the same 101 and 2 markers in its marker files. A third try, `signoff run --only drc` (signoff 1.6d) on run 17's top with one store moved 1.92 um to abut the other, had put the 2 NW.b1 markers between the stores into its wells marker file but had not finished the kit's extra rules after 90 minutes, so it gave no verdict and was stopped. The stores now stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there (run 17: 0 markers; 101 M1.b on its bad input with the stores abutted).
-- One model test is a listed miss: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`).
+- Two model tests are listed misses: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`, copy 2805 against 5243), and at the reset `MU_OFFSET` of 2 the 160-LSB inter-half offset settles about half as fast as at 1 and misses its 1,000-block bar (`model_inter_half_settling`: -2555 against -2560 +/- 2).
+- With fixed thresholds, two slow sines at `MU_OFFSET = 2` sit at the stability limit (loop gain up to 2.06 in the model's averaged block map, no growth block by block); the specification's Update section asks for 3 on such inputs.
+- The bench's writes cut by `rst_s_n` pulses are all answered `RESET` (the pulses assert before the request rises), so that phase never reaches an `OK` reply; pulses under the specified 12.2 ns minimum pass only because RTL simulation has no delays.
+- The minimum reset pulse widths (12.2 ns on `rst_s_n`, 8.2 ns on `rst_ring_n`) rest on the kit's pulse width at the Liberty slew limit and on the constraints' max-delay bounds of the reset paths, not on the routed layout's slews and path spread, which would give less.
+- `duplicates` lists the bench's monitor-following loop twice (the convergence run and its fixed-threshold phase); it stays, since run 18 ran with it.
+- The 'tool:' row was not tried again in this session: the installed command is still signoff 1.6d, the version of both earlier tries.
 
 ## Using the repository
 
