@@ -260,3 +260,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.6% final
      - closure_signoff.rst
+   * - 18
+     - ``batur_cal``
+     - release 1.2: GDS and full sign-off from an empty build folder, uninterrupted; SIGNOFF PASS at both levels and every own step; one repair round; the partition equal to run 17's
+     - +0.490 (sign-off, slow)
+     - 0
+     - +0.105 (sign-off, fast, ``shift``)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.6% final
+     - release_1_2.rst

@@ -100,12 +100,15 @@ Run 18: release 1.2 from an empty build folder
 ==============================================
 
 Run 18 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 907e116 with an empty build folder.
-The build of both levels took 136 minutes (22:11 to 00:27), with a CI run and a release run of the partition sharing the machine for part of it.
-The partition's sign-off then took 62 minutes, most of it two of the kit's extra rule decks (54 minutes each, one core each).
+It ran uninterrupted.
+The build of both levels took 136 minutes, with a CI run and a release run of the partition sharing the machine for part of it, and scripts/signoff_all.sh took 137 minutes more: the partition's sign-off 62 minutes and the top's 59, most of each in two of the kit's extra rule decks (about 54 minutes each, on one core each).
 
 .. code-block:: text
 
    SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS batur_cal: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Of the project's steps 31 passed and 0 failed, each bad input among them; the tap-store pair check found 0 markers at the 1.92 um gap.
 
 The partition's own steps passed: scan shift, hold-repair area, utilization, IR split, flat timing, clocks, the shift-exception proof and the outline check.
 Its netlist (``6_final.v``) and abstract have the same SHA-256 as the hand-off manifest of run 11 (38d2f96b45b3b413 and 5ef7e9d07729a849), and every figure of its sign-off and own steps equals run 17's: setup +0.494 / +1.434 / +1.421 ns and hold +0.393 / +0.221 / +0.121 ns in ``func``, hold +0.385 / +0.213 / +0.114 ns in ``shift``, hold repair 3.73% (SRAM pins 1.45, scan 1.48, other 0.79), IR 0.110% and 0.106%, 53.2% at placement and 58.5% final.
@@ -140,3 +143,57 @@ The top's sign-off timing, read from its reports (``build/signoff/batur_cal/timi
 The least ``func`` setup is now the read path of tap store 0, from ``A_DOUT[31]`` to ``read_data[31]`` (+0.490 ns at the slow corner); the code path from ``ch2_code_a[24]`` into ``u_chan2``, run 17's least, reads +0.589 ns.
 The store's read path is set by the macro's clock-to-output and the capture flop's clock, and takes the 0.116 ns that release 1.2 gives away at the slow corner.
 The least hold is in ``func`` from ``ring_in_data[5]`` to the ring node (+0.115 ns) and in ``shift`` at ``ring_out_data[15]`` (+0.105 ns), both at the fast corner.
+
+.. list-table:: The top's own steps, run 17 against run 18
+   :header-rows: 1
+
+   * - Figure
+     - Run 17 (release 1.1)
+     - Run 18 (release 1.2)
+   * - Flat setup, ``func``, slow / typ / fast (ns)
+     - +0.494 / +0.972 / +1.146
+     - +0.490 / +0.958 / +1.138
+   * - Flat hold, ``func``, slow / typ / fast (ns)
+     - +0.324 / +0.182 / +0.101
+     - +0.159 / +0.203 / +0.115
+   * - Flat hold, ``shift``, slow / typ / fast (ns)
+     - +0.353 / +0.189 / +0.101
+     - +0.280 / +0.142 / +0.082
+   * - CLK_S insertion, slow (ns), limit 5.1
+     - 4.095
+     - 4.259
+   * - CLK_S skew across the block, slow / typ / fast (ns), limit 0.8
+     - 0.479 / 0.288 / 0.129
+     - 0.440 / 0.257 / 0.150
+   * - DCLK insertion, skew (slow, ns)
+     - 0.693 to 0.710, 0.075 to 0.077
+     - 0.693 to 0.707, 0.075 to 0.076
+   * - Hold repair, share of the top's own cell area
+     - 2.22% (SRAM pins 0.64, scan 1.21, CLK_RING 0.12, other 0.25)
+     - 1.84% (SRAM pins 0.59, scan 0.93, CLK_RING 0.12, other 0.20)
+   * - Band utilization at placement, final
+     - 54.9%, 62.6%
+     - 54.9%, 62.6%
+   * - Static IR drop of the top, VDD / VSS; summed with the partition
+     - 0.104% / 0.159%; 0.213% / 0.265%
+     - 0.112% / 0.184%; 0.222% / 0.290%
+   * - Power on the workload
+     - 212.56 mW
+     - 212.81 mW
+   * - Cells at synthesis (top)
+     - 10,551
+     - 10,599
+   * - DRC, LVS, router; tap-store pair; outline
+     - 0, clean, 0; 0 markers at 1.92 um; 0 of 34 layers past the die
+     - 0, clean, 0; 0 markers at 1.92 um; 0 of 34 layers past the die at both levels
+
+Flat timing's least ``func`` hold at the slow corner is inside ``u_chan2``, from the DCLK lockup latch to the reset synchronizer's scan input (+0.159 ns), a path that the partition's view does not show and that the partition's own sign-off reads at +0.393 ns or more (the cause was not looked into); its least ``shift`` hold is the output hold of ``ring_out_data[15]`` (+0.082 ns at the fast corner, +0.105 ns at sign-off).
+The shift-exception proof holds 491 D pins in 5 false paths at the top (run 17: 490), one more for the bridge's new synchronizer.
+The ``u_chan0`` to ``u_chan3`` transfers read L_S - L_D of 2.18 to 2.21 ns at the slow corner, inside windows of -0.33 to 4.79 ns.
+
+What was not checked
+--------------------
+
+- ``signoff run signoff/batur_cal.toml --release`` and ``make handoff`` on run 18's layouts had not ended when this record was written.
+- The bench phase of writes cut by ``rst_s_n`` pulses never reaches an ``OK`` reply (above).
+- The 'tool:' row was not tried again: the command is still signoff 1.6d.

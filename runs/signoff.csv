@@ -1,24 +1,24 @@
 name,figure,value
 batur_cal,bench_cycles,39826
 batur_cal,bench_latency_cycles,7
-batur_cal,bench_monitor_ratio,0.078
+batur_cal,bench_monitor_ratio,0.0187
 batur_cal,bench_steady_end_ns,268875
 batur_cal,bench_steady_start_ns,8459
-batur_cal,bench_word_residual_ratio,0.6651
+batur_cal,bench_word_residual_ratio,0.6089
 batur_cal,bench_words_per_cycle,1
-batur_cal,cell_area_um2,243099
+batur_cal,cell_area_um2,243618
 batur_cal,core_area_um2,5.2859e+06
 batur_cal,die_area_um2,5.31422e+06
-batur_cal,excepted_endpoints,4037
+batur_cal,excepted_endpoints,4048
 batur_cal,exceptions,17
-batur_cal,hold_slack_ns,0.101334
+batur_cal,hold_slack_ns,0.105335
 batur_cal,max_delays_ns,28
 batur_cal,period_ns,8.138
-batur_cal,power_mw,212.561
-batur_cal,setup_slack_ns,0.606461
-batur_cal,synth_cells,10551
-batur_cal,timed_endpoints,12558
-batur_cal,wire_length_um,919436
+batur_cal,power_mw,212.805
+batur_cal,setup_slack_ns,0.4903
+batur_cal,synth_cells,10599
+batur_cal,timed_endpoints,12581
+batur_cal,wire_length_um,953136
 chan_cal,bench_cycles,39826
 chan_cal,bench_latency_cycles,7
 chan_cal,bench_monitor_ratio,0.0187

@@ -7,8 +7,8 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 ![batur_cal routed](runs/batur_cal_routed.png)
 
 Release 1.1 (run 17, commit af554e0) is signed off at both levels with **SIGNOFF PASS** from the machine's `signoff` command, but is superseded for two functional faults of the top (below).
-Release 1.2 repairs them; its partition is signed off in run 18, and the top's sign-off of that run had not ended at this commit.
-runs/closure_signoff.rst records runs 09 to 17 and runs/release_1_2.rst run 18; runs/signoff.csv holds run 18's recorded figures of the partition and run 17's of the top.
+Release 1.2 repairs them, and both its levels are signed off with **SIGNOFF PASS** in run 18 (below).
+runs/closure_signoff.rst records runs 09 to 17 and runs/release_1_2.rst run 18; runs/signoff.csv holds run 18's recorded figures.
 
 The RTL is frozen at commit 3ab1ca3, and both outlines are frozen in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -17,7 +17,8 @@ Since then the top's RTL has changed twice, each for a test that fails on releas
 ## Release 1.2
 
 Release 1.2 is the tree of commit 907e116, with the layouts of run 18.
-Run 18 (`make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder) built both levels, gave SIGNOFF PASS for `chan_cal` (29 passed) with every partition step of the project's own passed, and `signoff run signoff/chan_cal.toml --release` then passed (30 passed); the top's sign-off had not ended at this commit (runs/release_1_2.rst), so release 1.2 is not yet signed off, and the targets table below is still release 1.1's.
+Run 18, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder, ended in SIGNOFF PASS for `chan_cal` (29 passed) and for `batur_cal` (30 passed), with every one of the project's own steps passed (31 passed, 0 failed, each bad input among them).
+`signoff run signoff/chan_cal.toml --release` passes on run 18's partition (30 passed); the top's `--release` run and `make handoff` on run 18 had not ended at this commit.
 doc/integration.rst is the integrator's guide, with run 18's figures and a list of what to redo against release 1.1.
 
 Changes from release 1.1, both in the top's own logic:
@@ -41,7 +42,7 @@ It is superseded, and must not be integrated: its tap stores abut (101 M1.b and 
 ## Targets and results
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
-Every figure is from run 17 (commit af554e0).
+Every figure is from run 18 (commit 907e116).
 CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 907e116: 9 passed, 0 failed, 25.7 minutes on a machine shared with run 18's build; mutants `chan_cal` 30 of 30 and 19 of 20, `batur_cal` 29 of 30 and 18 of 20; coverage `chan_cal` 99.3% and 97.8%, `batur_cal` 98.7% and 97.0%).
 
 | Target | Specification | Measured |
@@ -49,18 +50,18 @@ CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 907e1
 | Words per cycle, per channel | at least 1.0 | 1.0 (bench `workload`) |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 (bench `workload`) |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 19 of 20; `batur_cal` 29 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.8%, 97.2% |
-| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,551 = 68,019 cells at synthesis with CAL_STAGES = 3, ten SRAMs |
-| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.606 ns (both slow, `func`; top +0.910 typ, +1.084 fast) |
-| Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.101 ns (fast, `func` and `shift`) |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 2.22% (SRAM pins 0.64%, scan 1.21%, CLK_RING 0.12%, other 0.25%, DCLK transfer 0) |
-| CLK_S insertion | at most 5.1 ns | 4.095 ns at the slow corner (partition alone 1.790 ns) |
-| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.245 ns in each partition; across the block 0.479 ns (slow), 0.288 ns (typ), 0.129 ns (fast) |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.693 to 0.710 ns, skew 0.075 to 0.077 ns (slow, at the top) |
+| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.7%, 97.0% |
+| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,599 = 68,067 cells at synthesis with CAL_STAGES = 3, ten SRAMs |
+| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.490 ns, on tap store 0's read path (both slow, `func`; top +0.899 typ, +1.077 fast) |
+| Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.105 ns (fast, `shift`; +0.115 in `func`); flat timing of both netlists +0.082 ns (fast, `shift`, output hold of `ring_out_data[15]`) |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 1.84% (SRAM pins 0.59%, scan 0.93%, CLK_RING 0.12%, other 0.20%, DCLK transfer 0) |
+| CLK_S insertion | at most 5.1 ns | 4.259 ns at the slow corner (partition alone 1.790 ns) |
+| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.245 ns in each partition; across the block 0.440 ns (slow), 0.257 ns (typ), 0.150 ns (fast) |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.693 to 0.707 ns, skew 0.075 to 0.076 ns (slow, at the top) |
 | Partition outline | 3:1, long side east-west, 53% | 1807.405 x 605.075 um; 53.2% at global placement (54.1% with the placer's buffers), 58.5% final |
 | Top band and channels | 53% in the band; plain channels at most 40 um | band 54.9% at placement (57.0% with the placer's buffers), 62.6% final; plain channels 37.52 um, side channels 39.84 um |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.110%, VSS 0.106%; top VDD 0.104%, VSS 0.159%; summed VDD 0.213%, VSS 0.265% |
-| Power on the workload | reported | `chan_cal` 48.76 mW; `batur_cal` 212.56 mW |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.110%, VSS 0.106%; top VDD 0.112%, VSS 0.184%; summed VDD 0.222%, VSS 0.290% |
+| Power on the workload | reported | `chan_cal` 48.78 mW; `batur_cal` 212.81 mW |
 | DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations; the kit's deck on the two tap stores as placed 0 markers; every shape inside the die at both levels |
 
 ## What is closed and what is open
@@ -70,18 +71,19 @@ Closed:
 - Specification, interface description, review table, integration notes and verification plan (doc/).
 - Reference model with its tests (model/, tests/model).
 - Top-level testbench with twelve runs (one in test mode), passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
-- Both levels signed off in run 17 (recorded in runs/signoff.csv) and release 1.1 (`--release` on run 17's layouts), with the hand-off views, capture masks and manifest (`make handoff`).
+- Both levels signed off in run 18 (recorded in runs/signoff.csv), and the partition's `--release` on run 18's layout.
 - The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, the proof of the shift-mode false paths, the kit's deck on the two tap stores, and the outline check), each seen to fail on a bad input, run from `make signoff`; flat timing fails on any negative slack, and its bad input includes a netlist that really misses.
 - RTL freeze at commit 3ab1ca3, and the outline frozen in the flow settings and held by the floorplan checks.
-- One `make signoff` from a clean checkout and an empty build folder with SIGNOFF PASS at both levels and every own check passed (run 17).
-- CLK_S skew across the block: 0.479 ns at the slow corner in run 17, 0.32 ns inside the 0.8 ns limit that run 12 missed at 0.858 ns.
+- One `make signoff` from a clean checkout and an empty build folder with SIGNOFF PASS at both levels and every own check passed (run 18, uninterrupted).
+- CLK_S skew across the block: 0.440 ns at the slow corner in run 18, inside the 0.8 ns limit that run 12 missed at 0.858 ns.
+- The two faults of release 1.1 (calibration diverging at the reset step sizes with fixed thresholds, and a ring write met by a short CLK_S reset carried out while answered `RESET`), each with a test that fails on release 1.1 and passes on release 1.2 (runs/release_1_2.rst).
 
 Open:
 
-- Release 1.2's top: run 18's top sign-off, the project's top steps, `signoff run signoff/batur_cal.toml --release` and `make handoff` had not ended at this commit.
+- `signoff run signoff/batur_cal.toml --release` and `make handoff` on run 18's layouts had not ended at this commit, so release 1.2 has no hand-off manifest yet.
 - Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the gradient's unreset `operand_valid`); the verification plan gives the reason for each.
-- The partition's views drop the SDC's 5% derates (write_timing_model keeps none). In run 17 flat timing of both netlists reads the same `func` hold as the top's sign-off at the typical and fast corners and 0.008 ns less at the slow one; on run 12's netlists the top read hold through the views up to 0.034 ns better on the code pins than flat timing. No check compares the two path by path.
-- Hold at the top's fast corner is +0.101 ns in both modes, only just over the +0.1 ns margin that the flow repairs to in `func` (0.12 ns in `shift`, where rerouting after the repair took 0.02 ns of it).
+- The partition's views drop the SDC's 5% derates (write_timing_model keeps none). In run 18 flat timing of both netlists reads the same `func` hold as the top's sign-off at the typical and fast corners and 0.196 ns less at the slow one (+0.159 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside `u_chan2`, a path that the partition's view does not show); in `shift` it reads 0.023 ns less at the fast corner (+0.082 ns against +0.105 ns, on the output hold of `ring_out_data[15]`). No check compares the two path by path.
+- Hold at the top's fast corner is +0.105 ns in `shift` and +0.115 ns in `func` at sign-off, and +0.082 ns in `shift` in flat timing, under the +0.1 ns margin that the flow repairs to; setup at the slow corner is +0.490 ns, 0.116 ns less than release 1.1's, on tap store 0's read path from `A_DOUT[31]`.
 - The repeated blocks that `duplicates` lists in flow/lib/clock_balance.tcl (the two chain-insertion procedures) and flow/lib/eco_shift.tcl (~ eco.tcl) stay, since the flow ran with them.
 - Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them; `signoff run --only drc` of signoff 1.6d on run 11's layout, tried again, counted 0 violations with the same 101 and 2 markers in its marker files. A third try, `signoff run --only drc` (signoff 1.6d) on run 17's top with one store moved 1.92 um to abut the other, had put the 2 NW.b1 markers between the stores into its wells marker file but had not finished the kit's extra rules after 90 minutes, so it gave no verdict and was stopped. The stores now stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there (run 17: 0 markers; 101 M1.b on its bad input with the stores abutted).
 - Two model tests are listed misses: an injected one-half gain error does not settle within 1 LSB of the copy (signoff/pending `model_gain_settling`, copy 2805 against 5243), and at the reset `MU_OFFSET` of 2 the 160-LSB inter-half offset settles about half as fast as at 1 and misses its 1,000-block bar (`model_inter_half_settling`: -2555 against -2560 +/- 2).
