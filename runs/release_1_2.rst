@@ -191,9 +191,23 @@ Flat timing's least ``func`` hold at the slow corner is inside ``u_chan2``, from
 The shift-exception proof holds 491 D pins in 5 false paths at the top (run 17: 490), one more for the bridge's new synchronizer.
 The ``u_chan0`` to ``u_chan3`` transfers read L_S - L_D of 2.18 to 2.21 ns at the slow corner, inside windows of -0.33 to 4.79 ns.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on run 18's layouts, each with its own ``--out``, after the record was written, and ``make handoff`` on run 18's build folder with commit 38692d4 (which records the run; its code and flow are those of 907e116) checked out there:
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+   HANDOFF PASS: 30 files of 2 levels, commit 38692d4 (clean)
+   CAPTURE MASKS chan_cal: 50 endpoints
+   CAPTURE MASKS batur_cal: 235 endpoints
+
+In the manifest the partition's netlist and abstract keep run 11's SHA-256 (``chan_cal.v`` 38d2f96b45b3b413, ``chan_cal.lef`` 5ef7e9d07729a849), and the top's are new (``batur_cal.v`` aca5a921e3860c87, ``batur_cal.lef`` 1f6e0cf0f86fade2, ``batur_cal.gds`` d7e2f1c3cd907600).
+
 What was not checked
 --------------------
 
-- ``signoff run signoff/batur_cal.toml --release`` and ``make handoff`` on run 18's layouts had not ended when this record was written.
 - The bench phase of writes cut by ``rst_s_n`` pulses never reaches an ``OK`` reply (above).
 - The 'tool:' row was not tried again: the command is still signoff 1.6d.

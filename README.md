@@ -18,7 +18,8 @@ Since then the top's RTL has changed twice, each for a test that fails on releas
 
 Release 1.2 is the tree of commit 907e116, with the layouts of run 18.
 Run 18, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of that commit with an empty build folder, ended in SIGNOFF PASS for `chan_cal` (29 passed) and for `batur_cal` (30 passed), with every one of the project's own steps passed (31 passed, 0 failed, each bad input among them).
-`signoff run signoff/chan_cal.toml --release` passes on run 18's partition (30 passed); the top's `--release` run and `make handoff` on run 18 had not ended at this commit.
+`signoff run signoff/chan_cal.toml --release` passes on run 18's partition (30 passed); `signoff run signoff/batur_cal.toml --release` passes on run 18's top (31 passed).
+`make handoff` on run 18's build folder writes every view of both levels with build/handoff/MANIFEST.txt: HANDOFF PASS, 30 files of 2 levels, commit 38692d4 (clean), whose code and flow are those of commit 907e116; capture masks 50 endpoints in `chan_cal` and 235 in `batur_cal`.
 doc/integration.rst is the integrator's guide, with run 18's figures and a list of what to redo against release 1.1.
 
 Changes from release 1.1, both in the top's own logic:
@@ -71,7 +72,7 @@ Closed:
 - Specification, interface description, review table, integration notes and verification plan (doc/).
 - Reference model with its tests (model/, tests/model).
 - Top-level testbench with twelve runs (one in test mode), passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
-- Both levels signed off in run 18 (recorded in runs/signoff.csv), and the partition's `--release` on run 18's layout.
+- Both levels signed off in run 18 (recorded in runs/signoff.csv) and release 1.2 (`--release` on run 18's layouts at both levels), with the hand-off views, capture masks and manifest (`make handoff`).
 - The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, the proof of the shift-mode false paths, the kit's deck on the two tap stores, and the outline check), each seen to fail on a bad input, run from `make signoff`; flat timing fails on any negative slack, and its bad input includes a netlist that really misses.
 - RTL freeze at commit 3ab1ca3, and the outline frozen in the flow settings and held by the floorplan checks.
 - One `make signoff` from a clean checkout and an empty build folder with SIGNOFF PASS at both levels and every own check passed (run 18, uninterrupted).
@@ -80,7 +81,7 @@ Closed:
 
 Open:
 
-- `signoff run signoff/batur_cal.toml --release` and `make handoff` on run 18's layouts had not ended at this commit, so release 1.2 has no hand-off manifest yet.
+- doc/integration.rst describes release 1.2, but some of its sign-off and own-check figures (timing table, clock arrivals, IR, power, scan chains, hold area) still name run 17's layouts.
 - Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the gradient's unreset `operand_valid`); the verification plan gives the reason for each.
 - The partition's views drop the SDC's 5% derates (write_timing_model keeps none). In run 18 flat timing of both netlists reads the same `func` hold as the top's sign-off at the typical and fast corners and 0.196 ns less at the slow one (+0.159 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside `u_chan2`, a path that the partition's view does not show); in `shift` it reads 0.023 ns less at the fast corner (+0.082 ns against +0.105 ns, on the output hold of `ring_out_data[15]`). No check compares the two path by path.
 - Hold at the top's fast corner is +0.105 ns in `shift` and +0.115 ns in `func` at sign-off, and +0.082 ns in `shift` in flat timing, under the +0.1 ns margin that the flow repairs to; setup at the slow corner is +0.490 ns, 0.116 ns less than release 1.1's, on tap store 0's read path from `A_DOUT[31]`.
