@@ -10,9 +10,9 @@ Figures that depend on the layout name the run they were measured on.
 These notes describe release 1.2, which is the tree of commit 907e116 with the layouts of run 18, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit with an empty build folder, which builds both levels to GDS and runs the sign-off command and the project's own checks on them.
 Its partition is built from the same files as release 1.1's, and its final netlist and abstract are the same byte for byte.
 Figures that name run 17 come from the same command on commit af554e0, which built the layouts of release 1.1.
-Both levels give SIGNOFF PASS in run 17, every one of the project's own checks passes, with each run on a bad input failing as it must, and both levels pass ``signoff run --release`` on its layouts.
-Where such a figure is of the top, it describes release 1.1's top, whose logic differs from release 1.2's only in the ring bridge and one reset value.
-``make handoff`` wrote release 1.1's views from run 17's build folder, with a manifest of 30 files that names commit c45ddae, a clean tree with the same flow as commit af554e0.
+Both levels give SIGNOFF PASS in run 18, every one of the project's own checks passes, with each run on a bad input failing as it must, and both levels pass ``signoff run --release`` on its layouts.
+``make handoff`` wrote release 1.2's views from run 18's build folder, with a manifest of 30 files that names commit 38692d4, a clean tree with the same code and flow as commit 907e116.
+Where a figure that names run 17 is of the top, it describes release 1.1's top, whose logic differs from release 1.2's only in the ring bridge and one reset value.
 Release 1.2 supersedes release 1.1 (commit c45ddae, run 17), which must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
 The section Changes from release 1.1 lists what you must redo if you used it, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
