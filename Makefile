@@ -225,8 +225,13 @@ check-hold-area-bad-input: $(CHAN)/6_final.gds
 
 # Sign-off of both routed levels, with the project's own checks
 .PHONY: signoff
-signoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(TOP)/6_final.gds $(TOP)/batur_cal.lef
-	scripts/signoff_all.sh
+# The top is built inside the sign-off script, beside the partition's
+# sign-off. Its make command is named through TOP_MAKE, so that make -n
+# does not run the script.
+TOP_MAKE := $(MAKE)
+signoff: $(CHAN)/6_final.gds $(CHAN)/chan_cal.lef $(CHAN_VIEWS)
+	TOP_BUILD="$(TOP_MAKE) --no-print-directory NUM_CORES=$(NUM_CORES) $(TOP)/6_final.gds $(TOP)/batur_cal.lef" \
+		scripts/signoff_all.sh
 
 # Tests and checks
 include mk/tests.mk

@@ -251,8 +251,8 @@ class Engine:
         self.stages = stages
         self.negate_half_b = negate_half_b
         self.block_log2 = BLOCK_LOG2_MAX
-        self.mu_gain = 1
-        self.mu_offset = 2
+        self.mu_gain = 3
+        self.mu_offset = 3
         self.enable = 1
         self.reset()
 
@@ -421,7 +421,7 @@ class InputSignal:
 
 class CalibrationLoop:
     def __init__(self, converter_a, converter_b, signal, stages=CAL_STAGES, block_log2=BLOCK_LOG2_MAX,
-                 negate_half_b=True, mu_gain=1, mu_offset=2, gap=0):
+                 negate_half_b=True, mu_gain=3, mu_offset=3, gap=0):
         self.converters = (converter_a, converter_b)
         self.signal = signal
         self.gap = gap

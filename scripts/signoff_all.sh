@@ -13,6 +13,25 @@ read -r -a signoff_args <<<"${SIGNOFF_ARGS:-}"
 
 source scripts/lib/steps.sh
 
+# Build the top while the partition is signed off. TOP_BUILD is the make
+# command for the top's GDS and abstract; the top reads only the partition's
+# views, which are built before this script starts.
+top_build=""
+if [ -n "${TOP_BUILD:-}" ]; then
+  $TOP_BUILD >"$out/top_flow.log" 2>&1 &
+  top_build=$!
+fi
+
+wait_top_build() {
+  local status=0
+  if [ -n "$top_build" ]; then
+    wait "$top_build"
+    status=$?
+  fi
+  tail -n 20 "$out/top_flow.log" 2>/dev/null
+  return $status
+}
+
 chan=build/flow/chan_cal
 top=build/flow/batur_cal
 chan_signoff=build/signoff/chan_cal
@@ -38,6 +57,7 @@ step outline_chan "${PYTHON_EXE:-python3}" scripts/outline_check.py --level chan
   --lef $chan/chan_cal.lef --def $chan/6_final.def
 
 # top, on the partition's routed views
+step build_top wait_top_build
 step signoff_top signoff run signoff/batur_cal.toml -j "$jobs" "${signoff_args[@]}"
 step scan_top env SCAN_WORK=build/scan_shift/batur_cal scripts/scan_shift.sh batur_cal $top/6_final.v $chan/6_final.v
 step hold_area_top env CHECK_ODB=$top/6_final.odb openroad -exit -no_init scripts/hold_repair_area.tcl

@@ -31,8 +31,8 @@ package batur_tb_pkg;
   // Reset values of the RW registers
   localparam logic [15:0] RESET_CTRL = 16'h0001;
   localparam logic [15:0] RESET_BLOCK_LOG2 = 16'h000F;
-  localparam logic [15:0] RESET_MU_GAIN = 16'h0001;
-  localparam logic [15:0] RESET_MU_OFFSET = 16'h0002;
+  localparam logic [15:0] RESET_MU_GAIN = 16'h0003;
+  localparam logic [15:0] RESET_MU_OFFSET = 16'h0003;
 
   // Fine-unit weight of stage 1 to 7
   function automatic longint stage_weight(int stage);

@@ -90,8 +90,8 @@ module reg_file
     if (!rst_n) begin
       cfg_enable <= 1'b1;
       cfg_block_log2 <= 4'd15;
-      cfg_mu_gain <= 4'd1;
-      cfg_mu_offset <= 4'd2;
+      cfg_mu_gain <= 4'd3;
+      cfg_mu_offset <= 4'd3;
     end else if (write_enable) begin
       if (access_address == ADDRESS_CTRL) begin
         cfg_enable <= access_write_data[0];

@@ -90,7 +90,8 @@ def test_update_rounding(say):
     say("engine update: one bin of 1 at address 0 gives w = +1 for gain and taps and -8 for the level -3 offset (half A)")
     engine = model.Engine(channels=1)
 
-    # Work the hand values at MU_OFFSET 1
+    # Work the hand values at MU_GAIN 1 and MU_OFFSET 1
+    engine.mu_gain = 1
     engine.mu_offset = 1
     bins = [0] * model.DRAIN_WORDS
     bins[0] = 1
