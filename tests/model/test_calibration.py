@@ -234,6 +234,80 @@ def test_fixed_thresholds_converge_at_reset_steps(say):
     assert after <= before, f"word error grew from {before:.3f} to {after:.3f} LSB rms"
 
 
+def fixed_error_halves(shifts, dither):
+    halves = []
+    for seed, shift, errors in ((11, shifts[0], FIXED_ERRORS_A), (12, shifts[1], FIXED_ERRORS_B)):
+        converter = model.HalfConverter(threshold_shift=shift, threshold_dither=dither, seed=seed)
+        for name, value in errors.items():
+            setattr(converter, name, np.asarray(value, dtype=float) if name != "offset" else value)
+        halves.append(converter)
+    return halves
+
+
+def held_word_error(loop, x):
+    # Measure without moving the converters' history or random draws
+    saved = [(converter.history.copy(), converter.random.bit_generator.state) for converter in loop.converters]
+    error = float(np.sqrt(np.mean(word_error(loop, x)[0] ** 2)))
+    for converter, (history, state) in zip(loop.converters, saved):
+        converter.history = history
+        converter.random.bit_generator.state = state
+    return error
+
+
+class TwoSines:
+    def __init__(self, peak, frequency):
+        self.peak = peak * FLASH_FULL_SCALE
+        self.frequency = frequency
+        self.sample = 0
+
+    def next(self, count):
+        index = np.arange(self.sample, self.sample + count)
+        self.sample += count
+        return self.peak * (0.7 * np.sin(2 * np.pi * self.frequency * index) + 0.3 * np.sin(np.pi * self.frequency * index + 1.0))
+
+
+SLOW_SINE_CASES = [
+    (kind, peak, thresholds)
+    for kind, peak in (("sine", 0.61), ("sine", 0.75), ("sine", 0.9), ("two sines", 0.61))
+    for thresholds in ("fixed", "redrawn")
+]
+
+
+@pytest.mark.parametrize("kind, peak, thresholds", SLOW_SINE_CASES)
+def test_slow_sines_converge_at_reset_steps(say, kind, peak, thresholds):
+    blocks = 30 * DELIVERED_STAGES
+    say(f"{kind} of {peak} of full scale at 0.0086 cycles per sample, thresholds {thresholds}, errors in both halves, "
+        f"reset step sizes, {DELIVERED_STAGES} stages, {blocks} blocks of 256")
+    start = time.time()
+
+    # Thresholds 0.21 above and 0.23 below nominal, or centred and redrawn by up to 0.3 on every sample
+    if thresholds == "fixed":
+        halves = fixed_error_halves((0.21, -0.23), 0.0)
+    else:
+        halves = fixed_error_halves((0.0, 0.0), 0.3)
+    if kind == "sine":
+        signal = model.InputSignal(peak, 0.0086, 23.0, seed=3)
+        check = model.InputSignal(peak, 0.0123457, 0.0, seed=9).next(16384)
+    else:
+        signal = TwoSines(peak, 0.0086)
+        check = TwoSines(peak, 0.0123457).next(16384)
+    loop = model.CalibrationLoop(*halves, signal, stages=DELIVERED_STAGES, block_log2=8)
+
+    # Follow the word error every five rotations
+    errors = [held_word_error(loop, check)]
+    powers = []
+    for _ in range(blocks // (5 * DELIVERED_STAGES)):
+        powers += loop.run(5 * DELIVERED_STAGES)
+        errors.append(held_word_error(loop, check))
+    means = rotation_means(powers, DELIVERED_STAGES)
+    say(f"  {time.time() - start:.1f} s; power per sample by rotation: first {means[0]:.3g}, highest later {max(means[1:]):.3g}, "
+        f"last {means[-1]:.3g}")
+    say("  word error (LSB rms) every 5 rotations: " + ", ".join(f"{value:.3f}" for value in errors))
+    assert max(means[1:]) <= means[0], f"difference power rose to {max(means[1:]):.3g} from {means[0]:.3g}"
+    assert means[-1] <= 0.05 * means[0], f"difference power ended at {means[-1]:.3g}, first rotation {means[0]:.3g}"
+    assert max(errors[1:]) <= errors[0], f"word error grew from {errors[0]:.3f} to {max(errors[1:]):.3f} LSB rms"
+
+
 def test_clipped_block_leaves_coefficients(say):
     say("clipping: half A has learned -1% in stage 1, input at 1.2 of full scale drives every code to 6 and the flash to 15")
     loop = make_loop(errors_a={"gain_deviation": [-0.01, 0, 0, 0, 0, 0, 0]}, block_log2=8)
