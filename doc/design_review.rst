@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it.
 Every finding below holds a failing case, and the specification carries its fix.
-Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the second, and rows S5 and S6 from two faults of release 1.1 that its bench did not show.
+Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the second, rows S5 and S6 from two faults of release 1.1 that its bench did not show, and row S7 from a fault of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -87,13 +87,18 @@ Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the se
    * - S5
      - Half A's thresholds sit 0.21 of the stage weight above nominal and half B's 0.23 below, fixed, so the halves' codes agree on most samples. At ``MU_GAIN = MU_OFFSET = 1`` the steps of both halves add in the constant-offset directions (level offsets of both halves and the inter-half offset), whose loop gain reaches 2.3 to 2.8, and the difference power grows from 1e5 to 1.7e9 within 30 blocks.
      - high
-     - ``MU_OFFSET`` resets to 2, which brings the largest loop gain to 1.42 to 1.63 for codes spread evenly over the levels or dwelling on the inner ones. The specification's Update section gives the loop gain of each setting.
+     - ``MU_OFFSET`` resets to 3 (row S7). The specification's Update section gives the loop gain of each setting.
      - Model test with fixed thresholds at the reset settings; bench run ``converge_a`` with fixed thresholds on all four channels.
    * - S6
      - A ``rst_s_n`` pulse of a few ns, a CLK_RING edge after a write's data word, releases the CLK_S side of the bridge before the ring side sees the reset through its two synchronizers. The ring side still raises the request, the CLK_S side serves it, and the reply is ``RESET`` while the register holds the written value.
      - high
      - The ring side holds a flag from the moment it sees the CLK_S reset until one CLK_RING cycle after, and raises no request meanwhile. After its reset the CLK_S side serves nothing until it has seen the flag rise and fall.
      - Bench run ``reset_s``: writes to every RW register cut by ``rst_s_n`` pulses from 50 ps to 60 ns, each register read back.
+   * - S7
+     - A slow sine of 0.61 to 0.95 of full scale keeps the codes on one or two levels near its peaks, so the gain and both memory taps of a stage see one regressor and move as one coefficient with three steps, and with fixed thresholds the steps of both halves add. At ``MU_GAIN = 1`` and ``MU_OFFSET = 2`` the loop gain of that direction reaches 4.9, and the difference power grows from about 1e5 to 3e9 while the words go wrong by tens of LSB.
+     - high
+     - ``MU_GAIN`` and ``MU_OFFSET`` reset to 3. The largest loop gain over uniform, single-sine and two-tone inputs is then 1.40, and no input of those classes grows with either step doubled. Settling on inputs spread over the levels is slower, and the model tests that time it are listed misses.
+     - Model test with slow single and two-tone sines at the reset settings, thresholds fixed or redrawn; bench run ``converge_b`` with one slow sine on each channel from the reset step sizes.
    * - S4
      - The integration notes offered ATPG a capture that pulses one clock tree, but one SCAN_CLK pulse reaches every tree through the clock muxes, so the transfer endpoints can capture new data and good parts fail.
      - medium

@@ -257,13 +257,13 @@ A write to a read-only register is ignored and answered ``OK``.
      - ``MU_GAIN``
      - CLK_S
      - RW
-     - 1
+     - 3
      - 3:0 extra shift of gain and memory-tap updates
    * - 0x013
      - ``MU_OFFSET``
      - CLK_S
      - RW
-     - 2
+     - 3
      - 3:0 extra shift of offset updates
    * - 0x014
      - ``ENGINE_STATUS``

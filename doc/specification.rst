@@ -255,9 +255,16 @@ The shifts scale with ``L``, so the step does not depend on the block length.
 With codes spread evenly over the seven levels, a step removes the share of one coefficient's own error that the table gives.
 The eight coefficients of a half-stage and the inter-half offset are updated together from one block's bins, and their regressors overlap.
 A level-dependent error is taken at once by the gain and by the level offsets, and a constant by the level offsets of both halves and by the inter-half offset.
+Where the codes dwell on one or two levels, as near the peaks of a slow sine, the three codes of a bin are mostly equal, so the gain and both memory taps see one regressor and move as one coefficient with three steps.
 When the halves' codes agree on most samples, as they do with thresholds at fixed offsets, the steps of both halves also add.
-The loop is therefore judged by the loop gain of each direction of the update, which must stay below 2.
-The table gives the largest loop gain at three calibrated stages, with thresholds 0.21 and -0.23 of the stage weight from nominal (fixed) or redrawn by up to 0.3 on every sample.
+
+The loop is therefore judged by the loop gain of each direction of one stage's update, which must stay below 2 with margin.
+It is the largest eigenvalue of that stage's step-weighted regressor products, averaged over the input.
+Above 2 the update overshoots that direction. The rotation through the stages can still settle, as with ``MU_GAIN`` 2 on single sines, but no margin is then left.
+The table gives the largest loop gain over three classes of input, each with thresholds 0.21 and -0.23 of the stage weight from nominal (fixed), the same shifts redrawn by up to 0.3 on every sample, or centred and redrawn by up to 0.3.
+Uniform inputs reach 0.3 to 1.0 of full scale, and single sines and two-tone inputs (0.7 and 0.3 of the peak, the second at half the frequency) peak at 0.3 to 0.95 of full scale at 0.005 to 0.05 cycles per sample, with +/-3,000 flash LSB of uniform noise.
+Growth is the largest factor by which a direction grows over one rotation of the stages, where it exceeds 1.
+The figures come from ``python3 model/loop_gain.py`` and are the same at three and at five calibrated stages.
 
 .. list-table::
    :header-rows: 1
@@ -266,41 +273,59 @@ The table gives the largest loop gain at three calibrated stages, with threshold
      - Gain and taps
      - Level offset
      - Inter-half offset
-     - Codes even over seven levels
-     - Inner levels (input 0.3 of full scale)
-     - Two slow sines (peak 0.46 or 0.61)
-   * - 1, 1
-     - 1/2
-     - 4/7
-     - 1/2
-     - 2.26 to 2.64, unstable
-     - 2.36 to 2.75, unstable
-     - 2.66 to 3.23, unstable
-   * - 1, 2 (reset)
+     - Uniform inputs
+     - Single sines
+     - Two-tone inputs
+   * - 1, 2
      - 1/2
      - 2/7
      - 1/4
-     - 1.42 to 1.55
-     - 1.44 to 1.63
-     - 1.61 to 2.06, at the limit with fixed thresholds
+     - 1.63
+     - 4.92, grows by 2.76
+     - 3.35, grows by 2.08
    * - 1, 3
      - 1/2
      - 1/7
      - 1/8
-     - 1.19
-     - 1.00 to 1.09
-     - 1.15 to 1.66
+     - 1.37
+     - 4.62, grows by 2.59
+     - 3.11, grows by 1.88
    * - 2, 3
      - 1/4
      - 1/7
      - 1/8
-     - 0.71 to 0.78
-     - 0.72 to 0.81
-     - 0.81 to 1.03
+     - 0.82
+     - 2.46
+     - 1.68
+   * - 3, 2
+     - 1/8
+     - 2/7
+     - 1/4
+     - 1.25
+     - 1.82
+     - 1.41
+   * - 3, 3 (reset)
+     - 1/8
+     - 1/7
+     - 1/8
+     - 0.68
+     - 1.40
+     - 0.97
+   * - 3, 4
+     - 1/8
+     - 1/14
+     - 1/16
+     - 0.41
+     - 1.23
+     - 0.84
 
-Set ``MU_OFFSET`` to 3 for inputs that dwell near their peaks, such as slow sines, or for halves whose thresholds sit more than about 0.3 of the stage weight from nominal, and raise ``MU_GAIN`` too for inputs that stay on one level for many samples, where the gain and both taps act as one coefficient.
+At the reset values the largest loop gain is 1.40, on a sine of 0.95 of full scale at 0.005 cycles per sample, and the loop still does not grow on any of these inputs with either step doubled (``MU_GAIN`` 2 or ``MU_OFFSET`` 2).
+Smaller values speed up settling on inputs spread over the levels, but with ``MU_GAIN`` below 3 the loop has no margin on single sines, and below 2 it diverges on them.
+An input that stays on one level for whole blocks, such as a constant, is outside these classes, and no setting of the table keeps its loop gain below 2 on every level.
+At the reset values a constant of -0.8 of full scale, on level -3, has a loop gain of 3.81 and the difference power grows in the model, while constants of -0.5, +0.2 and +0.8 settle.
+A fixed step cannot serve both, because on such an input the loop gain is several times that on codes spread over the levels (3.81 against 0.68 at the reset values).
 Note that a larger ``MU_OFFSET`` also slows the split of a constant between the inter-half offset and the level offsets, which is seen only on samples at levels 0 and +3.
-With ``MU_OFFSET = 2`` that split takes about twice as many blocks as with 1.
+At ``MU_OFFSET = 3`` the step of that split is a quarter of its step at 1.
 
 A gain shared by every calibrated stage of both halves, against the uncalibrated stages and the flash, is seen only through the differences of the halves' back-end values, and settles far more slowly than the other directions.
 The word then carries a small straight gain error and a step of that relative size at each transition of the last calibrated stage.

@@ -17,13 +17,13 @@ The tests in tests/model run with ``python3 -m pytest tests/model``.
      - What it shows
      - Review row
    * - one-half convergence
-     - an error in half A alone, then in half B alone, is removed block by block, judged from the monitor power; an engine with the half-B sign flipped fails the same test
+     - an error in half A alone, then in half B alone, is removed block by block, judged from the monitor power, to 1e-3 of the first block's power in 480 blocks (a listed miss, below); an engine with the half-B sign flipped fails the same check
      - R1
    * - gain settling and drift
      - a one-half gain error settles within 1 LSB of the 16-bit copy (a listed miss, below); noise-only bins move no coefficient
      - R5
    * - large stage gains
-     - with +/-5% stage gain errors the converged word matches an ideal converter within +/-0.5 LSB
+     - with +/-5% stage gain errors the converged word matches an ideal converter within +/-0.5 LSB after 5,000 blocks (a listed miss, below)
      - R6
    * - copy clamp
      - ``w`` at its positive and negative limits gives copies of +32,767 and -32,767
@@ -34,9 +34,33 @@ The tests in tests/model run with ``python3 -m pytest tests/model``.
    * - clipping
      - clipped samples set ``ovr`` and leave learned coefficients unchanged
      - S2
+   * - fixed thresholds and slow sines
+     - from the reset step sizes, with errors in both halves, the difference power falls and the word error does not grow, on uniform input with thresholds fixed 0.21 and -0.23 of the stage weight from nominal, and on single sines of 0.61, 0.75 and 0.9 of full scale and two-tone input of a 0.61 peak at 0.0086 cycles per sample with those thresholds fixed or centred and redrawn
+     - S5, S7
 
-The gain-settling test fails and stays in the suite, marked as an expected failure.
-After 3,000 blocks of 256 samples with a +1% stage 1 gain error in half A, the copies of both halves carry a shared gain error of about -0.46%.
+Five tests fail and stay in the suite, marked as expected failures and listed in signoff/pending.
+Four of them miss because the reset step sizes of 3 and 3, which keep the loop stable on slow sines (the specification, section Update), settle more slowly than their bars allow, and the gain-settling test misses for the reason given after the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Bar
+     - Result at the reset step sizes
+   * - one-half convergence, half A and half B
+     - last rotation at most 1e-3 of the first block's power after 480 blocks of 512
+     - 1.03e-3 and 1.00e-3 (just above the bar)
+   * - large stage gains
+     - largest residual from the ideal line 0.5 LSB after 5,000 blocks of 512
+     - 1.52 LSB (2.27 after 4,000)
+   * - inter-half offset
+     - inter-half offset -2560 +/- 2 and level offsets at most 8 after 1,000 blocks of 256
+     - -2504, level offsets 44
+   * - gain settling
+     - half A's stage 1 gain copy within 1 LSB of 5243 after 3,000 blocks of 256
+     - 2748
+
+After 3,000 blocks of 256 samples with a +1% stage 1 gain error in half A, the copies of both halves carry a shared gain error of about -0.47%.
 That shared gain of the calibrated stages against the uncalibrated stages and the flash is seen only through the halves' back-end difference, and in model runs it settles with a time constant of roughly a million blocks.
 Neither a smaller step nor holding the offsets of levels 0 and +1 in place of 0 and +3 removed it in the model; an added back-end gain term per channel is the likely cure and is not built.
 
