@@ -85,8 +85,10 @@ The runs and their plusargs are listed in design.json.
      - 
    * - ``converge_a``, ``converge_b``
      - an error in one half at a time is removed, judged from the monitor power read over the ring; half B includes a 160-LSB inter-half offset.
-       ``converge_a`` then starts again from the reset step sizes, with only ``BLOCK_LOG2`` written (8), small errors in both halves, half A's thresholds fixed 0.21 of a step above nominal and half B's 0.23 below, and uniform or two-sine input; over six rounds of the calibrated stages the monitor power must end at most half of the first round's, with no later round above the first, and the fit residual of the words must stay within 1.25 times its value with nominal coefficients
-     - R1, R5, S1
+       ``converge_a`` then starts again from the reset step sizes, with only ``BLOCK_LOG2`` written (8), small errors in both halves, half A's thresholds fixed 0.21 of a step above nominal and half B's 0.23 below, and uniform or two-sine input; over six rounds of the calibrated stages the monitor power must end at most half of the first round's, with no later round above the first, and the fit residual of the words must stay within 1.25 times its value with nominal coefficients.
+       ``converge_b`` then starts again the same way on one sine per channel, of 0.46, 0.61, 0.75 and 0.9 of full scale at 0.008 to 0.012 cycles per sample with +/-3,000 flash LSB of noise; over 16 rounds the monitor power must end below 1/8 of the first round's, with no later round above the first, and the fit residual, measured after every four rounds, must end at most its value with nominal coefficients and stay within 1.25 times it before.
+       The nominal-coefficient measurement of both phases ends 1,280 CLK_S edges after the reset is released, before the engine's first commit, and every word in it must equal the nominal correction
+     - R1, R5, S1, S5, S7
    * - ``reset_s``
      - CLK_S reset alone in mid-traffic, an access in the first cycle after, an access during the reset, and a 25 ns reset pulse during a pending read.
        Writes of ``CTRL``, ``BLOCK_LOG2``, ``MU_GAIN`` and ``MU_OFFSET`` are cut by reset pulses of 50 ps to 60 ns that assert 0 to 60 ns after the data word's edge, and each register is read back once ``RING_STATUS.clk_s_reset`` reads 0: its reset value after a ``RESET`` reply, the written value after ``OK``, with exactly one reply per request

@@ -144,8 +144,9 @@ module batur_cal_tb;
   bit fixed_thresholds [CHANNELS];
   real threshold_shift [CHANNELS][2];
 
-  // Two sines, the second at half the frequency, and uniform noise
+  // Two sines, the second at half the frequency, or the first alone, and uniform noise
   real sine_cycles [CHANNELS];
+  bit one_sine [CHANNELS];
   longint noise [CHANNELS];
 
   // Periodic code patterns
@@ -195,6 +196,17 @@ module batur_cal_tb;
   real stat_xx [CHANNELS];
   real stat_xw [CHANNELS];
   real stat_ww [CHANNELS];
+
+  // Monitor sums by block and word measurements of the convergence phases
+  localparam int FOLLOWED_BLOCKS = 128;
+  localparam int CHECKPOINTS = 8;
+  longint monitor_by_block [CHANNELS][FOLLOWED_BLOCKS];
+  int blocks_followed [CHANNELS];
+  int checkpoints_taken [CHANNELS];
+  real measured_residual [CHANNELS];
+  real measured_error [CHANNELS];
+  real checkpoint_residual [CHANNELS][CHECKPOINTS];
+  real checkpoint_error [CHANNELS][CHECKPOINTS];
 
   // Words logged across a commit, checked once the new set is known
   logic [24:0] log_a [CHANNELS][LOG_SIZE][3];
@@ -410,6 +422,9 @@ module batur_cal_tb;
       SOURCE_SINE: begin
         real phase = 2.0 * PI * sine_cycles[channel] * real'(sample_count[channel]);
         real level = real'(amplitude[channel]) * (0.7 * $sin(phase) + 0.3 * $sin(0.5 * phase));
+        if (one_sine[channel]) begin
+          level = real'(amplitude[channel]) * $sin(phase);
+        end
         seed[channel] = next_random(seed[channel]);
         x = longint'($rtoi(level)) + longint'(seed[channel] % (2 * noise[channel] + 1)) - noise[channel];
         convert(channel, x, value_a, value_b);
@@ -685,6 +700,12 @@ module batur_cal_tb;
     real sww = stat_ww[channel] - stat_w[channel] * stat_w[channel] / n;
     real residual = (sww - sxw * sxw / sxx) / n;
     return (residual > 0.0) ? $sqrt(residual) : 0.0;
+  endfunction
+
+  // Root-mean-square difference of word and input, in word LSBs
+  function automatic real word_error(int channel);
+    real mean_square = (stat_ww[channel] - 2.0 * stat_xw[channel] + stat_xx[channel]) / stat_n[channel];
+    return (mean_square > 0.0) ? $sqrt(mean_square) : 0.0;
   endfunction
 
   task automatic clear_stats(int channel);
@@ -1381,15 +1402,101 @@ module batur_cal_tb;
     end
   endtask
 
+  // Measure the words of every channel over some cycles
+  task automatic measure_words(int cycles);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      clear_stats(channel);
+      stats_on[channel] = 1;
+    end
+    wait_cycles(cycles);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      stats_on[channel] = 0;
+      measured_residual[channel] = fit_residual(channel);
+      measured_error[channel] = word_error(channel);
+    end
+  endtask
+
+  // Follow the monitor block by block until every channel has finished the target. With an interval, the words of a
+  // channel are also measured over a window that opens after every interval of its blocks, while calibration goes on.
+  task automatic follow_monitor(int target, int unsigned deadline, string what, int interval, int window);
+    bit measuring [CHANNELS];
+    int unsigned window_end [CHANNELS];
+    bit done = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      measuring[channel] = 0;
+      checkpoints_taken[channel] = 0;
+    end
+    while (!done) begin
+      done = 1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int blocks;
+        longint monitor;
+        read_blocks(channel, blocks);
+        if (blocks != blocks_followed[channel]) begin
+          read_monitor(channel, monitor, blocks);
+          if (blocks != blocks_followed[channel] + 1) begin
+            fail($sformatf("channel %0d block count jumped from %0d to %0d between reads", channel,
+                           blocks_followed[channel], blocks));
+          end
+          if (blocks >= 1 && blocks <= FOLLOWED_BLOCKS) begin
+            monitor_by_block[channel][blocks - 1] = monitor;
+          end
+          blocks_followed[channel] = blocks;
+          if (blocks % CAL_STAGES == 0) begin
+            note($sformatf("channel %0d block %0d monitor %0d", channel, blocks, monitor));
+          end
+          if (interval > 0 && blocks % interval == 0 && blocks <= target && !measuring[channel]
+              && checkpoints_taken[channel] < CHECKPOINTS) begin
+            clear_stats(channel);
+            stats_on[channel] = 1;
+            measuring[channel] = 1;
+            window_end[channel] = s_edge + window;
+          end
+        end
+
+        // Close a measurement window
+        if (measuring[channel] && s_edge >= window_end[channel]) begin
+          stats_on[channel] = 0;
+          measuring[channel] = 0;
+          checkpoint_residual[channel][checkpoints_taken[channel]] = fit_residual(channel);
+          checkpoint_error[channel][checkpoints_taken[channel]] = word_error(channel);
+          checkpoints_taken[channel]++;
+        end
+        done = done && (blocks_followed[channel] >= target) && !measuring[channel];
+      end
+      if (s_edge > deadline) begin
+        fail($sformatf("%s did not finish", what));
+        break;
+      end
+    end
+  endtask
+
+  // Monitor sum of one rotation of the calibrated stages
+  function automatic real rotation_monitor(int channel, int rotation);
+    real sum = 0.0;
+    for (int b = 0; b < CAL_STAGES; b++) begin
+      sum += real'(monitor_by_block[channel][rotation * CAL_STAGES + b]);
+    end
+    return sum;
+  endfunction
+
+  // Highest monitor sum of the rotations after the first
+  function automatic real highest_rotation(int channel, int rotations);
+    real highest = 0.0;
+    for (int rotation = 1; rotation < rotations; rotation++) begin
+      if (rotation_monitor(channel, rotation) > highest) begin
+        highest = rotation_monitor(channel, rotation);
+      end
+    end
+    return highest;
+  endfunction
+
   task automatic test_converge(int half);
     int target = 6 * CAL_STAGES;
-    int seen [CHANNELS];
-    longint monitors [CHANNELS][64];
     real start_residual [CHANNELS];
     real end_residual [CHANNELS];
     real worst_monitor = 0.0;
     real worst_words = 0.0;
-    bit done = 0;
     clear_errors();
     set_half_errors(half);
     if (half == 1) begin
@@ -1406,70 +1513,33 @@ module batur_cal_tb;
 
     // Measure the words with nominal coefficients
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      clear_stats(channel);
-      stats_on[channel] = 1;
-      seen[channel] = 0;
+      blocks_followed[channel] = 0;
     end
-    wait_cycles(4096);
+    measure_words(4096);
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      stats_on[channel] = 0;
-      start_residual[channel] = fit_residual(channel);
+      start_residual[channel] = measured_residual[channel];
     end
 
     write_reg(REG_CTRL, 16'h0001);
-    while (!done) begin
-      done = 1;
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        int blocks;
-        longint monitor;
-        read_blocks(channel, blocks);
-        if (blocks != seen[channel]) begin
-          read_monitor(channel, monitor, blocks);
-          if (blocks != seen[channel] + 1) begin
-            fail($sformatf("channel %0d block count jumped from %0d to %0d between reads", channel, seen[channel],
-                           blocks));
-          end
-          if (blocks >= 1 && blocks <= 64) begin
-            monitors[channel][blocks - 1] = monitor;
-          end
-          seen[channel] = blocks;
-          if (blocks % CAL_STAGES == 0) begin
-            note($sformatf("channel %0d block %0d monitor %0d", channel, blocks, monitor));
-          end
-        end
-        done = done && (seen[channel] >= target);
-      end
-      if ($time > 4000000) begin
-        fail("convergence blocks did not finish");
-        break;
-      end
-    end
+    follow_monitor(target, int'(4000000.0 / period_ns), "convergence blocks", 0, 0);
     write_reg(REG_CTRL, 16'h0000);
     wait_cycles(8000);
 
     // Measure the words with the learned coefficients
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      clear_stats(channel);
-      stats_on[channel] = 1;
-    end
-    wait_cycles(4096);
+    measure_words(4096);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       real first = 0.0;
       real last = 0.0;
       real previous = 0.0;
-      int groups = target / CAL_STAGES;
-      stats_on[channel] = 0;
-      end_residual[channel] = fit_residual(channel);
-      for (int group = 0; group < groups; group++) begin
-        real sum = 0.0;
-        for (int b = 0; b < CAL_STAGES; b++) begin
-          sum += real'(monitors[channel][group * CAL_STAGES + b]);
-        end
-        if (group == 0) begin
+      int rotations = target / CAL_STAGES;
+      end_residual[channel] = measured_residual[channel];
+      for (int rotation = 0; rotation < rotations; rotation++) begin
+        real sum = rotation_monitor(channel, rotation);
+        if (rotation == 0) begin
           first = sum;
         end else if (sum >= previous) begin
           fail($sformatf("channel %0d monitor of blocks %0d to %0d (%.4g) not below the previous group (%.4g)", channel,
-                         group * CAL_STAGES + 1, (group + 1) * CAL_STAGES, sum, previous));
+                         rotation * CAL_STAGES + 1, (rotation + 1) * CAL_STAGES, sum, previous));
         end
         previous = sum;
         last = sum;
@@ -1496,6 +1566,8 @@ module batur_cal_tb;
     $display("FIGURE word_residual_ratio %.4f", worst_words);
     if (half == 0) begin
       test_fixed_thresholds();
+    end else begin
+      test_slow_sines();
     end
   endtask
 
@@ -1515,37 +1587,32 @@ module batur_cal_tb;
     end
   endtask
 
-  // Calibrate from the reset step sizes with both halves' thresholds fixed, half A 0.21 of a step above nominal and
-  // half B 0.23 below. CTRL, MU_GAIN and MU_OFFSET keep their reset values; only BLOCK_LOG2 is written.
-  task automatic test_fixed_thresholds();
-    int target = 6 * CAL_STAGES;
-    int seen [CHANNELS];
-    longint monitors [CHANNELS][64];
-    real start_residual [CHANNELS];
-    real end_residual [CHANNELS];
-    logic [1:0] status;
-    logic [15:0] value;
-    bit replied;
-    bit done = 0;
-    int unsigned deadline;
+  // Set small errors in both halves, fix half A's thresholds 0.21 of a step above nominal and half B's 0.23 below,
+  // and drive sines with 3,000 flash LSBs of uniform noise
+  task automatic set_fixed_threshold_errors();
     clear_errors();
     set_small_errors();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       fixed_thresholds[channel] = 1;
       threshold_shift[channel][0] = 0.21;
       threshold_shift[channel][1] = -0.23;
-      // uniform input on channels 1 and 3, two sines and noise on channels 0 and 2
-      source_mode[channel] = (channel % 2) ? SOURCE_MODEL : SOURCE_SINE;
-      amplitude[channel] = (FULL_SCALE * ((channel == 0) ? 46 : 61)) / 100;
+      source_mode[channel] = SOURCE_SINE;
+      one_sine[channel] = 0;
       quantize[channel] = 0;
-      sine_cycles[channel] = 0.008 + 0.001 * channel;
       noise[channel] = 3000 * 16;
       marker_every[channel] = 0;
       clip_every[channel] = 0;
     end
-    note("phase fixed thresholds from the reset step sizes");
+  endtask
 
-    // Return every register to its reset value
+  // Return every register to its reset value with a CLK_S reset, write only BLOCK_LOG2 before the engine's first
+  // start, and measure the words with nominal coefficients before the first commit
+  task automatic restart_at_reset_steps();
+    int unsigned window_end;
+    logic [1:0] status;
+    logic [15:0] value;
+    bit replied;
+    bit done = 0;
     @(negedge CLK_S);
     rst_s_n = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1553,10 +1620,16 @@ module batur_cal_tb;
     end
     wait_cycles(4);
     release_clk_s_reset();
-    set_checks(CHECK_LOOSE);
+
+    // Hold the words to the nominal correction while they are measured. The engine commits half A's first set of
+    // channel 0 about 1,370 edges after the release, before BLOCKS counts that block, so the window ends at 1,280.
+    window_end = release_edge + 1280;
+    set_checks(CHECK_EXACT);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      exact_until[channel] = window_end;
+    end
 
     // Write BLOCK_LOG2 before the engine's first start
-    done = 0;
     for (int attempt = 0; attempt < 40 && !done; attempt++) begin
       ring.access(1, REG_BLOCK_LOG2, 16'h0008, status, value, replied);
       done = replied && (status == STATUS_OK);
@@ -1568,78 +1641,38 @@ module batur_cal_tb;
 
     // Measure the words with nominal coefficients, before the first commit
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      clear_stats(channel);
-      stats_on[channel] = 1;
-      seen[channel] = 0;
+      blocks_followed[channel] = 0;
     end
-    while (s_edge < release_edge + 1536) begin
-      @(posedge CLK_S);
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      stats_on[channel] = 0;
-      start_residual[channel] = fit_residual(channel);
-    end
-    read_blocks(0, seen[0]);
-    if (seen[0] != 0) begin
-      fail("a block finished before the words with nominal coefficients were measured");
-    end
+    measure_words(int'(window_end - s_edge));
+  endtask
 
-    // Follow the monitor block by block
-    done = 0;
-    deadline = s_edge + 40000 * target;
-    while (!done) begin
-      done = 1;
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        int blocks;
-        longint monitor;
-        read_blocks(channel, blocks);
-        if (blocks != seen[channel]) begin
-          read_monitor(channel, monitor, blocks);
-          if (blocks != seen[channel] + 1) begin
-            fail($sformatf("channel %0d block count jumped from %0d to %0d between reads", channel, seen[channel],
-                           blocks));
-          end
-          if (blocks >= 1 && blocks <= 64) begin
-            monitors[channel][blocks - 1] = monitor;
-          end
-          seen[channel] = blocks;
-          if (blocks % CAL_STAGES == 0) begin
-            note($sformatf("channel %0d block %0d monitor %0d", channel, blocks, monitor));
-          end
-        end
-        done = done && (seen[channel] >= target);
-      end
-      if (s_edge > deadline) begin
-        fail("fixed-threshold blocks did not finish");
-        break;
-      end
+  // Calibrate from the reset step sizes with fixed thresholds. CTRL, MU_GAIN and MU_OFFSET keep their reset values.
+  task automatic test_fixed_thresholds();
+    int target = 6 * CAL_STAGES;
+    int rotations = target / CAL_STAGES;
+    real start_residual [CHANNELS];
+    real end_residual [CHANNELS];
+    set_fixed_threshold_errors();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      // uniform input on channels 1 and 3, two sines and noise on channels 0 and 2
+      source_mode[channel] = (channel % 2) ? SOURCE_MODEL : SOURCE_SINE;
+      amplitude[channel] = (FULL_SCALE * ((channel == 0) ? 46 : 61)) / 100;
+      sine_cycles[channel] = 0.008 + 0.001 * channel;
     end
+    note("phase fixed thresholds from the reset step sizes");
+    restart_at_reset_steps();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      start_residual[channel] = measured_residual[channel];
+    end
+    follow_monitor(target, s_edge + 40000 * target, "fixed-threshold blocks", 0, 0);
 
     // Measure the words while calibration goes on
+    measure_words(4096);
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      clear_stats(channel);
-      stats_on[channel] = 1;
-    end
-    wait_cycles(4096);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      real first = 0.0;
-      real last = 0.0;
-      real highest = 0.0;
-      int groups = target / CAL_STAGES;
-      stats_on[channel] = 0;
-      end_residual[channel] = fit_residual(channel);
-      for (int group = 0; group < groups; group++) begin
-        real sum = 0.0;
-        for (int b = 0; b < CAL_STAGES; b++) begin
-          sum += real'(monitors[channel][group * CAL_STAGES + b]);
-        end
-        if (group == 0) begin
-          first = sum;
-        end else if (sum > highest) begin
-          highest = sum;
-        end
-        last = sum;
-      end
+      real first = rotation_monitor(channel, 0);
+      real last = rotation_monitor(channel, rotations - 1);
+      real highest = highest_rotation(channel, rotations);
+      end_residual[channel] = measured_residual[channel];
       note($sformatf("channel %0d fixed thresholds: monitor %.4g -> %.4g (highest later group %.4g); fit residual %.3f -> %.3f LSB",
                      channel, first, last, highest, start_residual[channel], end_residual[channel]));
       if (first <= 0.0 || highest >= first || last > 0.5 * first) begin
@@ -1649,6 +1682,68 @@ module batur_cal_tb;
       if (end_residual[channel] > 1.25 * start_residual[channel]) begin
         fail_shown($sformatf("channel %0d words with fixed thresholds got worse: fit residual %.3f -> %.3f LSB", channel,
                        start_residual[channel], end_residual[channel]));
+      end
+    end
+  endtask
+
+  // Calibrate from the reset step sizes on one slow sine per channel, with the thresholds and errors of the phase
+  // above. Near the peaks the codes dwell on one or two levels, where the gain and both memory taps of a stage act as
+  // one coefficient and the steps of both halves add.
+  task automatic test_slow_sines();
+    int rotations = 16;
+    int target = rotations * CAL_STAGES;
+    int points = rotations / 4;
+    int peaks [CHANNELS] = '{46, 61, 75, 90};
+    real start_residual [CHANNELS];
+    real start_error [CHANNELS];
+    set_fixed_threshold_errors();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      one_sine[channel] = 1;
+      amplitude[channel] = (FULL_SCALE * peaks[channel]) / 100;
+      sine_cycles[channel] = 0.008 + (0.004 * channel) / 3.0;
+    end
+    note("phase slow sines from the reset step sizes");
+    restart_at_reset_steps();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      start_residual[channel] = measured_residual[channel];
+      start_error[channel] = measured_error[channel];
+    end
+
+    // Measure the words after every four rotations, while calibration goes on
+    follow_monitor(target, s_edge + 10000 * target, "slow-sine blocks", 4 * CAL_STAGES, 4096);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      real first = rotation_monitor(channel, 0);
+      real last = rotation_monitor(channel, rotations - 1);
+      real highest = highest_rotation(channel, rotations);
+      string residuals = "";
+      string errors = "";
+      for (int point = 0; point < checkpoints_taken[channel]; point++) begin
+        residuals = {residuals, $sformatf(" %.3f", checkpoint_residual[channel][point])};
+        errors = {errors, $sformatf(" %.3f", checkpoint_error[channel][point])};
+      end
+      note($sformatf("channel %0d sine of 0.%0d of full scale: monitor %.4g -> %.4g (highest later rotation %.4g)",
+                     channel, peaks[channel], first, last, highest));
+      note($sformatf("channel %0d fit residual %.3f LSB with nominal coefficients, after every 4 rotations%s", channel,
+                     start_residual[channel], residuals));
+      note($sformatf("channel %0d error against the input with its straight gain %.3f LSB rms, after every 4 rotations%s",
+                     channel, start_error[channel], errors));
+      if (first <= 0.0 || highest >= first || last > 0.125 * first) begin
+        fail_shown($sformatf("channel %0d monitor on a slow sine did not fall: first rotation %.4g, highest later %.4g, last %.4g",
+                             channel, first, highest, last));
+      end
+      if (checkpoints_taken[channel] != points) begin
+        fail_shown($sformatf("channel %0d words measured at %0d of %0d points", channel, checkpoints_taken[channel],
+                             points));
+      end
+
+      // The residual can rise in the first rotations while the halves are pulled together, on channels whose halves
+      // start far apart, so the last point is held to the start and the earlier ones to 1.25 times it
+      for (int point = 0; point < checkpoints_taken[channel]; point++) begin
+        real limit = (point == points - 1) ? start_residual[channel] : 1.25 * start_residual[channel];
+        if (checkpoint_residual[channel][point] > limit) begin
+          fail_shown($sformatf("channel %0d words on a slow sine got worse: fit residual %.3f LSB after rotation %0d, %.3f with nominal coefficients",
+                               channel, checkpoint_residual[channel][point], 4 * (point + 1), start_residual[channel]));
+        end
       end
     end
   endtask
@@ -2794,6 +2889,7 @@ module batur_cal_tb;
       seed[channel] = 32'h1234_5678 + 32'h0101_0101 * (channel + 1);
       amplitude[channel] = STAGE1_WEIGHT;
       sine_cycles[channel] = 0.0;
+      one_sine[channel] = 0;
       noise[channel] = 0;
       threshold_shift[channel][0] = 0.0;
       threshold_shift[channel][1] = 0.0;
