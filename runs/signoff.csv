@@ -1,30 +1,30 @@
 name,figure,value
 batur_cal,bench_cycles,39826
 batur_cal,bench_latency_cycles,7
-batur_cal,bench_monitor_ratio,0.0187
+batur_cal,bench_monitor_ratio,0.0788
 batur_cal,bench_steady_end_ns,268875
 batur_cal,bench_steady_start_ns,8459
-batur_cal,bench_word_residual_ratio,0.6089
+batur_cal,bench_word_residual_ratio,0.7846
 batur_cal,bench_words_per_cycle,1
-batur_cal,cell_area_um2,243618
+batur_cal,cell_area_um2,244666
 batur_cal,core_area_um2,5.2859e+06
 batur_cal,die_area_um2,5.31422e+06
 batur_cal,excepted_endpoints,4048
 batur_cal,exceptions,17
-batur_cal,hold_slack_ns,0.105335
+batur_cal,hold_slack_ns,0.090652
 batur_cal,max_delays_ns,28
 batur_cal,period_ns,8.138
-batur_cal,power_mw,212.805
-batur_cal,setup_slack_ns,0.4903
-batur_cal,synth_cells,10599
+batur_cal,power_mw,213.207
+batur_cal,setup_slack_ns,0.562526
+batur_cal,synth_cells,10570
 batur_cal,timed_endpoints,12581
-batur_cal,wire_length_um,953136
+batur_cal,wire_length_um,913026
 chan_cal,bench_cycles,39826
 chan_cal,bench_latency_cycles,7
-chan_cal,bench_monitor_ratio,0.0187
+chan_cal,bench_monitor_ratio,0.0788
 chan_cal,bench_steady_end_ns,268875
 chan_cal,bench_steady_start_ns,8459
-chan_cal,bench_word_residual_ratio,0.6089
+chan_cal,bench_word_residual_ratio,0.7846
 chan_cal,bench_words_per_cycle,1
 chan_cal,cell_area_um2,328403
 chan_cal,core_area_um2,1.07675e+06
@@ -34,7 +34,7 @@ chan_cal,exceptions,10
 chan_cal,hold_slack_ns,0.113703
 chan_cal,max_delays_ns,20
 chan_cal,period_ns,8.138
-chan_cal,power_mw,48.78
+chan_cal,power_mw,48.7662
 chan_cal,setup_slack_ns,0.493794
 chan_cal,synth_cells,14367
 chan_cal,timed_endpoints,16129
