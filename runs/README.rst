@@ -270,3 +270,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.6% final
      - release_1_2.rst
+   * - 19
+     - ``batur_cal``
+     - release 1.3: GDS and full sign-off from an empty build folder, uninterrupted, with the top built beside the partition's sign-off (205 minutes); SIGNOFF PASS at both levels and every own step; one repair round; the partition equal to run 18's
+     - +0.563 (sign-off, slow)
+     - 0
+     - +0.091 (sign-off, fast, ``shift``)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.9% final
+     - release_1_3.rst
