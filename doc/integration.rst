@@ -7,14 +7,13 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-These notes describe release 1.2, which is the tree of commit 907e116 with the layouts of run 18, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of that commit with an empty build folder, which builds both levels to GDS and runs the sign-off command and the project's own checks on them.
-Its partition is built from the same files as release 1.1's, and its final netlist and abstract are the same byte for byte.
-Figures that name run 17 come from the same command on commit af554e0, which built the layouts of release 1.1.
-Both levels give SIGNOFF PASS in run 18, every one of the project's own checks passes, with each run on a bad input failing as it must, and both levels pass ``signoff run --release`` on its layouts.
-``make handoff`` wrote release 1.2's views from run 18's build folder, with a manifest of 30 files that names commit 38692d4, a clean tree with the same code and flow as commit 907e116.
-Where a figure that names run 17 is of the top, it describes release 1.1's top, whose logic differs from release 1.2's only in the ring bridge and one reset value.
-Release 1.2 supersedes release 1.1 (commit c45ddae, run 17), which must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
-The section Changes from release 1.1 lists what you must redo if you used it, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
+These notes describe release 1.3, which is the tree of commit 2729e4e with the layouts of run 19, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit e906793 with an empty build folder, which builds both levels to GDS and runs the sign-off command and the project's own checks on them. Commit 2729e4e has the RTL, constraints and flow of e906793, with the testbench's slow-sine phase and run 19's record.
+Its partition is built from the same files as release 1.2's, and its final netlist and abstract are the same byte for byte.
+Both levels give SIGNOFF PASS in run 19, and every one of the project's own checks passes, with each run on a bad input failing as it must.
+Both levels pass ``signoff run --release`` on run 19's layouts at commit 2729e4e, and ``make handoff`` wrote release 1.3's views from run 19's build folder, with a manifest of 30 files that names commit 2729e4e, a clean tree.
+Release 1.3 supersedes release 1.2 (commit 907e116, run 18), because at release 1.2's reset step sizes calibration diverges on slow sines.
+Release 1.1 (commit c45ddae, run 17) is superseded as well and must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
+The sections Changes from release 1.2 and Changes from release 1.1 list what you must redo if you used those releases, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -82,7 +81,7 @@ In its place every data input is timed at an input transition of 1.2 ns for setu
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 18).
+In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 19).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -90,15 +89,18 @@ The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries n
 Every timing figure of the top rests on this abstract.
 ``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
 In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
-On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 17).
+On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 19).
 At the top, flat timing finds its least ``func`` setup at the slow corner inside the partitions, on the bin memories' read paths, where it equals the partition's own sign-off figure.
-On the path with the top's least register setup, from ``ch2_code_a[24]`` into ``u_chan2``, flat timing reads +0.645 / +0.972 / +1.146 ns against +0.606 / +0.910 / +1.084 ns in sign-off, so sign-off through the abstract reads 0.039 ns, 0.062 ns and 0.063 ns less slack on that path.
-The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.77 ns at the slow corner, so the view reads a slower input buffer than the layout has.
+On the path with the top's least register setup, from ``ch2_code_b[2]`` into ``u_chan2``, flat timing reads +0.586 / +0.938 / +1.129 ns against +0.563 / +0.886 / +1.072 ns in sign-off, so sign-off through the abstract reads 0.023 ns, 0.052 ns and 0.057 ns less slack on that path.
+The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.86 ns at the slow corner, so the view reads a slower input buffer than the layout has.
 The views keep none of the SDC's 5% derates, which works the other way, and on the code inputs the slower edge outweighs it.
-In ``shift`` flat timing reads 0.455 ns, 0.289 ns and 0.199 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
-Its hold equals sign-off's everywhere but in ``func`` at the slow corner, where it reads +0.324 ns against +0.333 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside ``u_chan0``, a path that the partition's own sign-off reads at +0.393 ns and the top's sign-off does not see (run 17).
+In ``shift`` flat timing reads 0.752 ns, 0.470 ns and 0.318 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
+In ``func`` its hold equals sign-off's at the typical and fast corners.
+At the slow corner it reads +0.211 ns against +0.355 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside ``u_chan3``, a path that the top's sign-off does not see and that the partition's own sign-off reads at no less than its least hold, +0.393 ns.
+In ``shift`` its least hold is the output hold of ``ring_out_data[10]``, +0.110 / +0.056 / +0.042 ns against +0.287 / +0.164 / +0.091 ns in sign-off.
+The constraints place that output's budget against the register whose clock is nearest SCAN_CLK's mean arrival, which flat timing finds inside a partition and the top's sign-off among the top's own registers, and the partition's register sees its clock later (run 19).
 
-.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 17)
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 19)
    :header-rows: 1
 
    * - Check
@@ -107,24 +109,24 @@ Its hold equals sign-off's everywhere but in ``func`` at the slow corner, where 
      - ``batur_cal``, flat
    * - ``func`` setup
      - +0.494 / +1.434 / +1.421
-     - +0.606 / +0.910 / +1.084
-     - +0.494 / +0.972 / +1.146
+     - +0.563 / +0.886 / +1.072
+     - +0.494 / +0.938 / +1.129
    * - ``func`` hold
      - +0.393 / +0.221 / +0.121
-     - +0.333 / +0.182 / +0.101
-     - +0.324 / +0.182 / +0.101
+     - +0.355 / +0.200 / +0.110
+     - +0.211 / +0.200 / +0.110
    * - ``shift`` setup
      - +11.791 / +13.430 / +14.358
-     - +11.037 / +12.986 / +14.100
-     - +10.582 / +12.697 / +13.901
+     - +11.333 / +13.178 / +14.235
+     - +10.580 / +12.708 / +13.917
    * - ``shift`` hold
      - +0.385 / +0.213 / +0.114
-     - +0.353 / +0.189 / +0.101
-     - +0.353 / +0.189 / +0.101
+     - +0.287 / +0.164 / +0.091
+     - +0.110 / +0.056 / +0.042
 
 The sign-off figures take the least slack over the register, output and reset checks, so setup includes output setup and recovery and hold includes output hold.
 In ``shift`` the least setup slack of both levels is the recovery of ``rst_s_n`` under its 16 ns bound.
-The top's least hold in both modes, +0.101 ns at the fast corner, is at an address pin (``A_ADDR[5]``) of the second tap store.
+The top's least hold in ``func``, +0.110 ns at the fast corner, is from ``ring_in_data[3]`` to a register of the ring node, and in ``shift``, +0.091 ns at the fast corner, it is the output hold of ``ring_out_data[10]``.
 The ring outputs are timed against CLK_RING in ``func`` and against SCAN_CLK in ``shift``, so the flow repairs their hold in a separate stage on the ``shift`` constraints after the functional repair, to a margin of 0.12 ns.
 
 Outline, pins and layers
@@ -137,7 +139,7 @@ The top's core stands 2.4 um inside the die's west and east edges and 3.78 um, o
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 18)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 19)
    :header-rows: 1
 
    * - Instance
@@ -162,12 +164,12 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - south
 
 The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
-The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 18).
+The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 19).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
 
-.. list-table:: Utilization at global placement (run 17), target 53% +/- 2%
+.. list-table:: Utilization at global placement (run 19), target 53% +/- 2%
    :header-rows: 1
 
    * - Area
@@ -178,12 +180,12 @@ Utilization at global placement is judged without those buffers, as it was at th
      - 54.1%
    * - ``batur_cal`` band
      - 54.9%
-     - 57.0%
+     - 57.1%
 
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 18)
+.. list-table:: Top pins, by the y of their centres in um (run 19)
    :header-rows: 1
 
    * - Interface
@@ -224,7 +226,7 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
      - ``ch2_word`` 1745.94 to 1936.62, ``ch2_ovr`` 1950.90, ``ch3_word`` 2388.54 to 2579.22, ``ch3_ovr`` 2593.50
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 18).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 19).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
@@ -232,7 +234,7 @@ The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMet
 TopMetal2 is left to the chip.
 Over the whole die the top's abstract obstructs Metal1 to TopMetal1, so the chip must route nothing on those layers over the block.
 ``scripts/outline_check.py`` holds every shape of each level's GDS and abstract to its die.
-In run 17 it finds none of the top's 34 GDS layers and none of its 670 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
+In run 19 it finds none of the top's 34 GDS layers and none of its 670 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
 Neither abstract carries antenna data.
 A chip wire from one of the block's outputs to a chip gate is therefore judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
 
@@ -247,10 +249,10 @@ Sample clock
 
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
 The top's tree carries it into each partition.
-A chain of buffers before each partition's ``CLK_S`` pin, and one before the clock gate of the gradient unit's low branch, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
-The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 18 they hold 6, 6, 4 and 6 buffers before ``u_chan0`` to ``u_chan3``.
+A chain of buffers before each partition's ``CLK_S`` pin, and one before each clock gate of the gradient unit, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
+The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 19 they hold 6, 4, 6 and 3 buffers before ``u_chan0`` to ``u_chan3``, and 2 and 1 before the gates of the low and the high branch.
 
-.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 17)
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 19)
    :header-rows: 1
 
    * - Figure
@@ -259,19 +261,19 @@ The flow sizes the chains at the tree stage and again on the extracted wires of 
      - Fast
      - Limit
    * - Insertion, latest sink
-     - 4.095
-     - 2.570
-     - 1.695
+     - 4.197
+     - 2.636
+     - 1.740
      - 5.1
    * - Mean arrival at the top's own registers
-     - 3.735
-     - 2.363
-     - 1.621
+     - 3.776
+     - 2.389
+     - 1.638
      - 
    * - Mean arrival at each partition's flops
-     - 3.822 to 3.981
-     - 2.421 to 2.503
-     - 1.639 to 1.659
+     - 3.916 to 4.083
+     - 2.486 to 2.569
+     - 1.684 to 1.705
      - 
    * - Skew in each partition
      - 0.245
@@ -279,13 +281,13 @@ The flow sizes the chains at the tree stage and again on the extracted wires of 
      - 0.104
      - 0.5
    * - Skew across the block
-     - 0.479
-     - 0.288
-     - 0.129
+     - 0.540
+     - 0.321
+     - 0.149
      - 0.8
 
 The words are timed against CLK_S at the mean arrival of the top's own registers.
-Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.735 ns (slow), 2.363 ns (typical) and 1.621 ns (fast) after the CLK_S edge at this block's pin (run 17).
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.776 ns (slow), 2.389 ns (typical) and 1.638 ns (fast) after the CLK_S edge at this block's pin (run 19).
 The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
 The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
 
@@ -304,7 +306,7 @@ The codes are timed against DCLK at the pin, so match the chip's delays of each 
 The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
 The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
 
-.. list-table:: DCLK insertion and the transfer window, in ns (run 17)
+.. list-table:: DCLK insertion and the transfer window, in ns (run 19)
    :header-rows: 1
 
    * - Figure
@@ -313,32 +315,32 @@ The window is found from each transfer register's own slacks, so it already hold
      - Fast
      - Limit
    * - DCLK insertion, latest sink, four channels
-     - 0.693 to 0.710
-     - 0.447 to 0.456
-     - 0.301 to 0.306
+     - 0.693 to 0.703
+     - 0.447 to 0.452
+     - 0.301 to 0.304
      - 1.2
    * - DCLK skew, four channels
-     - 0.075 to 0.077
+     - 0.075 to 0.076
      - 0.056 to 0.057
      - 0.037
      - 0.5
    * - ``L_S - L_D``, mean over each partition's transfer registers
-     - 3.195 to 3.362
-     - 2.028 to 2.112
-     - 1.382 to 1.399
+     - 3.302 to 3.468
+     - 2.099 to 2.182
+     - 1.426 to 1.447
      - 
    * - Window common to the four partitions
-     - 0.096 to 4.914
-     - -0.330 to 4.795
-     - -0.576 to 4.734
+     - 0.103 to 4.907
+     - -0.326 to 4.791
+     - -0.573 to 4.732
      - 
    * - Nearest window edge
-     - 1.553
-     - 2.362
-     - 1.959
+     - 1.439
+     - 2.429
+     - 2.000
      - 
 
-The transfer therefore closes with at least 1.55 ns to spare at every corner (run 17).
+The transfer therefore closes with at least 1.43 ns to spare at every corner (run 19).
 That spare is the block's timing margin, not extra range for the chip.
 The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
 
@@ -349,7 +351,7 @@ CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the ba
 SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
 The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
 
-.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 17)
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 19)
    :header-rows: 1
 
    * - Clock
@@ -357,13 +359,13 @@ The ring and scan ports are timed against their clock's mean arrival at the top'
      - Typical
      - Fast
    * - CLK_RING, ``func``
-     - 0.684
-     - 0.430
+     - 0.677
+     - 0.427
      - 0.285
    * - SCAN_CLK, ``shift``
-     - 4.045
-     - 2.546
-     - 1.732
+     - 4.267
+     - 2.671
+     - 1.803
 
 Resets
 ~~~~~~
@@ -487,7 +489,7 @@ In ``shift`` the tester may therefore hold ``ring_in_valid``, ``ring_in_data`` a
 ``CLK_S``, ``CLK_RING`` and ``DCLK0`` to ``DCLK3`` are deselected by the clock muxes in ``shift``, and the scan shift simulation runs them freely.
 ``scripts/shift_exceptions.tcl`` proves every ``shift`` false path that ends on D pins, on the final netlist with the ``shift`` constraints.
 For each pin it checks that the cell is a scan flop whose Liberty function takes SCD when SCE is 1, and that case analysis holds its SCE at 1.
-It proves 100 D pins in 2 false paths in the partition and 490 D pins in 5 false paths at the top (run 17), and it fails when ``scan_en`` is held at 0.
+It proves 100 D pins in 2 false paths in the partition and 491 D pins in 5 false paths at the top (run 19), and it fails when ``scan_en`` is held at 0.
 
 The clock-domain crossings are declared to sign-off with their schemes.
 
@@ -529,17 +531,17 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-They hold only TopMetal1 shapes, 176 for VDD and 175 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 18).
+They hold only TopMetal1 shapes, 176 for VDD and 175 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 19).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 18).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 19).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
 ``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
 The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
 
-.. list-table:: Static IR drop at 1.20 V on the workload (run 17)
+.. list-table:: Static IR drop at 1.20 V on the workload (run 19)
    :header-rows: 1
 
    * - Level
@@ -551,16 +553,16 @@ The chip's own drop down to the top's TopMetal1 pins is not part of these figure
      - 1.27 mV, 0.106%
      - 2%
    * - ``batur_cal``, own grid
-     - 1.24 mV, 0.104%
-     - 1.91 mV, 0.159%
+     - 2.01 mV, 0.167%
+     - 2.69 mV, 0.224%
      - 1%
    * - Sum
-     - 2.56 mV, 0.213%
-     - 3.19 mV, 0.265%
+     - 3.32 mV, 0.277%
+     - 3.96 mV, 0.330%
      - 3%
 
-On the testbench's workload the block takes 212.56 mW at the typical corner, which is 177.1 mA from 1.20 V (run 17).
-Each partition takes 48.76 mW, or 40.6 mA (run 17), and the top counts each partition at that figure.
+On the testbench's workload the block takes 213.21 mW at the typical corner, which is 177.7 mA from 1.20 V (run 19).
+Each partition takes 48.77 mW, or 40.6 mA (run 19), and the top counts each partition at that figure.
 
 Scan
 ----
@@ -575,7 +577,7 @@ Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchron
 Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
 Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
 
-.. list-table:: Scan cells per chain (run 17)
+.. list-table:: Scan cells per chain (run 19)
    :header-rows: 1
 
    * - Chain
@@ -584,25 +586,25 @@ Each partition has one such segment (its 50 DCLK-tree capture registers) and the
      - Whole chain
    * - 0
      - 704
-     - 570
-     - 3,386
+     - 572
+     - 3,388
    * - 1
      - 654
-     - 470
-     - 3,086
+     - 471
+     - 3,087
    * - 2
      - 654
-     - 470
-     - 3,086
+     - 471
+     - 3,087
    * - 3
      - 653
      - 470
      - 3,082
 
-A full load of the longest chain takes 3,386 SCAN_CLK cycles, 135.4 us at 40 ns (run 17).
+A full load of the longest chain takes 3,388 SCAN_CLK cycles, 135.5 us at 40 ns (run 19).
 The scan ports have 16 ns of input and output delay against SCAN_CLK.
-In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 17).
-The top's have +14.781 ns and +0.101 ns, and its least output hold is +0.245 ns at the fast corner, on ``ch3_word[13]`` (run 17).
+In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 19).
+The top's have +14.795 ns and +0.117 ns, and its least output hold is +0.091 ns at the fast corner, on ``ring_out_data[10]`` (run 19).
 The scan shift simulation of the final netlists finds every chain at its netlist length.
 It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
 
@@ -617,7 +619,7 @@ In test, some scan flops capture data launched from another clock tree, whose in
 Mask these endpoints in every capture pattern.
 ``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 17)
+.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 19)
    :header-rows: 1
 
    * - Class
@@ -643,7 +645,7 @@ Hold-repair cells may take at most 8% of the cell area in each partition and in 
 It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
 At the top it counts only the top's own cells, so the partitions are counted in their own run.
 
-.. list-table:: Hold-repair area by cause (run 17)
+.. list-table:: Hold-repair area by cause (run 19)
    :header-rows: 1
 
    * - Cause
@@ -654,29 +656,43 @@ At the top it counts only the top's own cells, so the partitions are counted in 
      - 0 cells, 0.00%
    * - SRAM pins
      - 292 cells, 4,768.2 um2, 1.45%
-     - 95 cells, 1,551.3 um2, 0.64%
+     - 101 cells, 1,649.3 um2, 0.68%
    * - Scan
      - 298 cells, 4,866.2 um2, 1.48%
-     - 179 cells, 2,923.0 um2, 1.21%
+     - 122 cells, 1,992.2 um2, 0.82%
    * - CLK_RING
      - 
-     - 18 cells, 293.9 um2, 0.12%
+     - 22 cells, 359.3 um2, 0.15%
    * - Other
      - 159 cells, 2,596.4 um2, 0.79%
-     - 37 cells, 604.2 um2, 0.25%
+     - 47 cells, 767.5 um2, 0.32%
    * - Total
      - 749 cells, 12,230.9 of 328,293.9 um2, 3.73%
-     - 329 cells, 5,372.4 of 241,797.8 um2, 2.22%
+     - 292 cells, 4,768.2 of 243,180.4 um2, 1.96%
+
+Changes from release 1.2
+------------------------
+
+If you integrated release 1.2, redo the following with the views of release 1.3.
+Only two reset values of the top's register file changed.
+The partition was built again from the same files, so you can keep its views of release 1.2.
+Its netlist, abstract and Liberty views are the same byte for byte, and its GDS and SPEF differ only in the dates in their headers.
+The outline, the pins, the partitions' placement and the port budgets are the same in both.
+
+- Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again, because its layout was built again. Time the chip's paths into the block again, and balance the serializer's clock to run 19's arrival, given under Clocks and resets.
+- Step sizes. ``MU_GAIN`` and ``MU_OFFSET`` reset to 3, where they reset to 1 and 2. Software that writes the old values, for example to restore release 1.2's reset values, makes calibration diverge on slow sines. The specification's section Update gives the loop gain of each setting, and at the reset values the largest over uniform, single-sine and two-tone inputs is 1.40. At these values calibration settles more slowly on inputs spread over the levels, and the verification plan, section Reference model, lists the model tests that miss their settling bars.
+- Constant inputs. A constant input on level -3 (about -0.8 of full scale) still grows at the reset step sizes, as the specification states in its section Update.
+- Scan. The chains keep release 1.2's lengths, and the ``shift`` false paths cover the same number of D pins, but the top's netlist was built again, so generate the patterns again from it.
 
 Changes from release 1.1
 ------------------------
 
-If you integrated release 1.1, redo the following with the views of release 1.2.
-Only the top's own logic changed, in the ring bridge and in one reset value, so the partition's views are those of release 1.1.
+If you integrated release 1.1, redo the following, and what the section Changes from release 1.2 lists, with the views of release 1.3.
+Only the top's own logic changed, in the ring bridge and in two reset values, so the partition's views are those of release 1.1.
 The outline, the pins, the partitions' placement and the port budgets are the same in both.
 
 - Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again, because its layout was built again. Time the chip's paths into the block again, and balance the serializer's clock to the arrival given under Clocks and resets.
-- Step size. ``MU_OFFSET`` resets to 2, where it reset to 1. Software that writes 1 to it, for example to restore release 1.1's reset values, makes the loop unstable when the halves' codes agree on most samples. The specification's section Update gives the loop gain of each setting. Keep ``MU_OFFSET`` at 2 or more, and at 3 for inputs that dwell near their peaks, such as slow sines. Note that at 2 a constant error is split between the inter-half offset and the level offsets about half as fast as at 1.
+- Step sizes. ``MU_GAIN`` and ``MU_OFFSET`` reset to 3, where both reset to 1. Software that writes 1 to them, for example to restore release 1.1's reset values, makes the loop unstable when the halves' codes agree on most samples and on slow sines. The section Changes from release 1.2 gives what the new values cost in settling. Note that at ``MU_OFFSET`` 3 the step that splits a constant error between the inter-half offset and the level offsets is a quarter of its step at 1.
 - Reset pulses. Release 1.1 specified no minimum low pulse on ``rst_s_n`` and ``rst_ring_n``. Check every source of these resets in the chip against the minimums given under Resets.
 - Ring accesses after a CLK_S reset. An access answered ``RESET`` is never carried out, so repeat it once ``RING_STATUS.clk_s_reset`` reads 0, not after a fixed count of cycles. The interface, section Registers, gives the CLK_RING edges after ``rst_s_n`` rises on which an access is answered ``RESET`` or served, in place of release 1.1's four cycles.
 - Reply times. The interface, section Register ring, now bounds the time from a request's data word to its reply header, in CLK_RING edges by kind of register. Set the ring master's time-out above those bounds. It also states that ``DECODE`` takes precedence over ``RESET``, that CLK_S must run while ``rst_s_n`` is high, and that bits the register table does not list read as 0.
@@ -686,20 +702,20 @@ Changes from release 1.0
 ------------------------
 
 Release 1.0 must not go into a chip.
-If you integrated it, redo the following, and what the section Changes from release 1.1 lists, with the views of release 1.2.
+If you integrated it, redo the following, and what the sections Changes from release 1.2 and Changes from release 1.1 list, with the views of release 1.3.
 The pins, the partitions' placement, the die and the port budgets are the same in both.
 
-- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 17).
-- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.822 to 3.981 ns at the slow corner, and the latest sink from 3.771 to 4.095 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.735, 2.363 and 1.621 ns at the slow, typical and fast corners (run 17). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
-- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through run 17's it reads 0.039 to 0.063 ns less.
-- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 17), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
+- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 19).
+- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.916 to 4.083 ns at the slow corner, and the latest sink from 3.771 to 4.197 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.776, 2.389 and 1.638 ns at the slow, typical and fast corners (run 19). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
+- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through release 1.3's it reads 0.023 to 0.057 ns less (run 19).
+- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 19), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
 
 Estimates and open items
 ------------------------
 
 These figures are estimates:
 
-- Every timing figure of the top's sign-off rests on the partition's abstract. On the code inputs the top's sign-off reads up to 0.063 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 0.455 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 17). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
+- Every timing figure of the top's sign-off rests on the partition's abstract. On the code input with the top's least setup, the top's sign-off reads up to 0.057 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 0.752 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 19). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
 - The power and current rest on the typical corner only, on the workload's activity and on the kit's typical SRAM models, and the top counts each partition at its own run's power.
 - The IR drops rest on that power. The partition's analysis takes its TopMetal1 pins as ideal supply, and the top sees each partition as its abstract, so the drop along a partition's TopMetal1 straps, which the top feeds only at the partition's edges, is in neither figure.
 - The kit has no SRAM timing view at -40 C, so the fast corner uses its -55 C view.
@@ -710,4 +726,5 @@ These items are open:
 - Capture is not signed off, and the masks are the only provision for it.
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
 - Neither abstract carries antenna data.
-- The reference model's one-half gain test misses its 1 LSB bar, as the verification plan describes in its section Reference model.
+- The reference model's one-half gain test misses its 1 LSB bar, and at the reset step sizes the model tests of settling time miss their bars, as the verification plan describes in its section Reference model.
+- A constant input on level -3 (about -0.8 of full scale) grows at the reset step sizes (the specification, section Update).

@@ -228,6 +228,23 @@ The CLK_S skew across the block rises by 0.100 ns at the slow corner because the
 The mutants and coverage of run 19's sign-off, on the tree of e906793: ``chan_cal`` 30 of 30 and 19 of 20, lines 99.3%, branches 97.8%; ``batur_cal`` 29 of 30 and 18 of 20, lines 98.5%, branches 96.8%, with the same four survivors as release 1.2.
 CI (``.ci/run``) on a clean clone of commit ba7e2f7, which adds the new bench phase, gave 9 passed, 0 failed in 29.9 minutes, with the same mutant and coverage figures.
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on run 19's layouts, each with its own ``--out``, and ``make handoff`` on run 19's build folder, both with commit 2729e4e checked out there (the code and flow of e906793, the bench's slow-sine phase and run 19's record):
+
+.. code-block:: text
+
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+   HANDOFF PASS: 30 files of 2 levels, commit 2729e4e (clean)
+   CAPTURE MASKS chan_cal: 50 endpoints
+   CAPTURE MASKS batur_cal: 235 endpoints
+
+The release runs' bench figures equal run 19's recorded ones (monitor ratio 0.0788, word residual ratio 0.7846).
+In the manifest the partition's netlist and abstract keep run 11's SHA-256, the top's abstract keeps run 18's (``batur_cal.lef`` 1f6e0cf0f86fade2), and the top's netlist and GDS are new (``batur_cal.v`` 863c9b7f373c711b, ``batur_cal.gds`` 7c60a2465027551a).
+The capture masks hold the same 200, 17 and 18 endpoints by class as in release 1.2.
+
 What was not checked
 --------------------
 
