@@ -189,7 +189,7 @@ The least hold is in ``func`` from ``ring_in_data[5]`` to the ring node (+0.115 
 
 Flat timing's least ``func`` hold at the slow corner is inside ``u_chan2``, from the DCLK lockup latch to the reset synchronizer's scan input (+0.159 ns), a path that the partition's view does not show and that the partition's own sign-off reads at +0.393 ns or more (the cause was not looked into); its least ``shift`` hold is the output hold of ``ring_out_data[15]`` (+0.082 ns at the fast corner, +0.105 ns at sign-off).
 The shift-exception proof holds 491 D pins in 5 false paths at the top (run 17: 490), one more for the bridge's new synchronizer.
-The ``u_chan0`` to ``u_chan3`` transfers read L_S - L_D of 2.18 to 2.21 ns at the slow corner, inside windows of -0.33 to 4.79 ns.
+The ``u_chan0`` to ``u_chan3`` transfers read L_S - L_D of 2.18 to 2.21 ns at the typical corner, inside windows of -0.33 to 4.79 ns, and 3.43 to 3.52 ns at the slow corner, inside windows of 0.10 to 4.91 ns.
 
 Release runs
 ------------
