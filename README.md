@@ -50,7 +50,7 @@ It is superseded, and must not be integrated: its tap stores abut (101 M1.b and 
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
 Every figure is from run 19 (commit e906793), whose sign-off ran the bench of that commit.
-CI figures come from `.ci/run` on a clean clone with an empty HOME (commit ba7e2f7, which adds the bench's slow-sine phase: 9 passed, 0 failed, 29.9 minutes on a machine shared with the release runs; mutants and coverage as in the table).
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 5e79a6f, with the bench's slow-sine phase: 9 passed, 0 failed, 28.3 minutes; mutants and coverage as in the table).
 
 | Target | Specification | Measured |
 |---|---|---|
