@@ -21,6 +21,7 @@
   "rtl/chan/chan_combine.sv",
   "rtl/chan/chan_correct.sv",
   "rtl/chan/chan_drain_buffer.sv",
+  "rtl/chan/chan_level_count.sv",
   "rtl/chan/chan_monitor.sv",
   "rtl/chan/chan_offset_select.sv",
   "rtl/chan/chan_product.sv",

@@ -24,6 +24,7 @@ module chan_bins
   localparam logic [10:0] WORD_MONITOR_LOW = 11'd1024;
   localparam logic [10:0] WORD_MONITOR_HIGH = 11'd1025;
   localparam logic [10:0] WORD_ILLEGAL = 11'd1026;
+  localparam logic [7:0]  WORD_LEVEL_GROUP = 8'b1000_0001;
 
   // stage 0
   logic               s0_clear;
@@ -35,6 +36,7 @@ module chan_bins
   logic               s0_word_monitor_low;
   logic               s0_word_monitor_high;
   logic               s0_word_illegal;
+  logic               s0_word_level;
   logic [2:0]         stage_a;
   logic [2:0]         stage_b;
   logic               block_start;
@@ -52,6 +54,10 @@ module chan_bins
   logic               s1_word_monitor_low_q;
   logic               s1_word_monitor_high_q;
   logic               s1_word_illegal_q;
+  logic               s1_word_level_q;
+  logic [2:0]         s1_level_a_q;
+  logic [2:0]         s1_level_b_q;
+  logic [2:0]         s1_level_index_q;
 
   // stage 2
   logic signed [16:0] s2_diff_q;
@@ -60,6 +66,8 @@ module chan_bins
   logic               s2_word_monitor_low_q;
   logic               s2_word_monitor_high_q;
   logic               s2_word_illegal_q;
+  logic               s2_word_level_q;
+  logic [2:0]         s2_level_index_q;
   logic [31:0]        s2_read_data_a;
   logic [31:0]        s2_read_data_b;
   logic               s2_push;
@@ -69,6 +77,10 @@ module chan_bins
   logic [47:0]        monitor;
   logic [15:0]        illegal_a;
   logic [15:0]        illegal_b;
+  logic [2:0]         level_code_a;
+  logic [2:0]         level_code_b;
+  logic [15:0]        level_count_a;
+  logic [15:0]        level_count_b;
   logic               drain_credit;
   logic               drain_done;
 
@@ -116,6 +128,7 @@ module chan_bins
   assign s0_word_monitor_low = s0_drain & (s0_index == WORD_MONITOR_LOW);
   assign s0_word_monitor_high = s0_drain & (s0_index == WORD_MONITOR_HIGH);
   assign s0_word_illegal = s0_drain & (s0_index == WORD_ILLEGAL);
+  assign s0_word_level = s0_drain & (s0_index[10:3] == WORD_LEVEL_GROUP);
 
   chan_bin_bank u_bank_a (
     .clk         (clk),
@@ -153,12 +166,18 @@ module chan_bins
       s1_word_monitor_low_q  <= 1'b0;
       s1_word_monitor_high_q <= 1'b0;
       s1_word_illegal_q      <= 1'b0;
+      s1_word_level_q        <= 1'b0;
+      s1_level_a_q           <= '0;
+      s1_level_b_q           <= '0;
+      s1_level_index_q       <= '0;
       s2_diff_q              <= '0;
       s2_word_a_q            <= 1'b0;
       s2_word_b_q            <= 1'b0;
       s2_word_monitor_low_q  <= 1'b0;
       s2_word_monitor_high_q <= 1'b0;
       s2_word_illegal_q      <= 1'b0;
+      s2_word_level_q        <= 1'b0;
+      s2_level_index_q       <= '0;
     end else begin
       s1_busy_q              <= s0_clear | s0_update | s0_drain;
       s1_update_q            <= s0_update;
@@ -170,12 +189,18 @@ module chan_bins
       s1_word_monitor_low_q  <= s0_word_monitor_low;
       s1_word_monitor_high_q <= s0_word_monitor_high;
       s1_word_illegal_q      <= s0_word_illegal;
+      s1_word_level_q        <= s0_word_level;
+      s1_level_a_q           <= bin_address_a[8:6];
+      s1_level_b_q           <= bin_address_b[8:6];
+      s1_level_index_q       <= s0_index[2:0];
       s2_diff_q              <= s1_diff_q;
       s2_word_a_q            <= s1_word_a_q;
       s2_word_b_q            <= s1_word_b_q;
       s2_word_monitor_low_q  <= s1_word_monitor_low_q;
       s2_word_monitor_high_q <= s1_word_monitor_high_q;
       s2_word_illegal_q      <= s1_word_illegal_q;
+      s2_word_level_q        <= s1_word_level_q;
+      s2_level_index_q       <= s1_level_index_q;
     end
   end
 
@@ -194,13 +219,40 @@ module chan_bins
     .illegal_b   (illegal_b)
   );
 
+  // Count the binned samples on each level in stage 1, and read the counts
+  // for the drain in stage 2 through the same selection.
+  assign level_code_a = s2_word_level_q ? s2_level_index_q : s1_level_a_q;
+  assign level_code_b = s2_word_level_q ? s2_level_index_q : s1_level_b_q;
+
+  chan_level_count u_level_count_a (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .block_start (block_start),
+    .count_enable(s1_update_q),
+    .code        (level_code_a),
+    .selected    (level_count_a)
+  );
+
+  chan_level_count u_level_count_b (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .block_start (block_start),
+    .count_enable(s1_update_q),
+    .code        (level_code_b),
+    .selected    (level_count_b)
+  );
+
   // select the drain word
-  assign s2_push = s2_word_a_q | s2_word_b_q | s2_word_monitor_low_q | s2_word_monitor_high_q | s2_word_illegal_q;
+  assign s2_push = s2_word_a_q | s2_word_b_q | s2_word_monitor_low_q | s2_word_monitor_high_q | s2_word_illegal_q
+                 | s2_word_level_q;
   assign s2_push_data = ({32{s2_word_a_q}} & s2_read_data_a)
                       | ({32{s2_word_b_q}} & s2_read_data_b)
                       | ({32{s2_word_monitor_low_q}} & monitor[31:0])
                       | ({32{s2_word_monitor_high_q}} & {16'b0, monitor[47:32]})
-                      | ({32{s2_word_illegal_q}} & {illegal_b, illegal_a});
+                      | ({32{s2_word_illegal_q}} & {illegal_b, illegal_a})
+                      | ({32{s2_word_level_q}} & {level_count_b, level_count_a});
 
   chan_drain_buffer u_drain_buffer (
     .clk       (clk),
@@ -220,7 +272,7 @@ module chan_bins
   // monitor settled before its words
   always @(posedge clk) begin
     if (rst_n) begin
-      a_monitor_settled : assert (!(s0_drain & s0_index[10] & (s1_update_q | monitor_busy)))
+      a_monitor_settled : assert (!(s0_drain & s0_index[10] & !s0_index[3] & (s1_update_q | monitor_busy)))
         else $error("chan_bins: monitor word issued while the monitor still adds");
     end
   end

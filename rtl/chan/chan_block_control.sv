@@ -28,7 +28,11 @@ module chan_block_control (
   } state_t;
 
   localparam logic [14:0] CLEAR_WORDS = 15'd512;
-  localparam logic [14:0] DRAIN_WORDS = 15'd1027;
+  // The drain sends the level counts (words 1032 to 1038) ahead of words 0 to
+  // 1026, because the engine sizes the block's steps from them.
+  localparam logic [14:0] DRAIN_END = 15'd1027;
+  localparam logic [14:0] LEVEL_FIRST = 15'd1032;
+  localparam logic [14:0] LEVEL_LAST = 15'd1038;
 
   state_t      state_q;
   logic [14:0] count_q;
@@ -54,7 +58,7 @@ module chan_block_control (
   // issue operations
   assign s0_clear = (state_q == STATE_CLEAR) & (count_q != CLEAR_WORDS);
   assign s0_update = (state_q == STATE_ACCUMULATE) & sample_valid;
-  assign s0_drain = (state_q == STATE_DRAIN) & (count_q != DRAIN_WORDS) & drain_credit;
+  assign s0_drain = (state_q == STATE_DRAIN) & (count_q != DRAIN_END) & drain_credit;
   assign s0_index = count_q[10:0];
   assign stage_a = stage_a_q;
   assign stage_b = stage_b_q;
@@ -119,11 +123,12 @@ module chan_block_control (
         STATE_FLUSH: begin
           if (!s1_busy) begin
             state_q <= STATE_DRAIN;
+            count_q <= LEVEL_FIRST;
           end
         end
         STATE_DRAIN: begin
           if (s0_drain) begin
-            count_q <= count_q + 15'd1;
+            count_q <= (count_q == LEVEL_LAST) ? 15'd0 : count_q + 15'd1;
           end
           if (drain_done) begin
             state_q <= STATE_WAIT;

@@ -26,12 +26,20 @@ module cal_engine
   localparam logic [7:0] INTER_HALF_BASE = 8'd160;
   localparam logic [2:0] LAST_STAGE = 3'(CAL_STAGES - 1);
   localparam logic [3:0] MIN_LENGTH = 4'd8;
+  localparam logic [8:0] LAST_LEVEL_WORD = 9'd6;
+  localparam logic [2:0] MAX_SCALE_SHIFT = 3'd7;
+  localparam logic [19:0] BOUND_LIMIT = 20'd48;
 
   typedef enum logic [3:0] {
     CLEAR,
     INIT,
     INIT_DRAIN,
     IDLE,
+    COUNT,
+    SCALE_LOAD,
+    SCALE_GAIN,
+    SCALE_OFFSET,
+    SCALE_SEARCH,
     ACCEPT,
     FLUSH,
     ISSUE,
@@ -61,6 +69,7 @@ module cal_engine
 
   // received word
   logic        word_valid;
+  logic        word_level;
   logic        word_tail;
   logic [8:0]  word_index;
   logic [31:0] word_data;
@@ -83,6 +92,23 @@ module cal_engine
   logic                    copy_valid;
   logic signed [15:0]      copy;
   logic                    copy_taken;
+
+  // step scaling from the level counts
+  logic [16:0]         level_sum;
+  logic [18:0]         level_sum_3;
+  logic [23:0]         weighted_sum;
+  logic                free_level;
+  logic [15:0]         peak_count_a;
+  logic [15:0]         peak_count_b;
+  logic [23:0]         scale_value;
+  logic                scale_sticky;
+  logic [4:0]          scale_count;
+  logic [19:0]         scale_bound;
+  logic [19:0]         term_sum;
+  logic [19:0]         inter_half_term;
+  logic [2:0]          scale_shift;
+  logic [3:0]          block_mu_gain;
+  logic [3:0]          block_mu_offset;
 
   // links
   logic [CHANNELS-1:0] link_free;
@@ -188,6 +214,45 @@ module cal_engine
             block_stage <= stage[grant];
             coefficient_base <= {5'(grant) * 5'd5 + 5'(stage[grant]), 3'b000};
             bin_ready[grant] <= 1'b1;
+            state <= COUNT;
+          end
+        end
+
+        // take the seven level-count words and wait for the last one to be added
+        COUNT: begin
+          if (take) begin
+            word_count <= word_count + 1'b1;
+            if (word_count == LAST_LEVEL_WORD) begin
+              bin_ready[channel] <= 1'b0;
+            end
+          end
+          if (word_valid && word_level && word_index == LAST_LEVEL_WORD) begin
+            state <= SCALE_LOAD;
+          end
+        end
+
+        SCALE_LOAD: begin
+          state <= SCALE_GAIN;
+        end
+
+        SCALE_GAIN: begin
+          if (scale_count == '0) begin
+            state <= SCALE_OFFSET;
+          end
+        end
+
+        SCALE_OFFSET: begin
+          if (scale_count == '0) begin
+            state <= SCALE_SEARCH;
+          end
+        end
+
+        // raise the shift until the bound fits, then take half A's bins
+        SCALE_SEARCH: begin
+          if (scale_bound <= BOUND_LIMIT || scale_shift == MAX_SCALE_SHIFT) begin
+            word_count <= '0;
+            last_word <= 1'b0;
+            bin_ready[channel] <= 1'b1;
             state <= ACCEPT;
           end
         end
@@ -255,11 +320,13 @@ module cal_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      word_level <= 1'b0;
       word_tail <= 1'b0;
       word_index <= '0;
       word_data <= '0;
     end else begin
       word_valid <= take;
+      word_level <= state == COUNT;
       word_tail <= tail;
       word_index <= word_count;
       word_data <= bin_data[32*channel +: 32];
@@ -270,7 +337,7 @@ module cal_engine
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .word_valid(word_valid && !word_tail),
+    .word_valid(word_valid && !word_tail && !word_level),
     .word_index(word_index),
     .word_data (word_data),
     .select    (coefficient),
@@ -278,16 +345,105 @@ module cal_engine
     .busy      (gradient_busy)
   );
 
-  // choose the shift of the coefficient from the length the block ran with
+  // Sum three times the level counts of both halves, weighted by the squared
+  // level, and keep each half's largest count on a level with a free offset.
+  assign level_sum = {1'b0, word_data[15:0]} + {1'b0, word_data[31:16]};
+  assign level_sum_3 = {1'b0, level_sum, 1'b0} + 19'(level_sum);
+  assign free_level = word_index[2:0] != 3'd3 && word_index[2:0] != 3'd6;
+
+  always_comb begin
+    case (word_index[2:0])
+      3'd0, 3'd6: weighted_sum = {2'b00, level_sum_3, 3'b000} + 24'(level_sum_3);
+      3'd1, 3'd5: weighted_sum = {3'b000, level_sum_3, 2'b00};
+      3'd2, 3'd4: weighted_sum = 24'(level_sum_3);
+      default:    weighted_sum = '0;
+    endcase
+  end
+
+  // Work out the bound with 5 fraction bits: the gain and offset terms are
+  // shifted right one bit a cycle and rounded up, so the figure never falls
+  // below the bound, and the inter-half offset adds 2^(5-MU_OFFSET).
+  assign term_sum = scale_bound + scale_value[19:0] + 20'(scale_sticky);
+  assign inter_half_term = cfg_mu_offset > 4'd5 ? 20'd1 : 20'd32 >> cfg_mu_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_value <= '0;
+      scale_sticky <= 1'b0;
+      scale_count <= '0;
+      scale_bound <= '0;
+      scale_shift <= '0;
+      peak_count_a <= '0;
+      peak_count_b <= '0;
+      block_mu_gain <= '0;
+      block_mu_offset <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          scale_value <= 24'd54;
+          peak_count_a <= '0;
+          peak_count_b <= '0;
+        end
+
+        COUNT: begin
+          if (word_valid && word_level) begin
+            scale_value <= scale_value + weighted_sum;
+            if (free_level && word_data[15:0] > peak_count_a) begin
+              peak_count_a <= word_data[15:0];
+            end
+            if (free_level && word_data[31:16] > peak_count_b) begin
+              peak_count_b <= word_data[31:16];
+            end
+          end
+        end
+
+        SCALE_LOAD: begin
+          scale_sticky <= 1'b0;
+          scale_count <= 5'(6'(length) + 6'(cfg_mu_gain) - 6'd3);
+          scale_bound <= inter_half_term;
+          scale_shift <= '0;
+          block_mu_gain <= cfg_mu_gain;
+          block_mu_offset <= cfg_mu_offset;
+        end
+
+        SCALE_GAIN, SCALE_OFFSET: begin
+          if (scale_count != '0) begin
+            scale_value <= scale_value >> 1;
+            scale_sticky <= scale_sticky | scale_value[0];
+            scale_count <= scale_count - 1'b1;
+          end else begin
+            scale_bound <= term_sum;
+            scale_value <= 24'({1'b0, peak_count_a} + {1'b0, peak_count_b});
+            scale_sticky <= 1'b0;
+            scale_count <= 5'(6'(length) + 6'(block_mu_offset) - 6'd8);
+          end
+        end
+
+        SCALE_SEARCH: begin
+          if (scale_bound > BOUND_LIMIT && scale_shift != MAX_SCALE_SHIFT) begin
+            scale_bound <= (scale_bound >> 1) + 20'(scale_bound[0]);
+            scale_shift <= scale_shift + 1'b1;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Choose the shift of the coefficient from the length the block ran with.
+  // The step settings are those the bound was worked out with, so a ring
+  // write during the update cannot raise the loop gain above the bound.
   assign length = block_length[channel];
 
   always_comb begin
     if (coefficient < 4'd3) begin
-      shift = 6'(length) + 6'd2 + 6'(cfg_mu_gain);
+      shift = 6'(length) + 6'd2 + 6'(block_mu_gain) + 6'(scale_shift);
     end else if (coefficient < INTER_HALF) begin
-      shift = 6'(length) - 6'd3 + 6'(cfg_mu_offset);
+      shift = 6'(length) - 6'd3 + 6'(block_mu_offset) + 6'(scale_shift);
     end else begin
-      shift = 6'(length) + 6'(cfg_mu_offset);
+      shift = 6'(length) + 6'(block_mu_offset) + 6'(scale_shift);
     end
   end
 

@@ -16,7 +16,7 @@ module cal_update (
 
   localparam int GRADIENT_BITS = 45;
   localparam int SCALED_BITS = GRADIENT_BITS + 16;
-  localparam int INCREMENT_BITS = 17;
+  localparam int INCREMENT_BITS = 23;
   // the rounding add and the subtraction each take a lower and an upper cycle
   localparam int ROUND_LOW_BITS = 23;
   localparam int ROUND_HIGH_BITS = GRADIENT_BITS - ROUND_LOW_BITS;
