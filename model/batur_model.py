@@ -8,7 +8,11 @@ STAGE_WEIGHTS = tuple(2 ** (17 - 2 * stage) for stage in range(1, STAGES + 1))
 FINE_PER_FLASH = 16
 COEFFICIENTS_PER_STAGE = 8
 BIN_WORDS = 512
-DRAIN_WORDS = 2 * BIN_WORDS + 3
+LEVEL_WORDS = 7
+BIN_FIRST = LEVEL_WORDS
+MONITOR_WORD = BIN_FIRST + 2 * BIN_WORDS
+ILLEGAL_WORD = MONITOR_WORD + 2
+DRAIN_WORDS = ILLEGAL_WORD + 1
 WORD_MIN = -8192
 WORD_MAX = 8191
 DIFFERENCE_MIN = -65536
@@ -19,6 +23,7 @@ W_MAX = 2 ** 31 - 1
 W_MIN = -(2 ** 31)
 MONITOR_MASK = 2 ** 48 - 1
 ILLEGAL_MAX = 65535
+EXTRA_SHIFT_MAX = 7
 BLOCK_LOG2_MIN = 8
 BLOCK_LOG2_MAX = 15
 OFFSET_LEVELS = (-3, -2, -1, 1, 2)
@@ -150,6 +155,7 @@ class Partition:
         self.staging_inter_half = 0
         self.history = np.full((2, 2, STAGES), RESET_CODE, dtype=np.int64)
         self.bins = np.zeros((2, BIN_WORDS), dtype=np.int64)
+        self.level_counts = np.zeros((2, 7), dtype=np.int64)
         self.monitor = 0
         self.illegal = [0, 0]
         self.remaining = 0
@@ -176,6 +182,7 @@ class Partition:
         self.block_log2 = saturate(block_log2, BLOCK_LOG2_MIN, BLOCK_LOG2_MAX)
         self.stage_index = (stage_a, stage_b)
         self.remaining = 1 << self.block_log2
+        self.level_counts[:] = 0
         self.monitor = 0
         self.illegal = [0, 0]
 
@@ -196,6 +203,7 @@ class Partition:
                 addresses = bin_addresses(codes, self.history[half], self.stage_index[half])[:binned]
                 sums = np.bincount(addresses, weights=selected, minlength=BIN_WORDS)
                 self.bins[half] += sums.astype(np.int64)
+                self.level_counts[half] += np.bincount(addresses >> 6, minlength=7)
             self.monitor = (self.monitor + int(np.sum(selected * selected))) & MONITOR_MASK
             for half, illegal in enumerate((illegal_a, illegal_b)):
                 count = self.illegal[half] + int(np.count_nonzero(illegal[:binned]))
@@ -208,7 +216,10 @@ class Partition:
         return word, ovr, difference
 
     def drain(self):
-        words = [to_unsigned(value, 32) for value in self.bins[0]]
+        # Send the level counts first; level 0 has no count and reads 0
+        words = [int(self.level_counts[0, code]) | (int(self.level_counts[1, code]) << 16) for code in range(7)]
+        words[3] = 0
+        words += [to_unsigned(value, 32) for value in self.bins[0]]
         words += [to_unsigned(value, 32) for value in self.bins[1]]
         words.append(self.monitor & 0xFFFFFFFF)
         words.append(self.monitor >> 32)
@@ -263,6 +274,7 @@ class Engine:
         self.monitor = [0] * self.channels
         self.illegal = [(0, 0)] * self.channels
         self.blocks = [0] * self.channels
+        self.extra_shift = [0] * self.channels
 
     def start_transfer(self, channel):
         stage = self.stage_index[channel]
@@ -280,10 +292,28 @@ class Engine:
             transfers.append(self.start_transfer(channel))
         return transfers
 
-    def shifts(self, block_log2):
-        gain = block_log2 + 2 + self.mu_gain
-        offset = block_log2 - 3 + self.mu_offset
-        return [gain] * 3 + [offset] * 5, block_log2 + self.mu_offset
+    def level_shift(self, count_words, block_log2):
+        # Bound the loop gain of the block's update from its level counts
+        counts = [[(word >> (16 * half)) & 0xFFFF for word in count_words] for half in range(2)]
+        power = sum((code - 3) ** 2 * count for half_counts in counts for code, count in enumerate(half_counts))
+        largest = sum(max(half_counts[level + 3] for level in OFFSET_LEVELS) for half_counts in counts)
+
+        # Sum the bound's terms with 5 fraction bits, each rounded up
+        gain_term = -(-(3 * power + 54) >> (block_log2 + self.mu_gain - 3))
+        offset_term = -(-largest >> (block_log2 + self.mu_offset - 8))
+        inter_half_term = 1 << (5 - self.mu_offset) if self.mu_offset <= 5 else 1
+        bound = gain_term + offset_term + inter_half_term
+
+        # Take the smallest extra shift that keeps the bound at 1.5 or below
+        for shift in range(EXTRA_SHIFT_MAX + 1):
+            if bound <= 48 << shift:
+                return shift
+        return EXTRA_SHIFT_MAX
+
+    def shifts(self, block_log2, extra_shift=0):
+        gain = block_log2 + 2 + self.mu_gain + extra_shift
+        offset = block_log2 - 3 + self.mu_offset + extra_shift
+        return [gain] * 3 + [offset] * 5, block_log2 + self.mu_offset + extra_shift
 
     def coefficient(self, half, channel, stage, j):
         return self.stores[half][40 * channel + 8 * stage + j]
@@ -293,11 +323,15 @@ class Engine:
 
     def process(self, channel, drain_words):
         stage = self.stage_index[channel]
-        coefficient_shifts, inter_half_shift = self.shifts(self.block_length[channel])
+        block_log2 = self.block_length[channel]
+        extra_shift = self.level_shift(drain_words[:LEVEL_WORDS], block_log2)
+        coefficient_shifts, inter_half_shift = self.shifts(block_log2, extra_shift)
+        self.extra_shift[channel] = extra_shift
         transfers = []
 
         for half in range(2):
-            half_gradients = gradients(drain_words[half * BIN_WORDS:(half + 1) * BIN_WORDS])
+            first = BIN_FIRST + half * BIN_WORDS
+            half_gradients = gradients(drain_words[first:first + BIN_WORDS])
 
             # Negate half B, whose error enters the bins with a minus sign
             if half == 1 and self.negate_half_b:
@@ -318,8 +352,8 @@ class Engine:
             transfers.append((COMMIT_ADDRESS + 16 * half + stage, 0))
 
         # Record the block figures
-        self.monitor[channel] = drain_words[1024] | (drain_words[1025] << 32)
-        self.illegal[channel] = (drain_words[1026] & 0xFFFF, drain_words[1026] >> 16)
+        self.monitor[channel] = drain_words[MONITOR_WORD] | (drain_words[MONITOR_WORD + 1] << 32)
+        self.illegal[channel] = (drain_words[ILLEGAL_WORD] & 0xFFFF, drain_words[ILLEGAL_WORD] >> 16)
         self.blocks[channel] = (self.blocks[channel] + 1) & 0xFFFF
 
         # Advance the stage and start the next block
@@ -450,7 +484,7 @@ class CalibrationLoop:
         self.partition.run(*self.samples(count)[1:])
         drain = self.partition.drain()
         self.apply(self.engine.process(0, drain))
-        monitor = drain[1024] | (drain[1025] << 32)
+        monitor = drain[MONITOR_WORD] | (drain[MONITOR_WORD + 1] << 32)
         return monitor / count
 
     def run(self, blocks):

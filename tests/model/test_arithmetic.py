@@ -94,9 +94,10 @@ def test_update_rounding(say):
     engine.mu_gain = 1
     engine.mu_offset = 1
     bins = [0] * model.DRAIN_WORDS
-    bins[0] = 1
-    bins[512] = 1
+    bins[model.BIN_FIRST] = 1
+    bins[model.BIN_FIRST + 512] = 1
     engine.process(0, bins)
+    assert engine.extra_shift[0] == 0, f"extra shift {engine.extra_shift[0]} on a block without level counts"
     half_a = [engine.coefficient(0, 0, 0, j) for j in range(8)]
     half_b = [engine.coefficient(1, 0, 0, j) for j in range(8)]
     assert half_a == [1, 1, 1, -8, 0, 0, 0, 0], f"half A words {half_a}"
@@ -120,8 +121,8 @@ def test_copy_clamp(say):
 
     # Fill level +3 of A with the most negative bin, and of B too
     for index in range(6 * 64, 7 * 64):
-        bins[index] = 0x80000000
-        bins[512 + index] = 0x80000000
+        bins[model.BIN_FIRST + index] = 0x80000000
+        bins[model.BIN_FIRST + 512 + index] = 0x80000000
     transfers = engine.process(0, bins)
     w_a = engine.coefficient(0, 0, 0, 0)
     w_b = engine.coefficient(1, 0, 0, 0)
@@ -134,7 +135,7 @@ def test_copy_clamp(say):
 
 
 def test_drain_order(say):
-    say("drain: bins A, bins B, monitor low and high, illegal counts")
+    say("drain: level counts, bins A, bins B, monitor low and high, illegal counts")
     partition = model.Partition()
     partition.start(0, 1, 8)
     raw_a = [CENTRE] * 256
@@ -155,11 +156,43 @@ def test_drain_order(say):
     partition.run(raw_a + [0] * 4, raw_b + [0] * 4)
     words = partition.drain()
 
-    assert len(words) == 1027, f"drain has {len(words)} words"
-    assert words[219] == 131054, f"bin A 219 is {words[219]}"
-    assert words[512 + 219] == 131070, f"bin B 219 is {words[512 + 219]}"
-    assert words[512 + 347] == 0xFFFFFFF0, f"bin B 347 is {words[512 + 347]:#x}"
-    assert sum(1 for word in words[:1024] if word) == 3, "unexpected nonzero bins"
-    assert words[1024] == 0xFFFC0102 and words[1025] == 1, f"monitor words {words[1024]:#x} {words[1025]:#x}"
-    assert words[1026] == 3 | (5 << 16), f"illegal word {words[1026]:#x}"
+    # Count half B's stage 2 on code 5 once; code 3 (level 0) has no count and reads 0
+    counts = [0, 0, 0, 0, 0, 1 << 16, 0]
+    assert len(words) == 1034, f"drain has {len(words)} words"
+    assert words[:7] == counts, f"level count words {[hex(word) for word in words[:7]]}"
+    bins = words[7:1031]
+    assert bins[219] == 131054, f"bin A 219 is {bins[219]}"
+    assert bins[512 + 219] == 131070, f"bin B 219 is {bins[512 + 219]}"
+    assert bins[512 + 347] == 0xFFFFFFF0, f"bin B 347 is {bins[512 + 347]:#x}"
+    assert sum(1 for word in bins if word) == 3, "unexpected nonzero bins"
+    assert words[1031] == 0xFFFC0102 and words[1032] == 1, f"monitor words {words[1031]:#x} {words[1032]:#x}"
+    assert words[1033] == 3 | (5 << 16), f"illegal word {words[1033]:#x}"
     assert not partition.bins.any(), "bins not zero after the drain"
+
+
+def test_step_normalization(say):
+    say("normalization: both halves on level -3 for a block of 256 at MU 3, 3 give k = 2; a bin of 2^14 at address 0 then moves w by 3 * 2^15 and -2^20")
+    engine = model.Engine(channels=1)
+    engine.block_log2 = 8
+    engine.start_transfer(0)
+    bins = [0] * model.DRAIN_WORDS
+    bins[0] = 256 | (256 << 16)
+    bins[model.BIN_FIRST] = 1 << 14
+    engine.process(0, bins)
+    half_a = [engine.coefficient(0, 0, 0, j) for j in range(8)]
+    say(f"  k {engine.extra_shift[0]}, half A {half_a}")
+    assert engine.extra_shift[0] == 2, f"extra shift {engine.extra_shift[0]}, expected 2"
+
+    # Gain and taps at shift 8 + 2 + 3 + 2, level -3 offset at 8 - 3 + 3 + 2
+    assert half_a == [3 << 15, 3 << 15, 3 << 15, -(1 << 20), 0, 0, 0, 0], f"half A words {half_a}"
+
+    # Work the bound on other counts
+    level_zero = [0, 0, 0, 256 | (256 << 16), 0, 0, 0]
+    level_low = [256 | (256 << 16), 0, 0, 0, 0, 0, 0]
+    assert engine.level_shift(level_zero, 8) == 0, "codes at level 0 must keep the release 1.3 steps"
+    full_block = [32768 | (32768 << 16), 0, 0, 0, 0, 0, 0]
+    assert engine.level_shift(full_block, 15) == 2, "a block of 32,768 on level -3 (counts 0x8000, unsigned) must give k = 2"
+    engine.mu_gain = 0
+    engine.mu_offset = 0
+    assert engine.level_shift(level_low, 8) == 5, "level -3 at MU 0, 0 must give k = 5"
+    assert engine.level_shift([16384 | (16384 << 16)] * 7, 8) == 7, "counts beyond the block length must saturate k at 7"

@@ -59,9 +59,14 @@ def corrected_average(converter_a, converter_b, x, coefficients, inter_half=0):
     return (y_a + y_b) / 512.0, codes_a, codes_b
 
 
-def word_error(loop, x):
+def word_error(loop, x, nominal=False):
     # Compare the unrounded word with an ideal pair on the same input
-    calibrated, codes_a, codes_b = corrected_average(*loop.converters, x, loop.partition.coefficients, loop.partition.inter_half)
+    coefficients = loop.partition.coefficients
+    inter_half = loop.partition.inter_half
+    if nominal:
+        coefficients = np.zeros_like(coefficients)
+        inter_half = 0
+    calibrated, codes_a, codes_b = corrected_average(*loop.converters, x, coefficients, inter_half)
     ideal, _, _ = corrected_average(*converters(), x, np.zeros((2, model.CAL_STAGES, 8)))
     return calibrated - ideal, calibrated, ideal, codes_a, codes_b
 
@@ -244,10 +249,10 @@ def fixed_error_halves(shifts, dither):
     return halves
 
 
-def held_word_error(loop, x):
+def held_word_error(loop, x, nominal=False):
     # Measure without moving the converters' history or random draws
     saved = [(converter.history.copy(), converter.random.bit_generator.state) for converter in loop.converters]
-    error = float(np.sqrt(np.mean(word_error(loop, x)[0] ** 2)))
+    error = float(np.sqrt(np.mean(word_error(loop, x, nominal)[0] ** 2)))
     for converter, (history, state) in zip(loop.converters, saved):
         converter.history = history
         converter.random.bit_generator.state = state
@@ -306,6 +311,64 @@ def test_slow_sines_converge_at_reset_steps(say, kind, peak, thresholds):
     assert max(means[1:]) <= means[0], f"difference power rose to {max(means[1:]):.3g} from {means[0]:.3g}"
     assert means[-1] <= 0.05 * means[0], f"difference power ended at {means[-1]:.3g}, first rotation {means[0]:.3g}"
     assert max(errors[1:]) <= errors[0], f"word error grew from {errors[0]:.3f} to {max(errors[1:]):.3f} LSB rms"
+
+
+def drawn_error_halves(shifts, dither):
+    # Draw stage gain, taps and free level offsets within bounds that shrink with the stage number
+    random = np.random.default_rng(5)
+    halves = []
+    for seed, shift in zip((11, 12), shifts):
+        converter = model.HalfConverter(threshold_shift=shift, threshold_dither=dither, seed=seed)
+        for stage in range(DELIVERED_STAGES):
+            number = stage + 1
+            converter.gain_deviation[stage] = random.uniform(-20.0, 20.0) / number / model.STAGE_WEIGHTS[stage]
+            converter.memory[stage, 0] = random.uniform(-6.0, 6.0) / number
+            converter.memory[stage, 1] = random.uniform(-3.0, 3.0) / number
+            for level in model.OFFSET_LEVELS:
+                converter.level_offsets[stage, level + 3] = random.uniform(-8.0, 8.0) / number
+        halves.append(converter)
+    halves[1].offset = 1.5
+    return halves
+
+
+class NoisyConstant:
+    def __init__(self, level, seed=3):
+        self.level = level * FLASH_FULL_SCALE
+        self.random = np.random.default_rng(seed)
+
+    def next(self, count):
+        return self.level + self.random.uniform(-3000.0, 3000.0, count)
+
+
+CONSTANT_CASES = [(level, thresholds) for thresholds in ("fixed", "redrawn") for level in (-0.8, -0.63, -0.37)]
+
+
+@pytest.mark.parametrize("level, thresholds", CONSTANT_CASES)
+def test_constant_input_at_reset_steps(say, level, thresholds):
+    blocks = 50 * DELIVERED_STAGES
+    say(f"constant of {level} of full scale with +/-3,000 uniform noise, thresholds {thresholds}, drawn errors in both halves, "
+        f"reset step sizes, {DELIVERED_STAGES} stages, {blocks} blocks of 256")
+    start = time.time()
+    if thresholds == "fixed":
+        halves = drawn_error_halves((0.21, -0.23), 0.0)
+    else:
+        halves = drawn_error_halves((0.0, 0.0), 0.3)
+    loop = model.CalibrationLoop(*halves, NoisyConstant(level), stages=DELIVERED_STAGES, block_log2=8)
+    powers = loop.run(blocks)
+
+    # Convert a sine with the nominal and the reached coefficients on the same draws
+    check = model.InputSignal(AMPLITUDE, 0.0123457, 0.0, seed=9).next(16384)
+    nominal = held_word_error(loop, check, nominal=True)
+    calibrated = held_word_error(loop, check)
+    second = float(np.mean(powers[DELIVERED_STAGES:2 * DELIVERED_STAGES]))
+    last = float(np.mean(powers[-3:]))
+    say(f"  {time.time() - start:.1f} s; power per sample {second:.3g} over the second rotation, {last:.3g} over the last three blocks, "
+        f"largest {max(powers):.3g}")
+    say(f"  sine word error {nominal:.3f} LSB rms with the nominal coefficients, {calibrated:.3f} with the reached ones")
+    assert last <= second, f"difference power grew from {second:.3g} to {last:.3g}"
+
+    # Allow 0.05 LSB rms, since a constant sets the coefficients only in the combination its levels see
+    assert calibrated <= nominal + 0.05, f"sine word error {calibrated:.3f} LSB rms against {nominal:.3f} with the nominal coefficients"
 
 
 def test_clipped_block_leaves_coefficients(say):
