@@ -19,15 +19,17 @@ proc instances_of { master_name } {
 # Partitions
 # From the south: u_chan0 and u_chan1 upright, the band, then u_chan2 and
 # u_chan3 mirrored, so that every partition's band-facing edge meets the
-# band. Each pair is split by a plain channel of at most 40 um.
+# band. Each pair is split by a plain channel of at most 40 um. The band
+# takes the height that the engine's cells need at 53% with the die frozen,
+# so the plain channels are one row narrower than 40 um allows.
 set partitions [instances_of chan_cal]
 if { [llength $partitions] != 4 } {
   utl::error FLW 920 "Expected four partitions, found [llength $partitions]"
 }
 set partition_height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
 set left 39.84
-set channel 40.0
-set band_height 290.0
+set channel 34.0
+set band_height 310.0
 set margin 11.34
 
 proc row_below { y } {
