@@ -13,6 +13,7 @@ module batur_cal_tb;
   localparam int SOURCE_PATTERN = 1;
   localparam int SOURCE_RANDOM = 2;
   localparam int SOURCE_SINE = 3;
+  localparam int SOURCE_CONSTANT = 4;
   localparam real PI = 3.14159265358979;
 
   // Word checks
@@ -23,9 +24,9 @@ module batur_cal_tb;
   localparam int LOG_SIZE = 16384;
   localparam int LOOSE_TOLERANCE = 64;
 
-  // Block timing: the start and the bin pipeline, and one channel's drain of 1,027 words with the engine's updates
+  // Block timing: the start and the bin pipeline, and one channel's drain of 1,034 words with the engine's updates
   localparam int START_ALLOWANCE = 64;
-  localparam int SERVICE_LIMIT = 1027 + 400;
+  localparam int SERVICE_LIMIT = 1034 + 400;
 
   // Run control
   string test_name;
@@ -144,9 +145,10 @@ module batur_cal_tb;
   bit fixed_thresholds [CHANNELS];
   real threshold_shift [CHANNELS][2];
 
-  // Two sines, the second at half the frequency, or the first alone, and uniform noise
+  // Two sines, the second at half the frequency, or the first alone, or a constant, and uniform noise
   real sine_cycles [CHANNELS];
   bit one_sine [CHANNELS];
+  longint constant_level [CHANNELS];
   longint noise [CHANNELS];
 
   // Periodic code patterns
@@ -173,6 +175,8 @@ module batur_cal_tb;
 
   // Block simulation results
   longint block_bins [2][512];
+  int block_counts [2][7];
+  int block_shift;
   longint block_monitor;
   int block_illegal_a;
   int block_illegal_b;
@@ -205,6 +209,8 @@ module batur_cal_tb;
   int checkpoints_taken [CHANNELS];
   real measured_residual [CHANNELS];
   real measured_error [CHANNELS];
+  real measured_gain [CHANNELS];
+  real measured_offset [CHANNELS];
   real checkpoint_residual [CHANNELS][CHECKPOINTS];
   real checkpoint_error [CHANNELS][CHECKPOINTS];
 
@@ -430,6 +436,12 @@ module batur_cal_tb;
         convert(channel, x, value_a, value_b);
         has_x = 1;
       end
+      SOURCE_CONSTANT: begin
+        seed[channel] = next_random(seed[channel]);
+        x = constant_level[channel] + longint'(seed[channel] % (2 * noise[channel] + 1)) - noise[channel];
+        convert(channel, x, value_a, value_b);
+        has_x = 1;
+      end
       SOURCE_PATTERN: begin
         value_a = pattern_a[channel][pattern_position[channel]];
         value_b = pattern_b[channel][pattern_position[channel]];
@@ -467,29 +479,12 @@ module batur_cal_tb;
   // Reference correction with the copies the partition holds
   function automatic longint correct_half(int channel, int half, logic [24:0] code, logic [24:0] previous1,
                                           logic [24:0] previous2, bit old_set = 0);
-    longint y = 0;
-    for (int stage = 1; stage <= STAGES; stage++) begin
-      int d = clamped_code(code, stage) - 3;
-      if (stage <= CAL_STAGES) begin
-        int s = stage - 1;
-        int d1 = clamped_code(previous1, stage) - 3;
-        int d2 = clamped_code(previous2, stage) - 3;
-        int k = offset_index(d);
-        int coefficient [8];
-        for (int j = 0; j < 8; j++) begin
-          coefficient[j] = old_set ? old_coef[channel][half][s][j] : copy_coef[channel][half][s][j];
-        end
-        y = y + (stage_weight(stage) + longint'(coefficient[0])) * d;
-        y = y + longint'(coefficient[1]) * d1;
-        y = y + longint'(coefficient[2]) * d2;
-        if (k >= 0) begin
-          y = y + longint'(coefficient[k]);
-        end
-      end else begin
-        y = y + stage_weight(stage) * d;
-      end
+    longint y;
+    if (old_set) begin
+      y = corrected_half(code, previous1, previous2, old_coef[channel][half]);
+    end else begin
+      y = corrected_half(code, previous1, previous2, copy_coef[channel][half]);
     end
-    y = y + 16 * (flash_code(code) - 8);
     if (half == 1) begin
       y = y + longint'(old_set ? old_inter[channel] : copy_inter[channel]);
     end
@@ -548,7 +543,7 @@ module batur_cal_tb;
     bit overrange;
     bit found;
     int actual = int'($signed(word[channel]));
-    bit match;
+    bit match = 0;
 
     // Find marked samples
     if (marker_pending[channel] && now_edge > marker_edge[channel]) begin
@@ -578,7 +573,7 @@ module batur_cal_tb;
     if (check_mode[channel] == CHECK_EXACT && now_edge >= exact_until[channel]) begin
       check_mode[channel] = CHECK_LOOSE;
     end
-    expected_word(channel, capture, value, overrange, found);
+    found = (captured_edge[channel][index] == capture);
     if (!found) begin
       fail($sformatf("channel %0d has no sample captured before edge %0d", channel, capture));
       return;
@@ -602,7 +597,12 @@ module batur_cal_tb;
       log_count[channel] = position + 1;
       return;
     end
-    match = (actual == value) && (ovr[channel] == overrange);
+
+    // Compute the expected word only where it is compared
+    if (check_mode[channel] == CHECK_EXACT || count_on[channel]) begin
+      expected_word(channel, capture, value, overrange, found);
+      match = (actual == value) && (ovr[channel] == overrange);
+    end
 
     if (check_mode[channel] == CHECK_EXACT) begin
       if (match && overrange && !is_clipped(captured_a[channel][index]) && !is_clipped(captured_b[channel][index])) begin
@@ -700,6 +700,15 @@ module batur_cal_tb;
     real sww = stat_ww[channel] - stat_w[channel] * stat_w[channel] / n;
     real residual = (sww - sxw * sxw / sxx) / n;
     return (residual > 0.0) ? $sqrt(residual) : 0.0;
+  endfunction
+
+  // Gain and offset of the straight-line fit, the offset in word LSBs
+  function automatic void fit_line(int channel, output real gain, output real offset);
+    real n = stat_n[channel];
+    real sxx = stat_xx[channel] - stat_x[channel] * stat_x[channel] / n;
+    real sxw = stat_xw[channel] - stat_x[channel] * stat_w[channel] / n;
+    gain = sxw / sxx;
+    offset = (stat_w[channel] - gain * stat_x[channel]) / n;
   endfunction
 
   // Root-mean-square difference of word and input, in word LSBs
@@ -900,37 +909,54 @@ module batur_cal_tb;
   function automatic void simulate_block(int channel, int s, int phase, int samples);
     int length = pattern_length[channel];
     int stage = s + 1;
+    longint position_difference [16];
+    int position_address [2][16];
+    bit position_illegal [2][16];
+
+    // Work out each pattern position once, since the coefficients hold for the block
+    for (int position = 0; position < length; position++) begin
+      logic [24:0] a0 = pattern_a[channel][position];
+      logic [24:0] a1 = pattern_a[channel][(position + length - 1) % length];
+      logic [24:0] a2 = pattern_a[channel][(position + 2 * length - 2) % length];
+      logic [24:0] b0 = pattern_b[channel][position];
+      logic [24:0] b1 = pattern_b[channel][(position + length - 1) % length];
+      logic [24:0] b2 = pattern_b[channel][(position + 2 * length - 2) % length];
+      longint y_a = correct_half(channel, 0, a0, a1, a2);
+      longint y_b = correct_half(channel, 1, b0, b1, b2);
+      position_difference[position] = (is_clipped(a0) || is_clipped(b0)) ? 0 : saturate(y_a - y_b, 17);
+      position_address[0][position] = 64 * clamped_code(a0, stage) + 8 * clamped_code(a1, stage) +
+                                      clamped_code(a2, stage);
+      position_address[1][position] = 64 * clamped_code(b0, stage) + 8 * clamped_code(b1, stage) +
+                                      clamped_code(b2, stage);
+      position_illegal[0][position] = is_illegal(a0);
+      position_illegal[1][position] = is_illegal(b0);
+    end
+
     for (int half = 0; half < 2; half++) begin
       for (int address = 0; address < 512; address++) begin
         block_bins[half][address] = 0;
+      end
+      for (int value = 0; value < 7; value++) begin
+        block_counts[half][value] = 0;
       end
     end
     block_monitor = 0;
     block_illegal_a = 0;
     block_illegal_b = 0;
     for (int n = 0; n < samples; n++) begin
-      int position = phase + n;
-      logic [24:0] a0 = pattern_a[channel][position % length];
-      logic [24:0] a1 = pattern_a[channel][(position + 2 * length - 1) % length];
-      logic [24:0] a2 = pattern_a[channel][(position + 2 * length - 2) % length];
-      logic [24:0] b0 = pattern_b[channel][position % length];
-      logic [24:0] b1 = pattern_b[channel][(position + 2 * length - 1) % length];
-      logic [24:0] b2 = pattern_b[channel][(position + 2 * length - 2) % length];
-      longint y_a = correct_half(channel, 0, a0, a1, a2);
-      longint y_b = correct_half(channel, 1, b0, b1, b2);
-      longint difference = saturate(y_a - y_b, 17);
-      int address_a = 64 * clamped_code(a0, stage) + 8 * clamped_code(a1, stage) + clamped_code(a2, stage);
-      int address_b = 64 * clamped_code(b0, stage) + 8 * clamped_code(b1, stage) + clamped_code(b2, stage);
-      if (is_clipped(a0) || is_clipped(b0)) begin
-        difference = 0;
-      end
+      int position = (phase + n) % length;
+      longint difference = position_difference[position];
+      int address_a = position_address[0][position];
+      int address_b = position_address[1][position];
       block_bins[0][address_a] += difference;
       block_bins[1][address_b] += difference;
+      block_counts[0][address_a >> 6]++;
+      block_counts[1][address_b >> 6]++;
       block_monitor += difference * difference;
-      if (is_illegal(a0)) begin
+      if (position_illegal[0][position]) begin
         block_illegal_a++;
       end
-      if (is_illegal(b0)) begin
+      if (position_illegal[1][position]) begin
         block_illegal_b++;
       end
       block_second_address = block_last_address;
@@ -938,8 +964,10 @@ module batur_cal_tb;
     end
   endfunction
 
+  // Every shift of the update takes the extra shift that the block's level counts give
   function automatic void engine_step(int channel, int s, int block_log2);
     longint inter_sum = 0;
+    block_shift = count_shift(block_counts, block_log2, mu_gain, mu_offset);
     for (int half = 0; half < 2; half++) begin
       longint gradient [8];
       for (int j = 0; j < 8; j++) begin
@@ -962,12 +990,12 @@ module batur_cal_tb;
         end
       end
       for (int j = 0; j < 8; j++) begin
-        int shift = (j < 3) ? (block_log2 + 2 + mu_gain) : (block_log2 - 3 + mu_offset);
+        int shift = block_shift + ((j < 3) ? (block_log2 + 2 + mu_gain) : (block_log2 - 3 + mu_offset));
         longint used = (half == 1) ? -gradient[j] : gradient[j];
         candidate_w[half][j] = coefficient_step(w_coef[channel][half][s][j], used, shift);
       end
     end
-    candidate_inter = coefficient_step(w_inter[channel], -inter_sum, block_log2 + mu_offset);
+    candidate_inter = coefficient_step(w_inter[channel], -inter_sum, block_log2 + mu_offset + block_shift);
   endfunction
 
   function automatic void commit_candidate(int channel, int s);
@@ -1010,11 +1038,16 @@ module batur_cal_tb;
       bit old_used [2];
       old_used[0] = 0;
       old_used[1] = 0;
+      // A half that has switched can no longer use its old set
       for (int old_set = 0; old_set < 2; old_set++) begin
-        y[0][old_set] = correct_half(channel, 0, log_a[channel][position][0], log_a[channel][position][1],
-                                     log_a[channel][position][2], old_set[0]);
-        y[1][old_set] = correct_half(channel, 1, log_b[channel][position][0], log_b[channel][position][1],
-                                     log_b[channel][position][2], old_set[0]);
+        if (old_set == 0 || !switched[0]) begin
+          y[0][old_set] = correct_half(channel, 0, log_a[channel][position][0], log_a[channel][position][1],
+                                       log_a[channel][position][2], old_set[0]);
+        end
+        if (old_set == 0 || !switched[1]) begin
+          y[1][old_set] = correct_half(channel, 1, log_b[channel][position][0], log_b[channel][position][1],
+                                       log_b[channel][position][2], old_set[0]);
+        end
       end
       for (int old_a = 0; old_a < 2; old_a++) begin
         for (int old_b = 0; old_b < 2; old_b++) begin
@@ -1074,6 +1107,7 @@ module batur_cal_tb;
     longint monitor;
     int blocks;
     int matching = 0;
+    int monitor_phase = -1;
     for (int half = 0; half < 2; half++) begin
       for (int j = 0; j < 8; j++) begin
         read_reg(coef_address(channel, half, s, j), readback[half][j]);
@@ -1099,6 +1133,9 @@ module batur_cal_tb;
         end
       end
       same = same && (readback_inter == 16'(candidate_inter >>> 16));
+      if (monitor == block_monitor && monitor_phase < 0) begin
+        monitor_phase = phase;
+      end
       same = same && (monitor == block_monitor);
       same = same && (int'(illegal_a) == block_illegal_a) && (int'(illegal_b) == block_illegal_b);
       if (same && matched_phase[channel] < 0) begin
@@ -1110,19 +1147,25 @@ module batur_cal_tb;
     end
     matched_count[channel] = matching;
     if (matched_phase[channel] < 0) begin
-      simulate_block(channel, s, 0, 1 << block_log2);
+      // Show the phase whose monitor matches, if one does
+      int shown = (monitor_phase < 0) ? 0 : monitor_phase;
+      simulate_block(channel, s, shown, 1 << block_log2);
       engine_step(channel, s, block_log2);
       fail($sformatf("channel %0d block %0d stage index %0d matching no start phase", channel, blocks_done[channel] + 1,
                      s));
-      $display("  monitor %0d, phase 0 expects %0d; illegal %0d %0d, expected %0d %0d", monitor, block_monitor,
-               illegal_a, illegal_b, block_illegal_a, block_illegal_b);
+      $display("  monitor %0d, phase %0d expects %0d with extra shift %0d; illegal %0d %0d, expected %0d %0d", monitor,
+               shown, block_monitor, block_shift, illegal_a, illegal_b, block_illegal_a, block_illegal_b);
+      $display("  level counts of phase %0d: half A %0d %0d %0d %0d %0d %0d %0d, half B %0d %0d %0d %0d %0d %0d %0d",
+               shown, block_counts[0][0], block_counts[0][1], block_counts[0][2], block_counts[0][3],
+               block_counts[0][4], block_counts[0][5], block_counts[0][6], block_counts[1][0], block_counts[1][1],
+               block_counts[1][2], block_counts[1][3], block_counts[1][4], block_counts[1][5], block_counts[1][6]);
       for (int half = 0; half < 2; half++) begin
         for (int j = 0; j < 8; j++) begin
-          $display("  half %0d coefficient %0d reads %0d, phase 0 expects %0d", half, j, $signed(readback[half][j]),
-                   $signed(16'(candidate_w[half][j] >>> 16)));
+          $display("  half %0d coefficient %0d reads %0d, phase %0d expects %0d", half, j, $signed(readback[half][j]),
+                   shown, $signed(16'(candidate_w[half][j] >>> 16)));
         end
       end
-      $display("  inter-half offset reads %0d, phase 0 expects %0d", $signed(readback_inter),
+      $display("  inter-half offset reads %0d, phase %0d expects %0d", $signed(readback_inter), shown,
                $signed(16'(candidate_inter >>> 16)));
       if (check_mode[channel] == CHECK_DEFER) begin
         check_mode[channel] = CHECK_OFF;
@@ -1132,9 +1175,9 @@ module batur_cal_tb;
       engine_step(channel, s, block_log2);
       keep_old_set(channel);
       commit_candidate(channel, s);
-      note($sformatf("channel %0d block %0d stage index %0d: COEF, monitor %0d and illegal counts exact (phase %0d of %0d, %0d matching)",
+      note($sformatf("channel %0d block %0d stage index %0d: COEF, monitor %0d and illegal counts exact (phase %0d of %0d, %0d matching, extra shift %0d)",
                      channel, blocks_done[channel] + 1, s, monitor, matched_phase[channel], pattern_length[channel],
-                     matching));
+                     matching, block_shift));
       if (check_mode[channel] == CHECK_DEFER) begin
         check_across_commit(channel);
       end
@@ -1413,6 +1456,7 @@ module batur_cal_tb;
       stats_on[channel] = 0;
       measured_residual[channel] = fit_residual(channel);
       measured_error[channel] = word_error(channel);
+      fit_line(channel, measured_gain[channel], measured_offset[channel]);
     end
   endtask
 
@@ -1566,6 +1610,7 @@ module batur_cal_tb;
     $display("FIGURE word_residual_ratio %.4f", worst_words);
     if (half == 0) begin
       test_fixed_thresholds();
+      test_constant_input();
     end else begin
       test_slow_sines();
     end
@@ -1622,7 +1667,7 @@ module batur_cal_tb;
     release_clk_s_reset();
 
     // Hold the words to the nominal correction while they are measured. The engine commits half A's first set of
-    // channel 0 about 1,370 edges after the release, before BLOCKS counts that block, so the window ends at 1,280.
+    // channel 0 about 1,380 edges after the release, before BLOCKS counts that block, so the window ends at 1,280.
     window_end = release_edge + 1280;
     set_checks(CHECK_EXACT);
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1746,6 +1791,122 @@ module batur_cal_tb;
         end
       end
     end
+  endtask
+
+  // Calibrate from the reset step sizes on a constant with noise, between two runs of one sine, with the thresholds
+  // and errors of the fixed-threshold phase. On a constant the codes of the stage under calibration stay on one or
+  // two levels for whole blocks.
+  task automatic test_constant_input();
+    int rotations = 16;
+    int target = rotations * CAL_STAGES;
+    int levels [CHANNELS] = '{-81, -63, -34, 51};
+    real block_power [CHANNELS][2];
+    real sine_error [CHANNELS][2];
+    real sine_residual [CHANNELS][2];
+    real sine_gain [CHANNELS][2];
+    real sine_offset [CHANNELS][2];
+    real constant_error [CHANNELS];
+    real worst_power = 0.0;
+    real worst_sine = 0.0;
+    logic [15:0] value;
+    int total;
+    set_fixed_threshold_errors();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      one_sine[channel] = 1;
+      noise[channel] = 0;
+      amplitude[channel] = (FULL_SCALE * 90) / 100;
+      sine_cycles[channel] = 0.012 + 0.001 * channel;
+      constant_level[channel] = (FULL_SCALE * levels[channel]) / 100;
+    end
+    note("phase constant input from the reset step sizes");
+    restart_at_reset_steps();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sine_error[channel][0] = measured_error[channel];
+      sine_residual[channel][0] = measured_residual[channel];
+      sine_gain[channel][0] = measured_gain[channel];
+      sine_offset[channel][0] = measured_offset[channel];
+    end
+
+    // Turn to the constants while the first blocks, taken on the sine, are updated
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      source_mode[channel] = SOURCE_CONSTANT;
+      noise[channel] = 3000 * 16;
+    end
+    wait_cycles(LATENCY + 4);
+    measure_words(1024);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      constant_error[channel] = measured_error[channel];
+    end
+    follow_monitor(target, s_edge + 10000 * target, "constant-input blocks", 4 * CAL_STAGES, 4096);
+
+    // Stop starts, let the blocks in flight be updated, and check that no update is still to come
+    write_reg(REG_CTRL, 16'h0000);
+    wait_cycles((1 << 8) + START_ALLOWANCE + CHANNELS * SERVICE_LIMIT);
+    read_reg(REG_ENGINE_STATUS, value);
+    total = int'(value[15:8]);
+    wait_cycles(SERVICE_LIMIT);
+    read_reg(REG_ENGINE_STATUS, value);
+    if (int'(value[15:8]) != total) begin
+      fail_shown("blocks still finished after CTRL.enable was written to 0");
+    end
+
+    // Measure the words on the sine with the coefficients the constant left
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      source_mode[channel] = SOURCE_SINE;
+      noise[channel] = 0;
+    end
+    wait_cycles(LATENCY + 4);
+    measure_words(4096);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      string errors = "";
+      sine_error[channel][1] = measured_error[channel];
+      sine_residual[channel][1] = measured_residual[channel];
+      sine_gain[channel][1] = measured_gain[channel];
+      sine_offset[channel][1] = measured_offset[channel];
+      for (int point = 0; point < checkpoints_taken[channel]; point++) begin
+        errors = {errors, $sformatf(" %.3f", checkpoint_error[channel][point])};
+      end
+
+      // Difference power per sample over the second rotation and over the last three blocks
+      block_power[channel][0] = rotation_monitor(channel, 1) / real'(CAL_STAGES << 8);
+      block_power[channel][1] = 0.0;
+      for (int b = target - 3; b < target; b++) begin
+        block_power[channel][1] += real'(monitor_by_block[channel][b]) / real'(3 << 8);
+      end
+      note($sformatf("channel %0d constant of %0d%% of full scale: difference power %.4g -> %.4g per sample (second rotation, last three blocks)",
+                     channel, levels[channel], block_power[channel][0], block_power[channel][1]));
+      note($sformatf("channel %0d word error on the constant %.3f LSB rms at the start, after every 4 rotations%s",
+                     channel, constant_error[channel], errors));
+      note($sformatf("channel %0d word error on the sine %.3f -> %.3f LSB rms, fit residual %.3f -> %.3f LSB", channel,
+                     sine_error[channel][0], sine_error[channel][1], sine_residual[channel][0],
+                     sine_residual[channel][1]));
+      note($sformatf("channel %0d fitted line on the sine: gain error %.2e -> %.2e, offset %.3f -> %.3f LSB", channel,
+                     sine_gain[channel][0] - 1.0, sine_gain[channel][1] - 1.0, sine_offset[channel][0],
+                     sine_offset[channel][1]));
+      if (checkpoints_taken[channel] != rotations / 4) begin
+        fail_shown($sformatf("channel %0d words on the constant measured at %0d of %0d points", channel,
+                             checkpoints_taken[channel], rotations / 4));
+      end
+      if (block_power[channel][0] <= 0.0 || block_power[channel][1] > block_power[channel][0]) begin
+        fail_shown($sformatf("channel %0d difference power on a constant grew from %.4g to %.4g per sample", channel,
+                             block_power[channel][0], block_power[channel][1]));
+      end
+
+      // Allow half an LSB rms. A constant sets the level offsets and the inter-half offset only in the combination
+      // that its own levels see, so the words on other levels can take a small offset.
+      if (sine_error[channel][1] > sine_error[channel][0] + 0.5) begin
+        fail_shown($sformatf("channel %0d words on the sine got worse after the constant: %.3f -> %.3f LSB rms", channel,
+                             sine_error[channel][0], sine_error[channel][1]));
+      end
+      if (block_power[channel][0] > 0.0 && block_power[channel][1] / block_power[channel][0] > worst_power) begin
+        worst_power = block_power[channel][1] / block_power[channel][0];
+      end
+      if (sine_error[channel][1] / sine_error[channel][0] > worst_sine) begin
+        worst_sine = sine_error[channel][1] / sine_error[channel][0];
+      end
+    end
+    $display("FIGURE constant_power_ratio %.4f", worst_power);
+    $display("FIGURE constant_sine_error_ratio %.4f", worst_sine);
   endtask
 
   task automatic test_reset_s();
@@ -2411,36 +2572,35 @@ module batur_cal_tb;
     write_reg(REG_MU_OFFSET, 16'h0000);
     mu_gain = 0;
     mu_offset = 0;
-    // Level -3 with the largest positive difference
+
+    // The level counts set the extra shift, which keeps the gain's step far from saturation on any block, so the
+    // limits are reached by the offsets. Stage 1 is on one free level of one half and on level 0 of the other, which
+    // gives the extra shift of 3 and the largest difference of either sign.
+    // Level -1 of half A: the step saturates negative and w positive
     set_pattern_length(0, 1);
-    pattern_a[0][0] = make_code(0, 6, 3, 3, 3, 3, 3, 8);
-    pattern_b[0][0] = make_code(0, 0, 3, 3, 3, 3, 3, 8);
-    // Level +2 with the largest negative difference
+    pattern_a[0][0] = make_code(2, 3, 3, 3, 3, 3, 3, 8);
+    pattern_b[0][0] = make_code(3, 3, 3, 3, 3, 3, 3, 8);
+    // Level +1 of half B: the step saturates positive and the copy is clamped
     set_pattern_length(1, 1);
-    pattern_a[1][0] = make_code(5, 0, 3, 3, 3, 3, 3, 8);
-    pattern_b[1][0] = make_code(5, 6, 3, 3, 3, 3, 3, 8);
-    // Levels -3 and +3 in turn
-    set_pattern_length(2, 2);
-    pattern_a[2][0] = make_code(0, 6, 3, 3, 3, 3, 3, 8);
-    pattern_b[2][0] = make_code(0, 0, 3, 3, 3, 3, 3, 8);
-    pattern_a[2][1] = make_code(6, 6, 3, 3, 3, 3, 3, 8);
-    pattern_b[2][1] = make_code(6, 0, 3, 3, 3, 3, 3, 8);
-    // A small difference for comparison
+    pattern_a[1][0] = make_code(3, 3, 3, 3, 3, 3, 3, 8);
+    pattern_b[1][0] = make_code(4, 3, 3, 3, 3, 3, 3, 8);
+    // Level 0 in both halves leaves no extra shift, and the inter-half offset saturates
+    set_pattern_length(2, 1);
+    pattern_a[2][0] = make_code(3, 6, 3, 3, 3, 3, 3, 8);
+    pattern_b[2][0] = make_code(3, 0, 3, 3, 3, 3, 3, 8);
+    // A small difference on level -3 in both halves, with the largest extra shift of valid counts
     set_pattern_length(3, 1);
-    pattern_a[3][0] = make_code(2, 3, 3, 3, 3, 3, 6, 12);
-    pattern_b[3][0] = make_code(2, 3, 3, 3, 3, 3, 1, 5);
+    pattern_a[3][0] = make_code(0, 3, 3, 3, 3, 3, 6, 12);
+    pattern_b[3][0] = make_code(0, 3, 3, 3, 3, 3, 1, 5);
     wait_cycles(20);
     run_one_block(8, 1);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       check_pattern_block(channel, 8);
     end
-    for (int half = 0; half < 2; half++) begin
-      note($sformatf("channel 0 half %0d stage 1 copies %0d %0d %0d %0d", half, copy_coef[0][half][0][0],
-                     copy_coef[0][half][0][1], copy_coef[0][half][0][2], copy_coef[0][half][0][3]));
-    end
-    if (copy_coef[0][0][0][0] != 32767 || copy_coef[0][0][0][3] != -32767 || copy_coef[0][1][0][0] != -32767 ||
-        copy_inter[0] != 32767) begin
-      fail("channel 0 coefficients did not reach their limits");
+    note($sformatf("copies at the limits: channel 0 half A level -1 %0d, channel 1 half B level +1 %0d, channel 2 inter-half %0d",
+                   copy_coef[0][0][0][5], copy_coef[1][1][0][6], copy_inter[2]));
+    if (copy_coef[0][0][0][5] != 32767 || copy_coef[1][1][0][6] != -32767 || copy_inter[2] != 32767) begin
+      fail("coefficients did not reach their limits");
     end
     check_learned_words(4000);
     note($sformatf("exact saturated words without clipping: %0d at 8191, %0d at -8192", saturated_high,
@@ -2448,6 +2608,42 @@ module batur_cal_tb;
     if (saturated_high == 0 || saturated_low == 0) begin
       fail("word saturation without clipping not reached at both ends");
     end
+    test_shift_thresholds();
+  endtask
+
+  // Put the bound of the update with five fraction bits, Q, next to its threshold of 48 (1.5) at the reset step
+  // sizes, with the codes of the stage under calibration on the same levels in both halves
+  task automatic test_shift_thresholds();
+    int stage = (blocks_done[0] % CAL_STAGES) + 1;
+    int lengths [CHANNELS] = '{3, 2, 4, 1};
+    int levels [CHANNELS][4] = '{'{0, 2, 4, 0}, '{1, 3, 0, 0}, '{0, 1, 2, 5}, '{0, 0, 0, 0}};
+    int shifts [CHANNELS] = '{1, 1, 0, 2};
+    note("phase extra shift next to its thresholds at the reset step sizes");
+    write_reg(REG_MU_GAIN, RESET_MU_GAIN);
+    write_reg(REG_MU_OFFSET, RESET_MU_OFFSET);
+    mu_gain = int'(RESET_MU_GAIN);
+    mu_offset = int'(RESET_MU_OFFSET);
+
+    // Q is 49 on levels -3, -1 and +1 in turn (1.49 before the terms are rounded up, where both terms round), 49 on
+    // levels -2 and 0 in turn, exactly 48 on levels -3, -2, -1 and +2, and 123 on level -3 alone
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      set_pattern_length(channel, lengths[channel]);
+      for (int position = 0; position < lengths[channel]; position++) begin
+        int code = levels[channel][position];
+        pattern_a[channel][position] = pattern_code(stage, code, (position * 2 + 1) % 7, 9 + position);
+        pattern_b[channel][position] = pattern_code(stage, code, (position * 3 + channel) % 7, 6 + 2 * position);
+      end
+      source_mode[channel] = SOURCE_PATTERN;
+    end
+    wait_cycles(20);
+    run_one_block(8, 1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      check_pattern_block(channel, 8);
+      if (block_shift != shifts[channel]) begin
+        fail($sformatf("channel %0d pattern gives the extra shift %0d, not %0d", channel, block_shift, shifts[channel]));
+      end
+    end
+    check_learned_words(300);
   endtask
 
   task automatic test_min_block();
@@ -2890,6 +3086,7 @@ module batur_cal_tb;
       amplitude[channel] = STAGE1_WEIGHT;
       sine_cycles[channel] = 0.0;
       one_sine[channel] = 0;
+      constant_level[channel] = 0;
       noise[channel] = 0;
       threshold_shift[channel][0] = 0.0;
       threshold_shift[channel][1] = 0.0;
@@ -2953,7 +3150,9 @@ module batur_cal_tb;
       scan_mode = 1;
     end
 
-    // Sweep DCLK offset and duty over channels and runs
+    // Sweep DCLK offset and duty over the runs. The workload run, which measures the latency, gives each channel a
+    // corner of its own. The other runs give every channel the same one, so that the four DCLKs share their edges,
+    // because each distinct edge time costs the simulator a full evaluation.
     case (test_name)
       "workload": run_index = 0;
       "converge_a": run_index = 1;
@@ -2974,7 +3173,7 @@ module batur_cal_tb;
       int choice;
       offsets = '{1.0, 2.4, 1.0, 2.4, 1.7};
       duties = '{0.45, 0.55, 0.55, 0.45, 0.50};
-      choice = (channel + ((run_index < 0) ? 0 : run_index)) % 5;
+      choice = (run_index <= 0) ? channel : run_index % 5;
       dclk_offset_ns[channel] = offsets[choice];
       dclk_duty[channel] = duties[choice];
       if (!scan_run) begin
