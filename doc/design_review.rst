@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by working concrete cases through it.
 Every finding below holds a failing case, and the specification carries its fix.
-Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the second, rows S5 and S6 from two faults of release 1.1 that its bench did not show, and row S7 from a fault of release 1.2.
+Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the second, rows S5 and S6 from two faults of release 1.1 that its bench did not show, row S7 from a fault of release 1.2, row S8 from a fault of release 1.3, and rows S9 to S13 from the review of the step scaling that repairs it.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,36 @@ Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the se
      - high
      - ``MU_GAIN`` and ``MU_OFFSET`` reset to 3. The largest loop gain over uniform, single-sine and two-tone inputs is then 1.40, and no input of those classes grows with either step doubled. Settling on inputs spread over the levels is slower, and the model tests that time it are listed misses.
      - Model test with slow single and two-tone sines at the reset settings, thresholds fixed or redrawn; bench run ``converge_b`` with one slow sine on each channel from the reset step sizes.
+   * - S8
+     - A constant input on level -3 (about -0.8 of full scale) keeps every code of the stage under calibration on one level, so the gain, both memory taps and that level's offset act as one coefficient with four steps, and with fixed thresholds both halves' steps add. At the reset step sizes the loop gain of that direction is 3.81, and the difference power grows from about 1e4 to 2e7 while the words on a sine that follows are wrong by tens of LSB.
+     - high
+     - The partition counts each half's binned samples per level and sends the counts ahead of the bins. The engine bounds the block's loop gain from them and shifts every step of the block right by the smallest ``k`` that keeps the bound at 1.5 or below, so no input and no step setting exceeds a loop gain of 1.5.
+     - Model tests of the level counts and ``k``, and of constants of -0.8, -0.63 and -0.37 of full scale at the reset settings; bench run ``converge_b`` with a constant on each channel between two sines.
+   * - S9
+     - A ring write of ``MU_GAIN`` from 3 to 0 after a block's level counts, with the engine using the register's current value for each shift, updates a constant on level -3 with ``k`` worked out for 3: the loop gain of that block is 3.91 instead of 0.95.
+     - medium
+     - The engine takes one copy of ``MU_GAIN`` and ``MU_OFFSET`` when it works out ``k`` and uses it for every shift of the block. The interface states the outcome of such a write.
+     - Interface, section on requests that meet; the engine's step settings are held per block in the RTL.
+   * - S10
+     - A block of 32,768 samples on one level gives a count of 0x8000. Read as signed, the bound turns negative and ``k`` is 0, which leaves the loop gain of a constant at 3.81.
+     - medium
+     - The counts are specified unsigned, 0 to 32,768, and the engine adds them unsigned.
+     - Model test of ``k`` for a block of 32,768 on level -3.
+   * - S11
+     - The counters add about 13,600 um2 of cells to each partition within the frozen outline, which raises utilization at global placement above the 53.2% of the RTL freeze.
+     - medium
+     - The counters share one incrementer per half and clock only when they load, with no hold multiplexers, and level 0 is not counted. Utilization at global placement is reported against the 53% target in the README.
+     - Floorplan check at placement (53% +/- 2).
+   * - S12
+     - The bound counts three times the current code's power for the gain and taps, which is the loop gain only where the codes dwell. With ``MU_GAIN`` of 1 or 2 a full-scale uniform input gets ``k`` of 2 or 1 and settles more slowly than at the reset values, and at ``L = 8`` the block-to-block spread of the counts gives ``k = 1`` in about one block in twenty of a full-scale uniform input.
+     - low
+     - Stated in the specification, section Update. The reset values give ``k = 0`` on uniform and two-tone inputs with 32,768-sample blocks.
+     - Specification, section Update; ``python3 model/loop_gain.py``.
+   * - S13
+     - With a stage index of ``CAL_STAGES`` or more the plan did not say what the level counts hold.
+     - low
+     - Every sample of that half counts at code 0, matching its bin address of zero.
+     - Specification, section Block controller.
    * - S4
      - The integration notes offered ATPG a capture that pulses one clock tree, but one SCAN_CLK pulse reaches every tree through the clock muxes, so the transfer endpoints can capture new data and good parts fail.
      - medium

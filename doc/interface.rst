@@ -126,7 +126,7 @@ A sender keeps valid, data and last stable until the word is transferred.
 Bin link
 ~~~~~~~~
 
-After each block the partition sends the 1,027 words of the drain order in the specification, with ``bin_last`` 1 on the last.
+After each block the partition sends the 1,034 words of the drain order in the specification, level counts first, with ``bin_last`` 1 on the last.
 The engine may hold ``bin_ready`` low at any time.
 ``bin_valid`` is 0 while the partition is in reset.
 
@@ -330,9 +330,9 @@ Where requests meet
    * - ring read of ``COEF`` while the engine uses the tap store
      - the engine goes first; the read waits for a free cycle and then returns the stored value
    * - ring write of ``BLOCK_LOG2``, ``MU_GAIN`` or ``MU_OFFSET`` during a block
-     - takes effect at the next start command (``L``) or the next update (shifts); the current block keeps its length
-   * - ring write of ``MU_GAIN`` or ``MU_OFFSET`` while the engine updates a channel
-     - each coefficient takes the value current when it is updated, in the order gain, ``m1``, ``m2``, offsets of levels -3 to +2 of half A, then of half B, then the inter-half offset
+     - takes effect at the next start command (``L``) or at the next block's update (shifts); the current block keeps its length
+   * - ring write of ``MU_GAIN`` or ``MU_OFFSET`` while the engine takes a channel's drain or updates it
+     - the block's scale shift ``k`` and every shift of its update use the values current at the second CLK_S edge after the engine takes the last level-count word; a later write takes effect at the next block
    * - ring write of ``CTRL.enable`` to 0 during a block
      - the current block is drained and its coefficients are updated; no new start is sent
    * - two updates of one bin at distance 1, 2 or 3

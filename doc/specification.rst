@@ -152,13 +152,13 @@ A partition runs CLEAR after reset, then WAIT, then for every block ACCUMULATE, 
      - samples are corrected and sent, not binned
      - a start command is taken
    * - ACCUMULATE
-     - the first ``N = 2^L`` samples that reach the bin stage after the start are binned, squared into the monitor and checked for illegal codes
+     - the first ``N = 2^L`` samples that reach the bin stage after the start are binned, counted by level, squared into the monitor and checked for illegal codes
      - ``N`` samples are binned
    * - FLUSH
      - nothing is binned
      - the last update has been written
    * - DRAIN
-     - the bins, the monitor sum and the illegal counts are sent on the bin link, one word every cycle while ``bin_ready`` is 1; each bin read is followed two edges later by a zero write to the same word, in the slot of an update's write
+     - the level counts, the bins, the monitor sum and the illegal counts are sent on the bin link, one word every cycle while ``bin_ready`` is 1; each bin read is followed two edges later by a zero write to the same word, in the slot of an update's write
      - the last word has been taken by the top
 
 A start command carries ``s_A``, ``s_B`` and the block length exponent ``L`` (8 to 15, so 256 to 32,768 samples).
@@ -169,7 +169,11 @@ Samples that arrive outside ACCUMULATE are corrected and output as usual.
 
 The monitor sums ``e^2`` of the binned samples in 48 bits unsigned.
 The illegal counters count, per half, the binned samples that had an illegal code, and saturate at 65,535.
-Both are cleared when ACCUMULATE starts and are sent at the end of the drain.
+The level counters count, per half, the binned samples whose clamped current code of the stage under calibration is ``v``, for every ``v`` but 3 (level 0), unsigned in 16 bits (0 to 32,768).
+For a stage index of ``CAL_STAGES`` or more every sample of that half counts at ``v = 0``, as its bin address is zero.
+Clipped and illegal samples are counted like the others.
+All of them are cleared when ACCUMULATE starts.
+The level counts are sent first in the drain, because the engine sizes the block's steps from them, and the monitor sum and illegal counts last.
 
 Drain order
 ~~~~~~~~~~~
@@ -179,15 +183,17 @@ Drain order
 
    * - Words
      - Content
-   * - 0 to 511
+   * - 0 to 6
+     - level counts of code ``v`` = 0 to 6, half A's in bits 15:0 and half B's in bits 31:16; word 3 (level 0) is zero
+   * - 7 to 518
      - ``bin_A[0]`` to ``bin_A[511]``
-   * - 512 to 1,023
+   * - 519 to 1,030
      - ``bin_B[0]`` to ``bin_B[511]``
-   * - 1,024
+   * - 1,031
      - monitor bits 31:0
-   * - 1,025
+   * - 1,032
      - monitor bits 47:32 in bits 15:0, zeros above
-   * - 1,026
+   * - 1,033
      - illegal count of half A in bits 15:0, of half B in bits 31:16; ``bin_last`` is 1
 
 LMS engine
@@ -250,21 +256,47 @@ Each coefficient of the half-stage under calibration is updated as
    w = saturate32(w - r)
    copy = clamp((w + 2^15) >>> 16, -32767, +32767)
 
-where ``L`` is the exponent that the processed block ran with, and the shift is ``L + 2 + MU_GAIN`` for the gain and the memory taps, ``L - 3 + MU_OFFSET`` for the level offsets and ``L + MU_OFFSET`` for the inter-half offset.
+where ``L`` is the exponent that the processed block ran with, and the shift is ``L + 2 + MU_GAIN + k`` for the gain and the memory taps, ``L - 3 + MU_OFFSET + k`` for the level offsets and ``L + MU_OFFSET + k`` for the inter-half offset.
+The scale shift ``k`` (0 to 7) is chosen for each block from its level counts, as described below, and is 0 on inputs spread over the levels.
 The shifts scale with ``L``, so the step does not depend on the block length.
 With codes spread evenly over the seven levels, a step removes the share of one coefficient's own error that the table gives.
 The eight coefficients of a half-stage and the inter-half offset are updated together from one block's bins, and their regressors overlap.
 A level-dependent error is taken at once by the gain and by the level offsets, and a constant by the level offsets of both halves and by the inter-half offset.
-Where the codes dwell on one or two levels, as near the peaks of a slow sine, the three codes of a bin are mostly equal, so the gain and both memory taps see one regressor and move as one coefficient with three steps.
-When the halves' codes agree on most samples, as they do with thresholds at fixed offsets, the steps of both halves also add.
 
-The loop is therefore judged by the loop gain of each direction of one stage's update, which must stay below 2 with margin.
-It is the largest eigenvalue of that stage's step-weighted regressor products, averaged over the input.
-Above 2 the update overshoots that direction. The rotation through the stages can still settle, as with ``MU_GAIN`` 2 on single sines, but no margin is then left.
-The table gives the largest loop gain over three classes of input, each with thresholds 0.21 and -0.23 of the stage weight from nominal (fixed), the same shifts redrawn by up to 0.3 on every sample, or centred and redrawn by up to 0.3.
-Uniform inputs reach 0.3 to 1.0 of full scale, and single sines and two-tone inputs (0.7 and 0.3 of the peak, the second at half the frequency) peak at 0.3 to 0.95 of full scale at 0.005 to 0.05 cycles per sample, with +/-3,000 flash LSB of uniform noise.
-Growth is the largest factor by which a direction grows over one rotation of the stages, where it exceeds 1.
-The figures come from ``python3 model/loop_gain.py`` and are the same at three and at five calibrated stages.
+The loop is judged by the loop gain of each direction of one stage's update, which must stay below 2 with margin.
+It is the largest eigenvalue of that stage's step-weighted regressor products over the block.
+Above 2 the update overshoots that direction.
+With fixed steps the loop gain depends on how the codes fall.
+Where the codes dwell on one or two levels, as on a constant or near the peaks of a slow sine, the three codes of a bin are mostly equal, so the gain and both memory taps see one regressor and move with that level's offset as one coefficient with four steps.
+When the halves' codes agree on most samples, as they do with thresholds at fixed offsets, the steps of both halves also add.
+At the reset values a constant on level -3 then has a loop gain of 3.81, against 0.68 on uniform inputs, and no fixed step serves both.
+
+The engine therefore bounds the loop gain of each block from the block's level counts ``n_A(v)`` and ``n_B(v)``, and lowers every step of the block by the same power of two where the bound exceeds 1.5:
+
+.. code-block:: text
+
+   S   = sum over both halves and v = 0 to 6 of (v - 3)^2 * n_h(v)
+   M_h = largest n_h(v) over v = 0, 1, 2, 4, 5   (the levels with a free offset)
+   Q   = ceil((3*S + 54) / 2^(L + MU_GAIN - 3))
+       + ceil((M_A + M_B) / 2^(L + MU_OFFSET - 8))
+       + 2^(5 - MU_OFFSET), or 1 for MU_OFFSET above 5
+   k   = smallest value of 0 to 7 with Q <= 48 * 2^k, else 7
+
+``Q / 32`` is the bound with five fraction bits, each of its terms rounded up, and it is at least the loop gain of every direction of the block's update.
+The largest eigenvalue of the block's products is at most the sum of those of five parts.
+Each half's gain and taps are bounded by their trace, in which the power of each previous code is within 9 and 18 of that of the current code.
+Each half's level offsets are bounded by their largest count, and the inter-half offset adds ``2^-MU_OFFSET``.
+Clipped samples, whose difference is zero, only lower the products.
+The engine uses the same ``MU_GAIN`` and ``MU_OFFSET`` for the bound and for every shift of the block.
+Then ``Q <= 48 * 2^k`` keeps the loop gain at 1.5 or below on every input and at every setting of ``MU_GAIN`` and ``MU_OFFSET``, and a block whose rounded bound is 1.5 or less is updated with ``k = 0``, as with fixed steps.
+With counts that add up to the block length, ``k`` is at most 5 (``MU_GAIN = MU_OFFSET = 0`` and a constant on level -3).
+
+The table gives the largest loop gain over four classes of input, each with thresholds 0.21 and -0.23 of the stage weight from nominal (fixed), the same shifts redrawn by up to 0.3 on every sample, or centred and redrawn by up to 0.3.
+Uniform inputs reach 0.3 to 1.0 of full scale, single sines and two-tone inputs (0.7 and 0.3 of the peak, the second at half the frequency) peak at 0.3 to 0.95 of full scale at 0.005 to 0.05 cycles per sample, and constants lie between -1.0 and +1.0 of full scale in steps of 0.05.
+All but the uniform inputs carry +/-3,000 flash LSB of uniform noise.
+The last column gives the constants' figure with ``k`` held at 0.
+No input of these classes grows over one rotation of the stages at any setting of the table.
+The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from each input's averaged level counts, and are the same at three and at five calibrated stages.
 
 .. list-table::
    :header-rows: 1
@@ -276,41 +308,53 @@ The figures come from ``python3 model/loop_gain.py`` and are the same at three a
      - Uniform inputs
      - Single sines
      - Two-tone inputs
+     - Constants
+     - Constants, ``k = 0``
    * - 1, 2
      - 1/2
      - 2/7
      - 1/4
-     - 1.63
-     - 4.92, grows by 2.76
-     - 3.35, grows by 2.08
+     - 0.81
+     - 1.23
+     - 1.05
+     - 1.38
+     - 11.00
    * - 1, 3
      - 1/2
      - 1/7
      - 1/8
-     - 1.37
-     - 4.62, grows by 2.59
-     - 3.11, grows by 1.88
+     - 0.68
+     - 1.29
+     - 1.14
+     - 1.44
+     - 8.88
    * - 2, 3
      - 1/4
      - 1/7
      - 1/8
-     - 0.82
-     - 2.46
-     - 1.68
+     - 0.81
+     - 1.23
+     - 1.05
+     - 1.38
+     - 5.50
    * - 3, 2
      - 1/8
      - 2/7
      - 1/4
-     - 1.25
-     - 1.82
-     - 1.41
+     - 1.03
+     - 1.10
+     - 0.90
+     - 1.48
+     - 5.94
    * - 3, 3 (reset)
      - 1/8
      - 1/7
      - 1/8
      - 0.68
-     - 1.40
+     - 1.11
      - 0.97
+     - 1.44
+     - 3.81
    * - 3, 4
      - 1/8
      - 1/14
@@ -318,12 +362,15 @@ The figures come from ``python3 model/loop_gain.py`` and are the same at three a
      - 0.41
      - 1.23
      - 0.84
+     - 1.38
+     - 2.75
 
-At the reset values the largest loop gain is 1.40, on a sine of 0.95 of full scale at 0.005 cycles per sample, and the loop still does not grow on any of these inputs with either step doubled (``MU_GAIN`` 2 or ``MU_OFFSET`` 2).
-Smaller values speed up settling on inputs spread over the levels, but with ``MU_GAIN`` below 3 the loop has no margin on single sines, and below 2 it diverges on them.
-An input that stays on one level for whole blocks, such as a constant, is outside these classes, and no setting of the table keeps its loop gain below 2 on every level.
-At the reset values a constant of -0.8 of full scale, on level -3, has a loop gain of 3.81 and the difference power grows in the model, while constants of -0.5, +0.2 and +0.8 settle.
-A fixed step cannot serve both, because on such an input the loop gain is several times that on codes spread over the levels (3.81 against 0.68 at the reset values).
+At the reset values and 32,768-sample blocks, the scale shift is 0 on every uniform and two-tone input of the table, so those update exactly as with fixed steps.
+On single sines of about 0.85 of full scale and more it is 1 on stage 1 in some blocks, which lowers their largest loop gain from 1.40 to 1.11 and slows their settling.
+Short blocks see the spread of the counts from block to block, so at ``L = 8`` a block of a full-scale uniform input takes ``k = 1`` about once in twenty, and sines from about 0.7 of full scale and two-tone inputs near full scale take it more often.
+The gain and taps are bounded by three times the current code's power, which is the loop gain where the codes dwell but three times it where the codes are spread, so the bound is conservative on spread codes.
+With ``MU_GAIN`` or ``MU_OFFSET`` below 3 the scale shift is therefore above 0 even on uniform inputs, and such settings can settle more slowly than the reset values.
+On a full-scale uniform input with thresholds fixed apart, ``k`` is 2 at ``MU_GAIN`` 1 and 1 at ``MU_GAIN`` 2 or ``MU_OFFSET`` 2, and at ``MU_GAIN`` 2 the largest loop gain falls from 0.81 to 0.41, against 0.56 at the reset values.
 Note that a larger ``MU_OFFSET`` also slows the split of a constant between the inter-half offset and the level offsets, which is seen only on samples at levels 0 and +3.
 At ``MU_OFFSET = 3`` the step of that split is a quarter of its step at 1.
 
@@ -332,7 +379,7 @@ The word then carries a small straight gain error and a step of that relative si
 The rounding keeps the offsets from walking by half an LSB of ``w`` per block.
 The clamp keeps a saturated coefficient from wrapping when it is rounded.
 
-The engine takes half A's 512 words, holds ``bin_ready`` low while it updates half A's eight coefficients (at most 100 cycles), takes half B's words, updates half B's eight coefficients and the inter-half offset, and takes the last three words.
+The engine takes the seven level-count words, holds ``bin_ready`` low while it works out ``k`` (``2L + MU_GAIN + MU_OFFSET - 6`` cycles and one more for each step of ``k``, 10 to 61), takes half A's 512 words, holds ``bin_ready`` low while it updates half A's eight coefficients (at most 100 cycles), takes half B's words, updates half B's eight coefficients and the inter-half offset, and takes the last three words.
 Each copy is written to the partition's staging registers, and a commit then makes the half-stage's set current on one edge.
 The inter-half offset is committed with half B's set.
 The engine then sends the next start to the partition, with the stage index advanced by one (modulo ``S``) for both halves, and serves the next channel.

@@ -37,6 +37,12 @@ The tests in tests/model run with ``python3 -m pytest tests/model``.
    * - fixed thresholds and slow sines
      - from the reset step sizes, with errors in both halves, the difference power falls and the word error does not grow, on uniform input with thresholds fixed 0.21 and -0.23 of the stage weight from nominal, and on single sines of 0.61, 0.75 and 0.9 of full scale and two-tone input of a 0.61 peak at 0.0086 cycles per sample with those thresholds fixed or centred and redrawn
      - S5, S7
+   * - level counts and scale shift
+     - the drain's seven level-count words from a known block, and ``k`` worked out by hand: 2 for a block of 256 and one of 32,768 on level -3 at the reset step sizes, 0 on level 0, 5 on level -3 with both step settings at 0, and 7 for counts beyond the block length, with the coefficients of one update at ``k = 2``
+     - S8, S10
+   * - constant inputs
+     - from the reset step sizes, with errors in both halves, constants of -0.8, -0.63 and -0.37 of full scale with +/-3,000 flash LSB of noise, with thresholds fixed apart or centred and redrawn: the difference power does not grow over 48 blocks, and the word error of a 0.9 full-scale sine converted with the coefficients the constant left is at most 0.05 LSB rms above that with the nominal coefficients; on the engine without the scale shift four of the six cases fail
+     - S8
 
 Five tests fail and stay in the suite, marked as expected failures and listed in signoff/pending.
 Four of them miss because the reset step sizes of 3 and 3, which keep the loop stable on slow sines (the specification, section Update), settle more slowly than their bars allow, and the gain-settling test misses for the reason given after the table.
