@@ -73,12 +73,14 @@ Neither a smaller step nor holding the offsets of levels 0 and +1 in place of 0 
 Testbench
 ---------
 
-tb/batur_cal_tb.sv drives all four channels from a half-converter model with gain, memory and offset errors, whose thresholds move by 0.45 of a step in a direction drawn per sample or stay at a fixed shift per half, sweeps the DCLK offset (1.0 to 2.4 ns) and duty (45 to 55%) across channels and runs, and talks to the register ring as the ring master would.
+tb/batur_cal_tb.sv drives all four channels from a half-converter model with gain, memory and offset errors, whose thresholds move by 0.45 of a step in a direction drawn per sample or stay at a fixed shift per half, sweeps the DCLK offset (1.0 to 2.4 ns) and duty (45 to 55%) across runs, and talks to the register ring as the ring master would.
 Each run ends with ``BENCH PASS`` only when every check held.
 Each run powers up with both resets high and the clocks running for three edges, and then asserts the resets, so that every reset synchronizer's output falls and every register sees a reset edge from any start state.
 The ring master and the design's assertions are armed with that reset, since the random state before it is not judged.
 All runs pass from three random starts and from all ones.
 The runs and their plusargs are listed in design.json.
+The ``workload`` run gives each channel its own DCLK corner.
+Every other run gives all four channels one corner, so that their DCLK edges coincide and the twelve runs stay under the 40 s that sign-off allows them together (35.8 s on commit 0687573).
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +95,9 @@ The runs and their plusargs are listed in design.json.
      - an error in one half at a time is removed, judged from the monitor power read over the ring; half B includes a 160-LSB inter-half offset.
        ``converge_a`` then starts again from the reset step sizes, with only ``BLOCK_LOG2`` written (8), small errors in both halves, half A's thresholds fixed 0.21 of a step above nominal and half B's 0.23 below, and uniform or two-sine input; over six rounds of the calibrated stages the monitor power must end at most half of the first round's, with no later round above the first, and the fit residual of the words must stay within 1.25 times its value with nominal coefficients.
        ``converge_b`` then starts again the same way on one sine per channel, of 0.46, 0.61, 0.75 and 0.9 of full scale at 0.008 to 0.012 cycles per sample with +/-3,000 flash LSB of noise; over 16 rounds the monitor power must end below 1/8 of the first round's, with no later round above the first, and the fit residual, measured after every four rounds, must end at most its value with nominal coefficients and stay within 1.25 times it before.
-       The nominal-coefficient measurement of both phases ends 1,280 CLK_S edges after the reset is released, before the engine's first commit, and every word in it must equal the nominal correction
-     - R1, R5, S1, S5, S7
+       ``converge_a`` then starts again the same way on a sine of 0.9 of full scale at 0.012 to 0.015 cycles per sample for 1,250 samples, then a constant per channel (-0.81, -0.63, -0.34 and +0.51 of full scale, +/-3,000 flash LSB of noise) for 16 rounds, and after ``CTRL.enable`` is written to 0 the sine again; the difference power over the last three blocks must not exceed that over the second round, and the word error on the sine with the coefficients the constant left may exceed that with the nominal coefficients by at most 0.5 LSB rms (a listed weakness, ``bench_constant_sine_offset``).
+       The nominal-coefficient measurement of these phases ends 1,280 CLK_S edges after the reset is released, before the engine's first commit, and every word in it must equal the nominal correction
+     - R1, R5, S1, S5, S7, S8
    * - ``reset_s``
      - CLK_S reset alone in mid-traffic, an access in the first cycle after, an access during the reset, and a 25 ns reset pulse during a pending read.
        Writes of ``CTRL``, ``BLOCK_LOG2``, ``MU_GAIN`` and ``MU_OFFSET`` are cut by reset pulses of 50 ps to 60 ns that assert 0 to 60 ns after the data word's edge, and each register is read back once ``RING_STATUS.clk_s_reset`` reads 0: its reset value after a ``RESET`` reply, the written value after ``OK``, with exactly one reply per request
@@ -109,8 +112,8 @@ The runs and their plusargs are listed in design.json.
      - illegal codes counted and read back over the ring
      - R9
    * - ``saturate``
-     - saturation of words and coefficients; each stage one step off the clip rail in either half, which must leave ``ovr`` at 0
-     - R10
+     - saturation of words and coefficients (level offsets and the inter-half offset reach their limits in one block at zero step settings); each stage one step off the clip rail in either half, which must leave ``ovr`` at 0; patterns that put the rounded bound ``Q`` at 48, 49 and 123, which must give ``k`` of 0, 1 and 2, with every coefficient checked
+     - R10, S8
    * - ``min_block``
      - the block length at its minimum, and the clamp of ``BLOCK_LOG2``
      - 
@@ -192,12 +195,11 @@ The top's shift constraints repeat the partition's own false paths (codes to the
 Mutants that no test reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's mutants check draws its mutants from the RTL's text. Four survivors of the closure run's draw change nothing that a port shows, by the reasoning below; they stay listed as survivors, since the check counts them so.
+The sign-off's mutants check draws its mutants from the RTL's text. Five survivors of the draw on commit 0687573 (two in the partition's check, three in the top's) change nothing that a port shows, by the reasoning below; they stay listed as survivors, since the check counts them so.
 
-- ``chan_drain_buffer.sv``: ``data_q`` never reset. An entry is read only while the write pointer differs from the read pointer, and both reset to 0, so every entry read was written after the reset. A k-induction proof of the drain buffer against the mutant, with free inputs and resets at any time, passed (run by hand with sby; not part of ``make signoff``).
-- ``chan_monitor.sv``: the accumulate condition ``s3_valid_q`` stuck at 1. The stage-1 difference is forced to zero unless an update passes, so ``s3_square_q`` is nonzero only while ``s3_valid_q`` is 1 and the mutant adds only zeros. A proof of the same kind passed (by hand, not in ``make signoff``).
-- ``cal_gradient.sv``: ``operand_valid`` never reset. It takes ``prepared_valid`` on every CLK_S edge, and ``prepared_valid`` is held at 0 in reset, so the first CLK_S edge of a reset clears it as the reset would. The reset synchronizer holds the engine in reset for at least two CLK_S edges, so while CLK_S runs in reset no port can see the difference (reasoning, not proved by a tool).
-- ``chan_block_control.sv``: the load condition of ``held_stage_b_q`` inverted. It differs only if a start arrives in the last cycle before WAIT with another stage than the previous start; the engine sends a start three cycles after the partition is back in WAIT, and the first start after a reset carries stage 0, equal to the reset value (reasoning, not proved). The partition's check treats the coefficient link as free inputs, which is why it counts there.
+- ``chan_bins.sv``: ``s1_busy_q`` without the clear and update operations, or stuck at 0 (both partition survivors and one of the top's). CLEAR and FLUSH then end one cycle early, while the last clear or update is still in stage 1. After CLEAR a bin is first read only after a start has been taken, at least one edge after the last clear write. After FLUSH the drain sends the seven level-count words first, and its first bin read comes seven cycles later, long after the last update's write, while the last count increment lands in stage 1, two edges before the first count word is read (reasoning, not proved by a tool). Before the level counts were sent first the drain's first word read a bin, and the wait was needed.
+- ``chan_monitor.sv``: the accumulate condition ``s3_valid_q`` stuck at 1. The stage-1 difference is forced to zero unless an update passes, so ``s3_square_q`` is nonzero only while ``s3_valid_q`` is 1 and the mutant adds only zeros. A k-induction proof of the monitor against the mutant, with free inputs and resets at any time, passed (run by hand with sby; not part of ``make signoff``).
+- ``cal_engine.sv``: ``found`` stuck at 1 as the load condition of ``serving``. ``serving`` is read only in FINISH, and every path from IDLE to FINISH passes IDLE with ``found`` set, which writes the same value in both versions (reasoning on the state machine, not proved by a tool).
 
 The scan shift run is two-state, with random initial values standing for X, and has no delays, so it shows chain order and clocking but not lockup-latch timing.
 The four-state run catches a missing clear pass only at the bin links, since the engine saturates an unknown sum to a known coefficient.

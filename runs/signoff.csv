@@ -19,23 +19,25 @@ batur_cal,setup_slack_ns,0.562526
 batur_cal,synth_cells,10570
 batur_cal,timed_endpoints,12581
 batur_cal,wire_length_um,913026
+chan_cal,bench_constant_power_ratio,0.2141
+chan_cal,bench_constant_sine_error_ratio,1.2478
 chan_cal,bench_cycles,39826
 chan_cal,bench_latency_cycles,7
-chan_cal,bench_monitor_ratio,0.0788
+chan_cal,bench_monitor_ratio,0.0763
 chan_cal,bench_steady_end_ns,268875
 chan_cal,bench_steady_start_ns,8459
-chan_cal,bench_word_residual_ratio,0.7846
+chan_cal,bench_word_residual_ratio,0.7926
 chan_cal,bench_words_per_cycle,1
-chan_cal,cell_area_um2,328403
+chan_cal,cell_area_um2,352767
 chan_cal,core_area_um2,1.07675e+06
 chan_cal,die_area_um2,1.09362e+06
-chan_cal,excepted_endpoints,5336
+chan_cal,excepted_endpoints,5756
 chan_cal,exceptions,10
-chan_cal,hold_slack_ns,0.113703
+chan_cal,hold_slack_ns,0.142437
 chan_cal,max_delays_ns,20
 chan_cal,period_ns,8.138
-chan_cal,power_mw,48.7662
-chan_cal,setup_slack_ns,0.493794
-chan_cal,synth_cells,14367
-chan_cal,timed_endpoints,16129
-chan_cal,wire_length_um,818494
+chan_cal,power_mw,49.9611
+chan_cal,setup_slack_ns,0.272615
+chan_cal,synth_cells,15122
+chan_cal,timed_endpoints,17393
+chan_cal,wire_length_um,867496
