@@ -3,10 +3,12 @@
 # The partitions' TopMetal1 supply pins run their full height and meet the
 # top's straps end to end at each partition edge. Lay a short strap piece
 # across each such edge, 8 um each way, past the spacing at which the
-# top's straps stop short of the partition, so that the two overlap.
+# top's straps stop short of the partition, so that the two overlap. A
+# piece ends at the die's edge where a partition stands closer to it.
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 set reach [ord::microns_to_dbu 8.0]
+set die [$block getDieArea]
 set joints 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "chan_cal" } {
@@ -28,8 +30,9 @@ foreach inst [$block getInsts] {
         set left [expr { [$outline xMin] + [$shape xMin] }]
         set right [expr { [$outline xMin] + [$shape xMax] }]
         foreach edge [list [$outline yMin] [$outline yMax]] {
-          odb::dbSBox_create $swire $layer $left [expr { $edge - $reach }] $right \
-            [expr { $edge + $reach }] STRIPE
+          set bottom [expr { max($edge - $reach, [$die yMin]) }]
+          set top [expr { min($edge + $reach, [$die yMax]) }]
+          odb::dbSBox_create $swire $layer $left $bottom $right $top STRIPE
           incr joints
         }
       }
