@@ -904,6 +904,61 @@ module batur_cal_tb;
     pattern_position[channel] = 0;
   endtask
 
+  // Corrected half from a code, its two previous codes and the copies of the calibrated stages. It stands in the
+  // module, not the package, because Icarus takes no unpacked array as a package function's port.
+  function automatic longint corrected_half(logic [24:0] code, logic [24:0] previous1, logic [24:0] previous2,
+                                            int coefficient [5][8]);
+    longint y = 16 * (flash_code(code) - 8);
+    for (int stage = 1; stage <= STAGES; stage++) begin
+      y = y + stage_weight(stage) * (clamped_code(code, stage) - 3);
+    end
+    for (int s = 0; s < CAL_STAGES; s++) begin
+      int d = clamped_code(code, s + 1) - 3;
+      int k = offset_index(d);
+      y = y + longint'(coefficient[s][0]) * d + longint'(coefficient[s][1]) * (clamped_code(previous1, s + 1) - 3) +
+          longint'(coefficient[s][2]) * (clamped_code(previous2, s + 1) - 3);
+      if (k >= 0) begin
+        y = y + longint'(coefficient[s][k]);
+      end
+    end
+    return y;
+  endfunction
+
+  // Extra shift of one block's update, from the level counts of both halves (code values 0 to 6 of the stage
+  // under calibration): the bound with five fraction bits, each term rounded up, against 1.5 * 2^k
+  function automatic int count_shift(int counts [2][7], int block_log2, int mu_gain, int mu_offset);
+    longint power_sum = 0;
+    longint largest_sum = 0;
+    longint gain_term;
+    longint offset_term;
+    longint inter_half_term;
+    longint bound;
+    for (int half = 0; half < 2; half++) begin
+      longint largest = 0;
+      for (int value = 0; value < 7; value++) begin
+        power_sum += longint'((value - 3) * (value - 3)) * longint'(counts[half][value]);
+        if (value != 3 && value != 6 && longint'(counts[half][value]) > largest) begin
+          largest = longint'(counts[half][value]);
+        end
+      end
+      largest_sum += largest;
+    end
+    gain_term = ceil_shift(3 * power_sum + 54, block_log2 + mu_gain - 3);
+    offset_term = ceil_shift(largest_sum, block_log2 + mu_offset - 8);
+    inter_half_term = (mu_offset <= 5) ? (longint'(1) <<< (5 - mu_offset)) : 1;
+    bound = gain_term + offset_term + inter_half_term;
+    for (int k = 0; k < 7; k++) begin
+      if (bound <= (longint'(48) <<< k)) begin
+        return k;
+      end
+    end
+    return 7;
+  endfunction
+
+  function automatic longint ceil_shift(longint value, int shift);
+    return (value + (longint'(1) <<< shift) - 1) >>> shift;
+  endfunction
+
   // Block simulation and the engine step
 
   function automatic void simulate_block(int channel, int s, int phase, int samples);
