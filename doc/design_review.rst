@@ -103,7 +103,7 @@ Rows R1 to R11 come from the first review of the plan, rows S1 to S4 from the se
      - A constant input on level -3 (about -0.8 of full scale) keeps every code of the stage under calibration on one level, so the gain, both memory taps and that level's offset act as one coefficient with four steps, and with fixed thresholds both halves' steps add. At the reset step sizes the loop gain of that direction is 3.81, and the difference power grows from about 1e4 to 2e7 while the words on a sine that follows are wrong by tens of LSB.
      - high
      - The partition counts each half's binned samples per level and sends the counts ahead of the bins. The engine bounds the block's loop gain from them and shifts every step of the block right by the smallest ``k`` that keeps the bound at 1.5 or below, so no input and no step setting exceeds a loop gain of 1.5.
-     - Model tests of the level counts and ``k``, and of constants of -0.8, -0.63 and -0.37 of full scale at the reset settings; bench run ``converge_b`` with a constant on each channel between two sines.
+     - Model tests of the level counts and ``k``, and of constants of -0.8, -0.63 and -0.37 of full scale at the reset settings; bench run ``converge_a`` with a constant on each channel between two sines.
    * - S9
      - A ring write of ``MU_GAIN`` from 3 to 0 after a block's level counts, with the engine using the register's current value for each shift, updates a constant on level -3 with ``k`` worked out for 3: the loop gain of that block is 3.91 instead of 0.95.
      - medium

@@ -7,13 +7,14 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-These notes describe release 1.3, which is the tree of commit 2729e4e with the layouts of run 19, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit e906793 with an empty build folder, which builds both levels to GDS and runs the sign-off command and the project's own checks on them. Commit 2729e4e has the RTL, constraints and flow of e906793, with the testbench's slow-sine phase and run 19's record.
-Its partition is built from the same files as release 1.2's, and its final netlist and abstract are the same byte for byte.
-Both levels give SIGNOFF PASS in run 19, and every one of the project's own checks passes, with each run on a bad input failing as it must.
+These notes describe release 1.4 with the layouts of run 20, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 0687573, which builds both levels to GDS and runs the sign-off command and the project's own checks on them. Release 1.4 is the tree of the commit that records run 20, with the RTL, testbench, constraints and flow of 0687573.
+The RTL of both levels changed since release 1.3, so every view of both levels is new.
+Release 1.4 is not signed off yet, and no hand-off views of it exist: run 20 gives SIGNOFF PASS at both levels, but two of the project's own checks failed on it, the outline check on the top (TopMetal1 supply joints 0.86 um past the die's north edge) and the four-state run (the testbench package did not compile in Icarus), and both are mended in the tree but not yet run. The top will be built again, so treat its figures here as those of a candidate; some figures below are still release 1.3's (run 19), as marked.
 Both levels pass ``signoff run --release`` on run 19's layouts at commit 2729e4e, and ``make handoff`` wrote release 1.3's views from run 19's build folder, with a manifest of 30 files that names commit 2729e4e, a clean tree.
-Release 1.3 supersedes release 1.2 (commit 907e116, run 18), because at release 1.2's reset step sizes calibration diverges on slow sines.
+Release 1.4 supersedes release 1.3 (commit 2729e4e, run 19), because at release 1.3's reset step sizes calibration diverges on constant inputs, such as one on level -3 (about -0.8 of full scale).
+Release 1.2 (commit 907e116, run 18) is superseded as well, because at its reset step sizes calibration diverges on slow sines.
 Release 1.1 (commit c45ddae, run 17) is superseded as well and must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
-The sections Changes from release 1.2 and Changes from release 1.1 list what you must redo if you used those releases, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
+The sections Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list what you must redo if you used those releases, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -81,7 +82,7 @@ In its place every data input is timed at an input transition of 1.2 ns for setu
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.265 to 1.511 ns after its ``CLK_S`` pin (run 19).
+In the slow model these arcs put the partition's flops 1.277 to 1.486 ns after its ``CLK_S`` pin (run 20).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -89,18 +90,16 @@ The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries n
 Every timing figure of the top rests on this abstract.
 ``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
 In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
-On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 19).
-At the top, flat timing finds its least ``func`` setup at the slow corner inside the partitions, on the bin memories' read paths, where it equals the partition's own sign-off figure.
-On the path with the top's least register setup, from ``ch2_code_b[2]`` into ``u_chan2``, flat timing reads +0.586 / +0.938 / +1.129 ns against +0.563 / +0.886 / +1.072 ns in sign-off, so sign-off through the abstract reads 0.023 ns, 0.052 ns and 0.057 ns less slack on that path.
-The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.86 ns at the slow corner, so the view reads a slower input buffer than the layout has.
+On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 20).
+At the top, flat timing finds its least ``func`` setup at the slow corner in the engine's scale-shift logic, from ``u_engine.word_data[17]`` to ``u_engine.scale_value[15]``, where it equals sign-off, +0.143 ns.
+Inside the partitions its least setup is on the bins' add after the registered read, where it equals the partition's own sign-off figure, +0.273 ns.
+On ``ch2_code_b[0]`` into ``u_chan2``, whose setup is the least of the code inputs' to within 0.001 ns, flat timing reads +0.730 / +1.020 / +1.175 ns against +0.685 / +0.956 / +1.111 ns in sign-off, so sign-off through the abstract reads 0.045 to 0.065 ns less slack there.
+The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.71 ns at the slow corner, so the view reads a slower input buffer than the layout has.
 The views keep none of the SDC's 5% derates, which works the other way, and on the code inputs the slower edge outweighs it.
-In ``shift`` flat timing reads 0.752 ns, 0.470 ns and 0.318 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
-In ``func`` its hold equals sign-off's at the typical and fast corners.
-At the slow corner it reads +0.211 ns against +0.355 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside ``u_chan3``, a path that the top's sign-off does not see and that the partition's own sign-off reads at no less than its least hold, +0.393 ns.
-In ``shift`` its least hold is the output hold of ``ring_out_data[10]``, +0.110 / +0.056 / +0.042 ns against +0.287 / +0.164 / +0.091 ns in sign-off.
-The constraints place that output's budget against the register whose clock is nearest SCAN_CLK's mean arrival, which flat timing finds inside a partition and the top's sign-off among the top's own registers, and the partition's register sees its clock later (run 19).
+In ``shift`` flat timing reads 0.190 ns, 0.140 ns and 0.081 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
+In both modes its hold equals sign-off's at every corner (run 20).
 
-.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 19)
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 20)
    :header-rows: 1
 
    * - Check
@@ -108,25 +107,25 @@ The constraints place that output's budget against the register whose clock is n
      - ``batur_cal``, sign-off
      - ``batur_cal``, flat
    * - ``func`` setup
-     - +0.494 / +1.434 / +1.421
-     - +0.563 / +0.886 / +1.072
-     - +0.494 / +0.938 / +1.129
+     - +0.273 / +1.439 / +1.423
+     - +0.143 / +0.956 / +1.111
+     - +0.143 / +1.020 / +1.175
    * - ``func`` hold
-     - +0.393 / +0.221 / +0.121
-     - +0.355 / +0.200 / +0.110
-     - +0.211 / +0.200 / +0.110
+     - +0.433 / +0.252 / +0.148
+     - +0.278 / +0.182 / +0.111
+     - +0.278 / +0.182 / +0.111
    * - ``shift`` setup
-     - +11.791 / +13.430 / +14.358
-     - +11.333 / +13.178 / +14.235
-     - +10.580 / +12.708 / +13.917
+     - +10.141 / +12.494 / +13.854
+     - +9.542 / +12.151 / +13.626
+     - +9.351 / +12.011 / +13.545
    * - ``shift`` hold
-     - +0.385 / +0.213 / +0.114
-     - +0.287 / +0.164 / +0.091
-     - +0.110 / +0.056 / +0.042
+     - +0.433 / +0.252 / +0.142
+     - +0.278 / +0.182 / +0.111
+     - +0.278 / +0.182 / +0.111
 
 The sign-off figures take the least slack over the register, output and reset checks, so setup includes output setup and recovery and hold includes output hold.
 In ``shift`` the least setup slack of both levels is the recovery of ``rst_s_n`` under its 16 ns bound.
-The top's least hold in ``func``, +0.110 ns at the fast corner, is from ``ring_in_data[3]`` to a register of the ring node, and in ``shift``, +0.091 ns at the fast corner, it is the output hold of ``ring_out_data[10]``.
+The top's least hold in both modes, +0.111 ns at the fast corner, is inside the engine's gradient unit, from ``u_engine.u_gradient.operand_negative[0]`` to ``u_engine.u_gradient.tap_low[44]``.
 The ring outputs are timed against CLK_RING in ``func`` and against SCAN_CLK in ``shift``, so the flow repairs their hold in a separate stage on the ``shift`` constraints after the functional repair, to a margin of 0.12 ns.
 
 Outline, pins and layers
@@ -139,7 +138,7 @@ The top's core stands 2.4 um inside the die's west and east edges and 3.78 um, o
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 19)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 20)
    :header-rows: 1
 
    * - Instance
@@ -152,40 +151,40 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - north
    * - ``u_chan1``
      - R0
-     - 39.84, 653.94
+     - 39.84, 650.16
      - north
    * - ``u_chan2``
      - MX
-     - 39.84, 1546.165
+     - 39.84, 1565.065
      - south
    * - ``u_chan3``
      - MX
-     - 39.84, 2188.765
+     - 39.84, 2203.885
      - south
 
-The band runs from y = 1259.015 to 1546.165 um (287.15 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
-The plain channels are 37.525 um high and the side channels west and east of the partitions 39.84 um wide (run 19).
+The band runs from y = 1255.235 to 1565.065 um (309.83 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
+The plain channels are 33.745 um high and the side channels west and east of the partitions 39.84 um wide (run 20).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
 
-.. list-table:: Utilization at global placement (run 19), target 53% +/- 2%
+.. list-table:: Utilization at global placement (run 20), target 53% +/- 2%
    :header-rows: 1
 
    * - Area
      - Without the placer's buffers (judged)
      - With them
    * - ``chan_cal`` core
-     - 53.2%
-     - 54.1%
+     - 54.8%
+     - 55.8%
    * - ``batur_cal`` band
-     - 54.9%
-     - 57.1%
+     - 53.7%
+     - 56.1%
 
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 19)
+.. list-table:: Top pins, by the y of their centres in um (run 20)
    :header-rows: 1
 
    * - Interface
@@ -199,34 +198,34 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
    * - Channel 1 codes
      - west
      - Metal3
-     - ``ch1_code_a`` 674.10 to 945.00, ``DCLK1`` 956.34, ``ch1_code_b`` 967.68 to 1239.00
+     - ``ch1_code_a`` 670.32 to 941.22, ``DCLK1`` 952.56, ``ch1_code_b`` 963.90 to 1235.22
    * - Sample clock, resets and ring
      - west
      - Metal3
-     - ``CLK_S`` 1278.90, ``rst_s_n`` 1285.62, ``CLK_RING`` 1292.34, ``rst_ring_n`` 1299.06, ``ring_in_valid`` 1305.78, ``ring_in_data`` 1312.50 to 1412.46, ``ring_out_valid`` 1419.18, ``ring_out_data`` 1425.90 to 1525.86
+     - ``CLK_S`` 1275.12, ``rst_s_n`` 1282.68, ``CLK_RING`` 1289.82, ``rst_ring_n`` 1296.96, ``ring_in_valid`` 1304.52, ``ring_in_data`` 1311.66 to 1420.86, ``ring_out_valid`` 1428.42, ``ring_out_data`` 1435.56 to 1544.76
    * - Channel 2 codes
      - west
      - Metal3
-     - ``ch2_code_a`` 1566.18 to 1837.08, ``DCLK2`` 1848.42, ``ch2_code_b`` 1859.76 to 2131.08
+     - ``ch2_code_a`` 1585.08 to 1855.98, ``DCLK2`` 1867.32, ``ch2_code_b`` 1878.66 to 2149.98
    * - Channel 3 codes
      - west
      - Metal3
-     - ``ch3_code_a`` 2208.78 to 2479.68, ``DCLK3`` 2491.02, ``ch3_code_b`` 2502.36 to 2773.68
+     - ``ch3_code_a`` 2223.90 to 2494.80, ``DCLK3`` 2506.14, ``ch3_code_b`` 2517.48 to 2788.80
    * - Channel 0 and 1 words
      - east
      - Metal3
-     - ``ch0_word`` 211.26 to 401.94, ``ch0_ovr`` 416.22, ``ch1_word`` 853.86 to 1044.54, ``ch1_ovr`` 1058.82
+     - ``ch0_word`` 211.26 to 401.94, ``ch0_ovr`` 416.22, ``ch1_word`` 850.08 to 1040.76, ``ch1_ovr`` 1055.04
    * - Scan
      - east
      - Metal3
-     - ``SCAN_CLK`` 1319.22, ``scan_mode`` 1335.60, ``scan_en`` 1352.40, ``scan_in`` 1369.20 to 1419.18, ``scan_out`` 1435.98 to 1485.96
+     - ``SCAN_CLK`` 1315.44, ``scan_mode`` 1334.34, ``scan_en`` 1353.24, ``scan_in`` 1372.14 to 1428.84, ``scan_out`` 1448.16 to 1504.86
    * - Channel 2 and 3 words
      - east
      - Metal3
-     - ``ch2_word`` 1745.94 to 1936.62, ``ch2_ovr`` 1950.90, ``ch3_word`` 2388.54 to 2579.22, ``ch3_ovr`` 2593.50
+     - ``ch2_word`` 1764.84 to 1955.52, ``ch2_ovr`` 1969.80, ``ch3_word`` 2403.66 to 2594.34, ``ch3_ovr`` 2608.62
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 19).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 20).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
@@ -250,9 +249,9 @@ Sample clock
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
 The top's tree carries it into each partition.
 A chain of buffers before each partition's ``CLK_S`` pin, and one before each clock gate of the gradient unit, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
-The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 19 they hold 6, 4, 6 and 3 buffers before ``u_chan0`` to ``u_chan3``, and 2 and 1 before the gates of the low and the high branch.
+The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 20 they hold 6, 3, 5 and 6 buffers before ``u_chan0`` to ``u_chan3``, 3 before the gate of the low branch and none before that of the high branch.
 
-.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 19)
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 20)
    :header-rows: 1
 
    * - Figure
@@ -261,33 +260,33 @@ The flow sizes the chains at the tree stage and again on the extracted wires of 
      - Fast
      - Limit
    * - Insertion, latest sink
-     - 4.197
-     - 2.636
-     - 1.740
+     - 4.104
+     - 2.642
+     - 1.863
      - 5.1
    * - Mean arrival at the top's own registers
-     - 3.776
-     - 2.389
-     - 1.638
+     - 3.748
+     - 2.384
+     - 1.640
      - 
    * - Mean arrival at each partition's flops
-     - 3.916 to 4.083
-     - 2.486 to 2.569
-     - 1.684 to 1.705
+     - 3.845 to 4.028
+     - 2.457 to 2.528
+     - 1.679 to 1.698
      - 
    * - Skew in each partition
-     - 0.245
-     - 0.152
+     - 0.209
+     - 0.136
      - 0.104
      - 0.5
    * - Skew across the block
-     - 0.540
-     - 0.321
-     - 0.149
+     - 0.561
+     - 0.379
+     - 0.306
      - 0.8
 
 The words are timed against CLK_S at the mean arrival of the top's own registers.
-Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.776 ns (slow), 2.389 ns (typical) and 1.638 ns (fast) after the CLK_S edge at this block's pin (run 19).
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.748 ns (slow), 2.384 ns (typical) and 1.640 ns (fast) after the CLK_S edge at this block's pin (run 20).
 The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
 The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
 
@@ -306,7 +305,7 @@ The codes are timed against DCLK at the pin, so match the chip's delays of each 
 The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
 The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
 
-.. list-table:: DCLK insertion and the transfer window, in ns (run 19)
+.. list-table:: DCLK insertion and the transfer window, in ns (run 20)
    :header-rows: 1
 
    * - Figure
@@ -315,32 +314,32 @@ The window is found from each transfer register's own slacks, so it already hold
      - Fast
      - Limit
    * - DCLK insertion, latest sink, four channels
-     - 0.693 to 0.703
-     - 0.447 to 0.452
-     - 0.301 to 0.304
+     - 0.699 to 0.709
+     - 0.450 to 0.455
+     - 0.302 to 0.305
      - 1.2
    * - DCLK skew, four channels
-     - 0.075 to 0.076
-     - 0.056 to 0.057
-     - 0.037
+     - 0.076 to 0.077
+     - 0.056
+     - 0.036
      - 0.5
    * - ``L_S - L_D``, mean over each partition's transfer registers
-     - 3.302 to 3.468
-     - 2.099 to 2.182
-     - 1.426 to 1.447
+     - 3.221 to 3.398
+     - 2.062 to 2.131
+     - 1.415 to 1.436
      - 
    * - Window common to the four partitions
-     - 0.103 to 4.907
-     - -0.326 to 4.791
-     - -0.573 to 4.732
+     - 0.072 to 4.925
+     - -0.344 to 4.803
+     - -0.583 to 4.737
      - 
    * - Nearest window edge
-     - 1.439
-     - 2.429
-     - 2.000
+     - 1.527
+     - 2.410
+     - 1.999
      - 
 
-The transfer therefore closes with at least 1.43 ns to spare at every corner (run 19).
+The transfer therefore closes with at least 1.52 ns to spare at every corner (run 20).
 That spare is the block's timing margin, not extra range for the chip.
 The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
 
@@ -351,7 +350,7 @@ CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the ba
 SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
 The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
 
-.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 19)
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 20)
    :header-rows: 1
 
    * - Clock
@@ -359,13 +358,13 @@ The ring and scan ports are timed against their clock's mean arrival at the top'
      - Typical
      - Fast
    * - CLK_RING, ``func``
-     - 0.677
-     - 0.427
-     - 0.285
+     - 0.673
+     - 0.423
+     - 0.281
    * - SCAN_CLK, ``shift``
-     - 4.267
-     - 2.671
-     - 1.803
+     - 3.928
+     - 2.494
+     - 1.708
 
 Resets
 ~~~~~~
@@ -531,17 +530,17 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-They hold only TopMetal1 shapes, 176 for VDD and 175 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 19).
+They hold only TopMetal1 shapes, 128 for VDD and 127 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 20).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 19).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 20).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
 ``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
 The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
 
-.. list-table:: Static IR drop at 1.20 V on the workload (run 19)
+.. list-table:: Static IR drop at 1.20 V on the workload (run 20)
    :header-rows: 1
 
    * - Level
@@ -549,20 +548,20 @@ The chip's own drop down to the top's TopMetal1 pins is not part of these figure
      - VSS
      - Share
    * - ``chan_cal``
-     - 1.31 mV, 0.110%
-     - 1.27 mV, 0.106%
+     - 1.26 mV, 0.105%
+     - 1.13 mV, 0.094%
      - 2%
    * - ``batur_cal``, own grid
-     - 2.01 mV, 0.167%
-     - 2.69 mV, 0.224%
+     - 1.64 mV, 0.137%
+     - 1.62 mV, 0.135%
      - 1%
    * - Sum
-     - 3.32 mV, 0.277%
-     - 3.96 mV, 0.330%
+     - 2.90 mV, 0.242%
+     - 2.75 mV, 0.229%
      - 3%
 
-On the testbench's workload the block takes 213.21 mW at the typical corner, which is 177.7 mA from 1.20 V (run 19).
-Each partition takes 48.77 mW, or 40.6 mA (run 19), and the top counts each partition at that figure.
+On the testbench's workload the block takes 218.88 mW at the typical corner, which is 182.4 mA from 1.20 V (run 20).
+Each partition takes 49.96 mW, or 41.6 mA (run 20), and the top counts each partition at that figure.
 
 Scan
 ----
@@ -577,7 +576,7 @@ Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchron
 Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
 Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
 
-.. list-table:: Scan cells per chain (run 19)
+.. list-table:: Scan cells per chain (run 20)
    :header-rows: 1
 
    * - Chain
@@ -585,26 +584,26 @@ Each partition has one such segment (its 50 DCLK-tree capture registers) and the
      - Top's own segment
      - Whole chain
    * - 0
-     - 704
-     - 572
-     - 3,388
+     - 756
+     - 597
+     - 3,621
    * - 1
-     - 654
-     - 471
-     - 3,087
+     - 706
+     - 496
+     - 3,320
    * - 2
-     - 654
-     - 471
-     - 3,087
+     - 706
+     - 496
+     - 3,320
    * - 3
-     - 653
-     - 470
-     - 3,082
+     - 703
+     - 494
+     - 3,306
 
-A full load of the longest chain takes 3,388 SCAN_CLK cycles, 135.5 us at 40 ns (run 19).
+A full load of the longest chain takes 3,621 SCAN_CLK cycles, 144.8 us at 40 ns (run 20).
 The scan ports have 16 ns of input and output delay against SCAN_CLK.
-In ``shift`` the partition's register checks have +17.312 ns of setup at the slow corner and +0.114 ns of hold at the fast corner (run 19).
-The top's have +14.795 ns and +0.117 ns, and its least output hold is +0.091 ns at the fast corner, on ``ring_out_data[10]`` (run 19).
+In ``shift`` the partition's register checks have +16.621 ns of setup at the slow corner and +0.142 ns of hold at the fast corner (run 20).
+The top's have +14.285 ns and +0.111 ns, and its least output hold is +0.266 ns at the fast corner, on ``ch1_word[4]`` (run 20).
 The scan shift simulation of the final netlists finds every chain at its netlist length.
 It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
 
@@ -645,7 +644,7 @@ Hold-repair cells may take at most 8% of the cell area in each partition and in 
 It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
 At the top it counts only the top's own cells, so the partitions are counted in their own run.
 
-.. list-table:: Hold-repair area by cause (run 19)
+.. list-table:: Hold-repair area by cause (run 20)
    :header-rows: 1
 
    * - Cause
@@ -655,44 +654,102 @@ At the top it counts only the top's own cells, so the partitions are counted in 
      - 0 cells, 0.00%
      - 0 cells, 0.00%
    * - SRAM pins
-     - 292 cells, 4,768.2 um2, 1.45%
-     - 101 cells, 1,649.3 um2, 0.68%
+     - 311 cells, 5,053.1 um2, 1.43%
+     - 83 cells, 1,355.4 um2, 0.51%
    * - Scan
-     - 298 cells, 4,866.2 um2, 1.48%
-     - 122 cells, 1,992.2 um2, 0.82%
+     - 417 cells, 6,809.4 um2, 1.93%
+     - 185 cells, 3,021.0 um2, 1.13%
    * - CLK_RING
      - 
-     - 22 cells, 359.3 um2, 0.15%
+     - 24 cells, 391.9 um2, 0.15%
    * - Other
-     - 159 cells, 2,596.4 um2, 0.79%
-     - 47 cells, 767.5 um2, 0.32%
+     - 186 cells, 3,037.3 um2, 0.86%
+     - 140 cells, 2,286.1 um2, 0.86%
    * - Total
-     - 749 cells, 12,230.9 of 328,293.9 um2, 3.73%
-     - 292 cells, 4,768.2 of 243,180.4 um2, 1.96%
+     - 914 cells, 14,899.9 of 352,663.1 um2, 4.22%
+     - 432 cells, 7,054.4 of 267,221.2 um2, 2.64%
+
+Changes from release 1.3
+------------------------
+
+If you integrated release 1.3, redo the following with the views of release 1.4.
+Both levels were built again, because the RTL of both changed for the engine's step scaling.
+The die, the partition's outline and pins, the port budgets and the registers are the same in both.
+
+- Partition views. Each partition now counts its halves' binned samples per level and sends the seven count words ahead of the bins, so a drain is 1,034 words long, where it was 1,027. Its netlist, abstract, Liberty views, GDS and SPEF are new, and the top holds the new partition under each of ``u_chan0`` to ``u_chan3``.
+- Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again. Time the chip's paths into the block again.
+- Floorplan and pins. The band is 309.83 um high, where it was 287.15 um, and the plain channels 33.745 um, where they were 37.525 um, so that the engine's new cells fit the band at the utilization target. ``u_chan1`` moved 3.78 um south, and ``u_chan2`` and ``u_chan3`` 18.9 um and 15.12 um north. The code and word pins of channels 1 to 3 moved with their partitions, and the band's pins were spread over the taller band, in the same order and on the same edges and layer. Only channel 0's pins stay where they were. Connect the pins at the positions of the table below, which are taken from the final DEF of each run.
+- Step scaling. The engine bounds each block's loop gain from the level counts and shifts every step of the block right by a scale shift ``k`` (0 to 7) where the bound exceeds 1.5, as the specification describes in its section Update. Software sees no new register. At the reset values and 32,768-sample blocks, uniform and two-tone inputs are updated exactly as in release 1.3, while single sines of about 0.85 of full scale and more take ``k = 1`` on stage 1 in some blocks and settle more slowly. Settings of ``MU_GAIN`` or ``MU_OFFSET`` below 3 take ``k`` above 0 even on uniform inputs.
+- Step-setting writes. The engine now takes one copy of ``MU_GAIN`` and ``MU_OFFSET`` per block, at the second CLK_S edge after it takes the block's last level-count word, and uses it for ``k`` and for every shift of that block. A later write takes effect at the next block, where in release 1.3 each coefficient took the value current when it was updated. The interface gives the outcome in its section Where requests meet.
+- Constant inputs. Calibration no longer diverges on constant inputs. At the reset values the largest loop gain over constants from -1 to +1 of full scale is 1.44, where release 1.3's fixed steps gave 3.81 on a constant on level -3 (the specification, section Update).
+
+.. list-table:: Top pins that moved, by the y of their centres in um
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Release 1.3 (run 19)
+     - Release 1.4 (run 20)
+   * - ``ch1_code_a``, ``DCLK1``, ``ch1_code_b``
+     - west
+     - 674.10 to 945.00, 956.34, 967.68 to 1239.00
+     - 670.32 to 941.22, 952.56, 963.90 to 1235.22
+   * - ``CLK_S``, ``rst_s_n``, ``CLK_RING``, ``rst_ring_n``, ``ring_in_valid``
+     - west
+     - 1278.90, 1285.62, 1292.34, 1299.06, 1305.78
+     - 1275.12, 1282.68, 1289.82, 1296.96, 1304.52
+   * - ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - west
+     - 1312.50 to 1412.46, 1419.18, 1425.90 to 1525.86
+     - 1311.66 to 1420.86, 1428.42, 1435.56 to 1544.76
+   * - ``ch2_code_a``, ``DCLK2``, ``ch2_code_b``
+     - west
+     - 1566.18 to 1837.08, 1848.42, 1859.76 to 2131.08
+     - 1585.08 to 1855.98, 1867.32, 1878.66 to 2149.98
+   * - ``ch3_code_a``, ``DCLK3``, ``ch3_code_b``
+     - west
+     - 2208.78 to 2479.68, 2491.02, 2502.36 to 2773.68
+     - 2223.90 to 2494.80, 2506.14, 2517.48 to 2788.80
+   * - ``ch1_word``, ``ch1_ovr``
+     - east
+     - 853.86 to 1044.54, 1058.82
+     - 850.08 to 1040.76, 1055.04
+   * - ``SCAN_CLK``, ``scan_mode``, ``scan_en``
+     - east
+     - 1319.22, 1335.60, 1352.40
+     - 1315.44, 1334.34, 1353.24
+   * - ``scan_in``, ``scan_out``
+     - east
+     - 1369.20 to 1419.18, 1435.98 to 1485.96
+     - 1372.14 to 1428.84, 1448.16 to 1504.86
+   * - ``ch2_word``, ``ch2_ovr``
+     - east
+     - 1745.94 to 1936.62, 1950.90
+     - 1764.84 to 1955.52, 1969.80
+   * - ``ch3_word``, ``ch3_ovr``
+     - east
+     - 2388.54 to 2579.22, 2593.50
+     - 2403.66 to 2594.34, 2608.62
 
 Changes from release 1.2
 ------------------------
 
-If you integrated release 1.2, redo the following with the views of release 1.3.
-Only two reset values of the top's register file changed.
-The partition was built again from the same files, so you can keep its views of release 1.2.
-Its netlist, abstract and Liberty views are the same byte for byte, and its GDS and SPEF differ only in the dates in their headers.
-The outline, the pins, the partitions' placement and the port budgets are the same in both.
+If you integrated release 1.2, redo the following, and what the section Changes from release 1.3 lists, with the views of release 1.4.
+Release 1.3 changed only two reset values of the top's register file, and its partition's netlist, abstract and Liberty views were those of release 1.2 byte for byte.
+The outline and the port budgets are those of release 1.2, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
-- Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again, because its layout was built again. Time the chip's paths into the block again, and balance the serializer's clock to run 19's arrival, given under Clocks and resets.
-- Step sizes. ``MU_GAIN`` and ``MU_OFFSET`` reset to 3, where they reset to 1 and 2. Software that writes the old values, for example to restore release 1.2's reset values, makes calibration diverge on slow sines. The specification's section Update gives the loop gain of each setting, and at the reset values the largest over uniform, single-sine and two-tone inputs is 1.40. At these values calibration settles more slowly on inputs spread over the levels, and the verification plan, section Reference model, lists the model tests that miss their settling bars.
-- Constant inputs. A constant input on level -3 (about -0.8 of full scale) still grows at the reset step sizes, as the specification states in its section Update.
-- Scan. The chains keep release 1.2's lengths, and the ``shift`` false paths cover the same number of D pins, but the top's netlist was built again, so generate the patterns again from it.
+- Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again, because its layout was built again. Time the chip's paths into the block again, and balance the serializer's clock to the arrival given under Clocks and resets.
+- Step sizes. ``MU_GAIN`` and ``MU_OFFSET`` reset to 3, where they reset to 1 and 2. Software that writes the old values, for example to restore release 1.2's reset values, no longer makes calibration diverge on slow sines, because the scale shift keeps the loop gain at 1.5 or below at every setting. At settings below 3, however, the scale shift is above 0 even on uniform inputs, and calibration can settle more slowly than at the reset values. The specification's section Update gives the loop gain of each setting, and at the reset values the largest over uniform, single-sine, two-tone and constant inputs is 1.44. At the reset values the model tests of settling time miss their bars, as the verification plan lists in its section Reference model.
 
 Changes from release 1.1
 ------------------------
 
-If you integrated release 1.1, redo the following, and what the section Changes from release 1.2 lists, with the views of release 1.3.
-Only the top's own logic changed, in the ring bridge and in two reset values, so the partition's views are those of release 1.1.
-The outline, the pins, the partitions' placement and the port budgets are the same in both.
+If you integrated release 1.1, redo the following, and what the sections Changes from release 1.3 and Changes from release 1.2 list, with the views of release 1.4.
+Up to release 1.3 only the top's own logic changed, in the ring bridge and in two reset values.
+The outline and the port budgets are those of release 1.1, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
 - Top views. Take the top's GDS, abstract, Liberty views, both netlists, SPEF and resolved constraints of both modes again, because its layout was built again. Time the chip's paths into the block again, and balance the serializer's clock to the arrival given under Clocks and resets.
-- Step sizes. ``MU_GAIN`` and ``MU_OFFSET`` reset to 3, where both reset to 1. Software that writes 1 to them, for example to restore release 1.1's reset values, makes the loop unstable when the halves' codes agree on most samples and on slow sines. The section Changes from release 1.2 gives what the new values cost in settling. Note that at ``MU_OFFSET`` 3 the step that splits a constant error between the inter-half offset and the level offsets is a quarter of its step at 1.
+- Step sizes. ``MU_GAIN`` and ``MU_OFFSET`` reset to 3, where both reset to 1. Software that writes 1 to them, for example to restore release 1.1's reset values, no longer makes the loop unstable, but the scale shift is then above 0 even on uniform inputs, and calibration can settle more slowly than at the reset values. The section Changes from release 1.2 gives what the reset values cost in settling. Note that at ``MU_OFFSET`` 3 the step that splits a constant error between the inter-half offset and the level offsets is a quarter of its step at 1.
 - Reset pulses. Release 1.1 specified no minimum low pulse on ``rst_s_n`` and ``rst_ring_n``. Check every source of these resets in the chip against the minimums given under Resets.
 - Ring accesses after a CLK_S reset. An access answered ``RESET`` is never carried out, so repeat it once ``RING_STATUS.clk_s_reset`` reads 0, not after a fixed count of cycles. The interface, section Registers, gives the CLK_RING edges after ``rst_s_n`` rises on which an access is answered ``RESET`` or served, in place of release 1.1's four cycles.
 - Reply times. The interface, section Register ring, now bounds the time from a request's data word to its reply header, in CLK_RING edges by kind of register. Set the ring master's time-out above those bounds. It also states that ``DECODE`` takes precedence over ``RESET``, that CLK_S must run while ``rst_s_n`` is high, and that bits the register table does not list read as 0.
@@ -702,8 +759,8 @@ Changes from release 1.0
 ------------------------
 
 Release 1.0 must not go into a chip.
-If you integrated it, redo the following, and what the sections Changes from release 1.2 and Changes from release 1.1 list, with the views of release 1.3.
-The pins, the partitions' placement, the die and the port budgets are the same in both.
+If you integrated it, redo the following, and what the sections Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list, with the views of release 1.4.
+The die and the port budgets are those of release 1.0, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
 - Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 19).
 - CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.916 to 4.083 ns at the slow corner, and the latest sink from 3.771 to 4.197 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.776, 2.389 and 1.638 ns at the slow, typical and fast corners (run 19). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
@@ -727,4 +784,3 @@ These items are open:
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
 - Neither abstract carries antenna data.
 - The reference model's one-half gain test misses its 1 LSB bar, and at the reset step sizes the model tests of settling time miss their bars, as the verification plan describes in its section Reference model.
-- A constant input on level -3 (about -0.8 of full scale) grows at the reset step sizes (the specification, section Update).

@@ -280,3 +280,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 54.9% at placement, 62.9% final
      - release_1_3.rst
+   * - 20
+     - ``batur_cal``
+     - release 1.4 candidate: GDS and full sign-off from an empty build folder with the step scaling, the partition's level counts and the raised band; SIGNOFF PASS at both levels, the partition's own steps passed, the top's outline check failed (a TopMetal1 supply joint 0.86 um past the die's north edge, mended in commit a7b8419) and the four-state run did not compile (mended in the bench)
+     - +0.143 (sign-off, slow)
+     - 0
+     - +0.111 (sign-off, fast)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 53.7% at placement, 62.3% final; partition 54.8% at placement
+     - release_1_4.rst

@@ -1,24 +1,26 @@
 name,figure,value
+batur_cal,bench_constant_power_ratio,0.2141
+batur_cal,bench_constant_sine_error_ratio,1.2478
 batur_cal,bench_cycles,39826
 batur_cal,bench_latency_cycles,7
-batur_cal,bench_monitor_ratio,0.0788
+batur_cal,bench_monitor_ratio,0.0763
 batur_cal,bench_steady_end_ns,268875
 batur_cal,bench_steady_start_ns,8459
-batur_cal,bench_word_residual_ratio,0.7846
+batur_cal,bench_word_residual_ratio,0.7926
 batur_cal,bench_words_per_cycle,1
-batur_cal,cell_area_um2,244666
+batur_cal,cell_area_um2,268724
 batur_cal,core_area_um2,5.2859e+06
 batur_cal,die_area_um2,5.31422e+06
-batur_cal,excepted_endpoints,4048
+batur_cal,excepted_endpoints,4264
 batur_cal,exceptions,17
-batur_cal,hold_slack_ns,0.090652
+batur_cal,hold_slack_ns,0.110692
 batur_cal,max_delays_ns,28
 batur_cal,period_ns,8.138
-batur_cal,power_mw,213.207
-batur_cal,setup_slack_ns,0.562526
-batur_cal,synth_cells,10570
-batur_cal,timed_endpoints,12581
-batur_cal,wire_length_um,913026
+batur_cal,power_mw,218.878
+batur_cal,setup_slack_ns,0.143195
+batur_cal,synth_cells,12035
+batur_cal,timed_endpoints,13184
+batur_cal,wire_length_um,1.01643e+06
 chan_cal,bench_constant_power_ratio,0.2141
 chan_cal,bench_constant_sine_error_ratio,1.2478
 chan_cal,bench_cycles,39826

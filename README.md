@@ -6,29 +6,38 @@ The top level `batur_cal` holds four copies of the hardened partition `chan_cal`
 
 ![batur_cal routed](runs/batur_cal_routed.png)
 
-Release 1.3 is the current release: both its levels are signed off with **SIGNOFF PASS** from the machine's `signoff` command in run 19 (below).
-Releases 1.0 to 1.2 were signed off too, but are superseded for faults found after their release, and must not be integrated.
-runs/closure_signoff.rst records runs 09 to 17, runs/release_1_2.rst run 18 and runs/release_1_3.rst run 19; runs/signoff.csv holds run 19's recorded figures.
+Release 1.4 is in progress and not signed off: run 20 (below) gives **SIGNOFF PASS** from the machine's `signoff` command at both levels, but the project's outline check fails on its top by 0.86 um, which commit a7b8419 mends, and the top must be built and signed off again. No hand-off views of release 1.4 exist yet.
+Release 1.3 is the last release with hand-off views. It must not be integrated where an input can stay on one level for whole blocks, since at its reset step sizes calibration diverges on a constant input of about -0.6 to -0.95 of full scale; releases 1.0 to 1.2 are superseded for faults found after their release and must not be integrated.
+runs/closure_signoff.rst records runs 09 to 17, runs/release_1_2.rst run 18, runs/release_1_3.rst run 19 and runs/release_1_4.rst run 20; runs/signoff.csv holds run 20's recorded figures.
 
-The RTL is frozen at commit 3ab1ca3, and both outlines are frozen in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
+The RTL was frozen at commit 3ab1ca3, with both outlines, which are still those in the flow settings: the partition is 1807.405 x 605.075 um (1,093,616 um2 against the goal of 1,094,000) and the top die 1887.085 x 2816.10 um (5,314,220 um2 against 5,315,000).
 From there on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
-Since then the top's RTL has changed three times, each for a test that fails on the release before: the ring bridge at commit 26c63a7 and the reset value of `MU_OFFSET` at commit 6707459 (release 1.2), and the reset values of `MU_GAIN` and `MU_OFFSET` at commit e906793 (release 1.3).
+Since then the RTL has changed four times, each for a test that fails on the release before: the ring bridge at commit 26c63a7 and the reset value of `MU_OFFSET` at commit 6707459 (release 1.2), the reset values of `MU_GAIN` and `MU_OFFSET` at commit e906793 (release 1.3), and the step scaling with the partition's level counts at commit 165760c (release 1.4), the first change to the partition.
 No ECO or metal-change script is kept outside the build: every layout of the current release comes from `make`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the tree of commit 2729e4e, whose RTL, constraints and flow are those of commit e906793 and which adds the bench's slow-sine phase and run 19's record, with the layouts of run 19.
-Run 19, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of commit e906793 with an empty build folder, ended in SIGNOFF PASS for `chan_cal` (29 passed) and for `batur_cal` (30 passed), with every one of the project's own steps passed (32 passed, 0 failed, each bad input among them), in 205 minutes.
-`signoff run signoff/chan_cal.toml --release` (30 passed) and `signoff run signoff/batur_cal.toml --release` (31 passed) pass on run 19's layouts at commit 2729e4e, with the bench's new slow-sine phase.
-`make handoff` on run 19's build folder writes every view of both levels with build/handoff/MANIFEST.txt: HANDOFF PASS, 30 files of 2 levels, commit 2729e4e (clean); capture masks 50 endpoints in `chan_cal` and 235 in `batur_cal`.
-doc/integration.rst is the integrator's guide, with run 19's figures and a list of what to redo against each earlier release.
+Release 1.4 takes its RTL, bench and constraints from commit 0687573 and its flow from commit a7b8419.
+Run 20, `make NUM_CORES=8 signoff SIGNOFF_ARGS=--record` on a clean clone of commit 0687573 with an empty build folder, ended in SIGNOFF PASS for `chan_cal` (29 passed) and for `batur_cal` (30 passed), and every own step of the partition passed, in 265 minutes.
+Its outline check failed on the top: the TopMetal1 joints that tie the top's straps to the partitions' supply pins reach 0.86 um past the die's north edge over `u_chan3`, which stands 7.14 um inside the die since the band was raised (runs/release_1_4.rst). Commit a7b8419 ends every joint at the die's edge; the next run from a clean checkout builds the top again with it.
+The project's own steps ended 30 passed, 2 failed: the outline check above, and the four-state run, because Icarus does not take the unpacked array ports of two functions that the bench's package gained; those functions now stand in the bench module, and the four-state run passes on the tree (not yet in a full run).
+`signoff run signoff/chan_cal.toml --release` passes on run 20's partition (30 passed) at commit 76eecfd, whose tree differs from this one in documents and in the top's rows of runs/signoff.csv only.
+The top's `--release` run and `make handoff` wait for that run.
 
-Change from release 1.2, in the top's register file only:
+Change from release 1.3:
 
-- `MU_GAIN` and `MU_OFFSET` reset to 3 (were 1 and 2). At release 1.2's values the gain and both memory taps of a stage act as one coefficient with three steps where a slow sine keeps the codes on one or two levels, the largest loop gain reaches 4.9 and calibration diverges on sines of 0.61 of full scale and more (the new model test with slow single and two-tone sines, and the slow-sine phase of the bench's `converge_b` run, both fail on release 1.2). At 3 and 3 the largest loop gain over uniform inputs up to full scale and single and two-tone sines of 0.3 to 0.95 of full scale at 0.005 to 0.05 cycles per sample, with thresholds fixed apart or redrawn, is 1.40, and no such input grows with either step doubled (the specification's Update section, from `python3 model/loop_gain.py`).
-- The cost is slower settling on inputs spread over the levels: four model tests now miss their settling bars and are listed, and two bench phases show words that get worse for a while (below).
+- The engine scales every step of a block by 2^-k, where k (0 to 7) is the smallest value that keeps a bound on the loop gain of every direction of the block's update at 1.5 or below. The bound comes from the block's level counts, which each partition now counts per half for the stage under calibration and sends ahead of the bins (a drain of 1,034 words). At release 1.3's fixed steps a constant input on level -3 had a loop gain of 3.81, and calibration diverged on constants of about -0.6 to -0.95 of full scale (the new model test with constants of -0.8, -0.63 and -0.37 of full scale and the bench's constant-input phase both fail on release 1.3). With the scale shift the largest loop gain over uniform, single-sine, two-tone and constant inputs is 1.44 at the reset values and 1.48 at any setting of the specification's table; inputs whose bound is 1.5 or less, uniform and two-tone inputs among them at 32,768-sample blocks, update exactly as before (the specification's Update section, from `python3 model/loop_gain.py`).
+- The engine takes one copy of `MU_GAIN` and `MU_OFFSET` for the bound and every shift of a block, so a ring write lands at the next block (the interface's table of requests that meet). No register or reset value changed.
+- The top's band is 309.83 um high (was 287.15 um) and the plain channels one row narrower (33.745 um), to hold the engine's added cells at 53.7% utilization at placement, so `u_chan1` moved 3.78 um south and `u_chan2` and `u_chan3` 18.9 and 15.12 um north, with their pins and the band's; the die is unchanged. The partition's utilization at placement rose from 53.2% to 54.8% within its frozen outline.
 
-The partition is that of release 1.1: run 19 rebuilt it from unchanged files, and its netlist and abstract have the same SHA-256 as in runs 11 and 18 (the netlist 38d2f96b45b3b413..., the abstract 5ef7e9d07729a849...).
+The bench's constant-input phase in `converge_a` and the model test fail on release 1.3 and pass on this tree: on release 1.3 the difference power of channels 0 and 1 (constants of -0.81 and -0.63 of full scale) grows and their words on a sine that follows are wrong by 35 and 100 LSB rms, and on this tree every channel's power falls to 0.21 of its second rotation or less.
+The settling figures of release 1.3's listed model misses are unchanged, because the scale shift is 0 on their inputs.
+
+## Release 1.3 (superseded)
+
+Release 1.3 is the tree of commit 2729e4e, with the layouts of run 19 (runs/release_1_3.rst).
+It is superseded by release 1.4 and must not be integrated: at its reset step sizes calibration diverges on a constant input of about -0.6 to -0.95 of full scale.
+It repaired release 1.2's fault by resetting `MU_GAIN` and `MU_OFFSET` to 3, which keeps slow sines stable.
 
 ## Release 1.2 (superseded)
 
@@ -49,51 +58,54 @@ It is superseded, and must not be integrated: its tap stores abut (101 M1.b and 
 ## Targets and results
 
 Sign-off items come from the machine's `signoff`; clock, utilization, hold-area, IR and flat-timing figures from the project's own scripts.
-Every figure is from run 19 (commit e906793), whose sign-off ran the bench of that commit.
-CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 5e79a6f, with the bench's slow-sine phase: 9 passed, 0 failed, 28.3 minutes; mutants and coverage as in the table).
+Every figure is from run 20 (commit 0687573), whose sign-off ran the bench of that commit.
+CI figures come from `.ci/run` on a clean clone with an empty HOME (commit 0687573: 9 passed, 0 failed, 28.2 minutes; mutants and coverage as in the table, the same as in run 20's sign-off).
 
 | Target | Specification | Measured |
 |---|---|---|
 | Words per cycle, per channel | at least 1.0 | 1.0 (bench `workload`) |
 | Latency, DCLK capture edge to word launch | at most 7 CLK_S edges | 7 (bench `workload`) |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 19 of 20; `batur_cal` 29 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 97.8%; `batur_cal` 98.5%, 96.8% |
-| Size | about 69,500 cells and ten SRAMs | 4 x 14,367 + 10,570 = 68,038 cells at synthesis with CAL_STAGES = 3, ten SRAMs |
-| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.494 ns; `batur_cal` +0.563 ns, on the code input `ch2_code_b[2]` into `u_chan2` (both slow, `func`; top +0.886 typ, +1.072 fast) |
-| Hold, every corner, both modes | no negative slack | `chan_cal` +0.114 ns (fast, `shift`); `batur_cal` +0.091 ns (fast, `shift`, output hold of `ring_out_data[10]`; +0.110 in `func`); flat timing of both netlists +0.042 ns (fast, `shift`, the same output hold) |
-| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 3.73% (SRAM pins 1.45%, scan 1.48%, other 0.79%, DCLK transfer 0); top's own logic 1.96% (SRAM pins 0.68%, scan 0.82%, CLK_RING 0.15%, other 0.32%, DCLK transfer 0) |
-| CLK_S insertion | at most 5.1 ns | 4.197 ns at the slow corner (partition alone 1.790 ns) |
-| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.245 ns in each partition; across the block 0.540 ns (slow), 0.321 ns (typ), 0.149 ns (fast) |
-| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.693 to 0.703 ns, skew 0.075 to 0.076 ns (slow, at the top) |
-| Partition outline | 3:1, long side east-west, 53% | 1807.405 x 605.075 um; 53.2% at global placement (54.1% with the placer's buffers), 58.5% final |
-| Top band and channels | 53% in the band; plain channels at most 40 um | band 54.9% at placement (57.1% with the placer's buffers), 62.9% final; plain channels 37.52 um, side channels 39.84 um |
-| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.110%, VSS 0.106%; top VDD 0.167%, VSS 0.224%; summed VDD 0.277%, VSS 0.330% |
-| Power on the workload | reported | `chan_cal` 48.77 mW; `batur_cal` 213.21 mW |
-| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations; the kit's deck on the two tap stores as placed 0 markers; every shape inside the die at both levels |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | `chan_cal` 30 of 30, 18 of 20; `batur_cal` 29 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | `chan_cal` 99.3%, 98.0%; `batur_cal` 98.6%, 96.9% |
+| Size | about 69,500 cells and ten SRAMs | 4 x 15,122 + 12,035 = 72,523 cells at synthesis with CAL_STAGES = 3, ten SRAMs |
+| Setup, every corner, 5% OCV, 250 ps | no negative slack | `chan_cal` +0.273 ns, on the bin memory's read data into the same-bin sum; `batur_cal` +0.143 ns, on the engine's received drain word into the level-count sum (both slow, `func`; top +0.956 typ, +1.111 fast, on code inputs) |
+| Hold, every corner, both modes | no negative slack | `chan_cal` +0.142 ns (fast, `shift`); `batur_cal` +0.111 ns (fast, `func` and `shift`, inside the gradient unit); flat timing of both netlists the same, +0.111 ns |
+| Hold-repair cells | at most 8% of cell area per level | `chan_cal` 4.22% (SRAM pins 1.43%, scan 1.93%, other 0.86%, DCLK transfer 0); top's own logic 2.64% (SRAM pins 0.51%, scan 1.13%, CLK_RING 0.15%, other 0.86%, DCLK transfer 0) |
+| CLK_S insertion | at most 5.1 ns | 4.104 ns at the slow corner |
+| CLK_S skew | 0.5 ns in a partition, 0.8 ns across the block | 0.209 ns in each partition (slow); across the block 0.561 ns (slow), 0.379 ns (typ), 0.306 ns (fast) |
+| DCLK insertion and skew | 1.2 ns; 0.5 ns | 0.699 to 0.709 ns, skew 0.076 to 0.077 ns (slow, at the top) |
+| Partition outline | 3:1, long side east-west, 53% | 1807.405 x 605.075 um, frozen; 54.8% at global placement (55.8% with the placer's buffers), 60.7% final |
+| Top band and channels | 53% in the band; plain channels at most 40 um | band 309.83 um high, 53.7% at placement (56.1% with the placer's buffers), 62.3% final; plain channels 33.74 um, side channels 39.84 um |
+| Static IR drop | 3% per rail (2% partition, 1% top) | `chan_cal` VDD 0.105%, VSS 0.094%; top VDD 0.137%, VSS 0.135%; summed VDD 0.242%, VSS 0.229% |
+| Power on the workload | reported | `chan_cal` 49.96 mW; `batur_cal` 218.88 mW |
+| DRC, LVS | clean | both levels 0 markers, LVS clean, 0 router violations; the kit's deck on the two tap stores as placed 0 markers at 1.92 um; the partition inside its die, the top's GDS and abstract 0.86 um past the die's north edge on TopMetal1 (mended in commit a7b8419, not yet run) |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface description, review table, integration notes and verification plan (doc/).
-- Reference model with its tests (model/, tests/model), and the loop-gain figures of the specification's Update section (model/loop_gain.py).
-- Top-level testbench with twelve runs (one in test mode), passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`).
-- Both levels signed off in run 19 (recorded in runs/signoff.csv) and release 1.3 (`--release` on run 19's layouts at both levels), with the hand-off views, capture masks and manifest (`make handoff`).
-- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, the proof of the shift-mode false paths, the kit's deck on the two tap stores, and the outline check), each seen to fail on a bad input, run from `make signoff`; flat timing fails on any negative slack, and its bad input includes a netlist that really misses.
-- RTL freeze at commit 3ab1ca3, and the outline frozen in the flow settings and held by the floorplan checks.
-- One `make signoff` from a clean checkout and an empty build folder with SIGNOFF PASS at both levels and every own check passed (run 19, uninterrupted).
-- The fault of release 1.2 (calibration diverging on slow sines at the reset step sizes), with a model test and a bench phase that fail on release 1.2 and pass on release 1.3 (runs/release_1_3.rst), and the two faults of release 1.1 (runs/release_1_2.rst).
+- Specification, interface description, review table, integration notes and verification plan (doc/), with the step scaling of release 1.4 and its review (rows S8 to S13).
+- Reference model with its tests (model/, tests/model), and the loop-gain figures of the specification's Update section (model/loop_gain.py), constants among them.
+- Top-level testbench with twelve runs (one in test mode), passing on the RTL at both levels, and from random and all-ones starts on every netlist (sign-off `gatesim`), in 35.8 s together.
+- Release 1.3's fault (calibration diverging on a constant input at the reset step sizes), with a model test and a bench phase that fail on release 1.3 and pass on commit 0687573, and both levels of that commit given SIGNOFF PASS in run 20.
+- The project's own checks (scan shift through every chain, four-state reset run, flat timing, clock insertion and skew, utilization, hold area by cause, IR split, the proof of the shift-mode false paths, the kit's deck on the two tap stores, and the outline check), each seen to fail on a bad input, run from `make signoff`.
+- RTL freeze at commit 3ab1ca3, and the outlines frozen in the flow settings and held by the floorplan checks.
+- Release 1.3, with its hand-off views (run 19), and the faults of releases 1.1 and 1.2 (runs/release_1_2.rst, runs/release_1_3.rst).
 
 Open:
 
-- Fixed step sizes cannot keep every input stable: at the reset values a constant input on level -3 (-0.8 of full scale) has a loop gain of 3.81 and its difference power grows in the model, while constants of -0.5, +0.2 and +0.8 settle (the specification, section Update). A step scaled by the block's own code statistics would be the cure, and is not built.
-- The reset step sizes of 3 and 3 settle more slowly on inputs spread over the levels. Four model tests miss their settling bars and are listed in signoff/pending: one-half convergence (`model_one_half_convergence`, 1.03e-3 and 1.00e-3 of the first block's power after 480 blocks, bar 1e-3), +/-5% stage gains (`model_large_gain_settling`, 1.52 LSB after 5,000 blocks, bar 0.5), the inter-half offset (`model_inter_half_settling`, -2504 against -2560 +/- 2, level offsets 44 against 8) and the shared gain (`model_gain_settling`, copy 2748 against 5243).
-- In the bench the words get worse for a while at the reset step sizes, within the bars (signoff/pending): in `converge_b`'s slow-sine phase channel 0's fit residual rises from 0.514 to 0.598 LSB after four rotations and falls to 0.486 after sixteen (`bench_slow_sine_word_rise`), and in `converge_a`'s fixed-threshold phase channel 3 ends six rotations 1.045 times worse (0.553 to 0.578 LSB, `bench_fixed_threshold_word_rise`). Held to its start at every point, the slow-sine phase fails on channel 0, so it holds the earlier points to 1.25 times the start and only the last one to the start.
-- Four mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: the block control's held-stage load condition; `batur_cal`: the drain buffer's unreset data, the monitor's accumulate condition, the gradient's unreset `operand_valid`); the verification plan gives the reason for each.
-- The partition's views drop the SDC's 5% derates (write_timing_model keeps none). In run 19 flat timing of both netlists reads 0.144 ns less `func` hold than the top's sign-off at the slow corner (+0.211 ns, from the DCLK lockup latch to the reset synchronizer's scan input inside `u_chan3`, a path that the partition's view does not show) and the same at the typical and fast corners; in `shift` it reads 0.048 ns less at the fast corner (+0.042 ns against +0.091 ns, on the output hold of `ring_out_data[10]`). No check compares the two path by path.
-- Hold at the top's fast corner is +0.091 ns in `shift` and +0.110 ns in `func` at sign-off, and +0.042 ns in `shift` in flat timing, under the +0.1 ns margin that the flow repairs to. Against release 1.2 the `shift` output hold of the ring port gives away 0.085 / 0.036 / 0.014 ns (slow / typ / fast), and the CLK_S skew across the block rises from 0.440 to 0.540 ns at the slow corner, because the top's earliest register is clocked 0.163 ns earlier than in run 18; neither cause was looked into further.
+- Release 1.4 is not signed off: run 20's top fails the outline check by 0.86 um on TopMetal1 (mended in commit a7b8419), and its four-state run failed to compile (mended by moving two bench functions out of the package; the four-state run and the bench pass on the tree), neither yet in a full run. One `make signoff` from a clean checkout of a7b8419 or later, the top's `--release` run and `make handoff` are still to run; the partition passes `--release` on run 20's layout.
+- The reset step sizes of 3 and 3 settle more slowly on inputs spread over the levels. Four model tests miss their settling bars and are listed in signoff/pending, with the same figures as at release 1.3, since the scale shift is 0 on their inputs: one-half convergence (`model_one_half_convergence`, 1.03e-3 and 1.00e-3 of the first block's power after 480 blocks, bar 1e-3), +/-5% stage gains (`model_large_gain_settling`, 1.52 LSB after 5,000 blocks, bar 0.5), the inter-half offset (`model_inter_half_settling`, -2504 against -2560 +/- 2, level offsets 44 against 8) and the shared gain (`model_gain_settling`, copy 2748 against 5243).
+- In the bench's constant-input phase channel 3's words on the sine are 0.213 LSB rms worse after a constant of +0.51 of full scale than with the nominal coefficients (0.858 to 1.071 LSB rms, an offset of 0.43 to 0.82 LSB; the fit residual improves), where the requirement is no worse. The bench allows 0.5 LSB rms, the model test 0.05 LSB rms on its constants (`bench_constant_sine_offset`). The constant fixes the level offsets and the inter-half offset only in the combination its own levels see; release 1.3 shows the same offset. The constants are fixed; their seed-to-seed spread is not covered.
+- In the bench the words get worse for a while at the reset step sizes, within the bars (signoff/pending): in `converge_b`'s slow-sine phase channel 0's fit residual rises from 0.513 to 0.588 LSB after four rotations and falls to 0.476 after sixteen (`bench_slow_sine_word_rise`), and in `converge_a`'s fixed-threshold phase channel 0 ends six rotations 1.028 times worse (0.531 to 0.546 LSB, `bench_fixed_threshold_word_rise`). Held to its start at every point, the slow-sine phase fails on channel 0, so it holds the earlier points to 1.25 times the start and only the last one to the start.
+- The scale shift bounds the gain and taps by three times the current code's power, which is conservative on codes spread over the levels: with `MU_GAIN` or `MU_OFFSET` below 3 it is above 0 even on uniform inputs, and at `L = 8` about one block in twenty of a full-scale uniform input takes `k = 1` (the specification, section Update).
+- Setup margin given away in run 20: the top's slow-corner figure falls from +0.563 to +0.143 ns on the path the change added (the engine's received drain word into the level-count sum), and the partition's from +0.494 to +0.273 ns on the bin memory's same-bin sum, whose logic did not change. The CLK_S skew across the block rises to 0.561 / 0.379 / 0.306 ns (slow / typ / fast; 0.540 / 0.321 / 0.149 in run 19) with the spread of the top's own registers in the taller band. Neither was worked on further.
+- The partition's utilization at placement is 54.8%, within the floorplan check's 53% +/- 2 but 1.6 points above the figure at the RTL freeze, since the counters were added within the frozen outline.
+- Five mutants of the sign-off's draw survive, and no port shows them (`chan_cal`: two on `s1_busy_q` in the bins; `batur_cal`: `s1_busy_q`, the monitor's accumulate condition and the engine's `found` as the load condition of `serving`); the verification plan gives the reason for each.
+- The partition's views drop the SDC's 5% derates (write_timing_model keeps none), and no check compares the top's sign-off with flat timing path by path; in run 20 the two agree on every worst hold figure, and flat timing reads 0.064 to 0.065 ns more `func` setup at the typical and fast corners and 0.081 to 0.190 ns less `shift` setup.
+- The level counters clock through twelve gates per partition, which the bench's RTL simulation pays for with about 15% of its run time, and the reference correction no longer stays out of line in Verilator; the twelve runs took 35.8 s together on commit 0687573 and 50 s on a loaded machine after the move (sign-off notes that over 40 s makes gatesim and mutants slow).
 - The repeated blocks that `duplicates` lists in flow/lib/clock_balance.tcl (the two chain-insertion procedures) and flow/lib/eco_shift.tcl (~ eco.tcl) stay, since the flow ran with them.
-- Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them; `signoff run --only drc` of signoff 1.6d on run 11's layout, tried again, counted 0 violations with the same 101 and 2 markers in its marker files. A third try, `signoff run --only drc` (signoff 1.6d) on run 17's top with one store moved 1.92 um to abut the other, had put the 2 NW.b1 markers between the stores into its wells marker file but had not finished the kit's extra rules after 90 minutes, so it gave no verdict and was stopped. The stores now stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there (run 19: 0 markers; 101 M1.b on its bad input with the stores abutted). The installed command is still signoff 1.6d, the version of every earlier try, so the row was not tried again.
+- Sign-off's drc does not count markers between the shapes of two of the kit's SRAMs (signoff/pending `tap_store_spacing_drc`, a 'tool:' row): run 11's top, with the tap stores abutted, passed drc while its marker files held 101 M1.b and 2 NW.b1 markers between them; `signoff run --only drc` of signoff 1.6d on run 11's layout, tried again, counted 0 violations with the same 101 and 2 markers in its marker files. The stores stand 1.92 um apart, and scripts/store_pair_drc.py, the kit's deck on the two stores as placed, stands in for drc there. The installed command is still signoff 1.6d, the version of every earlier try, so the row was not tried again.
 - The bench's writes cut by `rst_s_n` pulses are all answered `RESET` (the pulses assert before the request rises), so that phase never reaches an `OK` reply; pulses under the specified 12.2 ns minimum pass only because RTL simulation has no delays.
 - The minimum reset pulse widths (12.2 ns on `rst_s_n`, 8.2 ns on `rst_ring_n`) rest on the kit's pulse width at the Liberty slew limit and on the constraints' max-delay bounds of the reset paths, not on the routed layout's slews and path spread, which would give less.
 
