@@ -257,9 +257,10 @@ Each coefficient of the half-stage under calibration is updated as
    copy = clamp((w + 2^15) >>> 16, -32767, +32767)
 
 where ``L`` is the exponent that the processed block ran with, and the shift is ``L + 2 + MU_GAIN + k`` for the gain and the memory taps, ``L - 3 + MU_OFFSET + k`` for the level offsets and ``L + MU_OFFSET + k`` for the inter-half offset.
-The scale shift ``k`` (0 to 7) is chosen for each block from its level counts, as described below, and is 0 on inputs spread over the levels.
+The scale shift ``k`` (0 to 7) is chosen for each block from its level counts, as described below.
+On codes spread evenly over the levels it is 0 at the reset values, and the table gives it for each setting.
 The shifts scale with ``L``, so the step does not depend on the block length.
-With codes spread evenly over the seven levels, a step removes the share of one coefficient's own error that the table gives.
+With codes spread evenly over the seven levels, a step removes ``2^-k`` of the share of one coefficient's own error that the table gives.
 The eight coefficients of a half-stage and the inter-half offset are updated together from one block's bins, and their regressors overlap.
 A level-dependent error is taken at once by the gain and by the level offsets, and a constant by the level offsets of both halves and by the inter-half offset.
 
@@ -294,6 +295,7 @@ With counts that add up to the block length, ``k`` is at most 5 (``MU_GAIN = MU_
 The table gives the largest loop gain over four classes of input, each with thresholds 0.21 and -0.23 of the stage weight from nominal (fixed), the same shifts redrawn by up to 0.3 on every sample, or centred and redrawn by up to 0.3.
 Uniform inputs reach 0.3 to 1.0 of full scale, single sines and two-tone inputs (0.7 and 0.3 of the peak, the second at half the frequency) peak at 0.3 to 0.95 of full scale at 0.005 to 0.05 cycles per sample, and constants lie between -1.0 and +1.0 of full scale in steps of 0.05.
 All but the uniform inputs carry +/-3,000 flash LSB of uniform noise.
+The column ``k`` on evenly spread codes gives the scale shift that the formula above takes for a block whose codes fall evenly on the seven levels in both halves, at every block length from 256 to 32,768 samples.
 The last column gives the constants' figure with ``k`` held at 0.
 No input of these classes grows over one rotation of the stages at any setting of the table.
 The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from each input's averaged level counts, and are the same at three and at five calibrated stages.
@@ -305,6 +307,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - Gain and taps
      - Level offset
      - Inter-half offset
+     - ``k`` on evenly spread codes
      - Uniform inputs
      - Single sines
      - Two-tone inputs
@@ -314,6 +317,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - 1/2
      - 2/7
      - 1/4
+     - 2
      - 0.81
      - 1.23
      - 1.05
@@ -323,6 +327,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - 1/2
      - 1/7
      - 1/8
+     - 2
      - 0.68
      - 1.29
      - 1.14
@@ -332,6 +337,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - 1/4
      - 1/7
      - 1/8
+     - 1
      - 0.81
      - 1.23
      - 1.05
@@ -341,6 +347,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - 1/8
      - 2/7
      - 1/4
+     - 1
      - 1.03
      - 1.10
      - 0.90
@@ -350,6 +357,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - 1/8
      - 1/7
      - 1/8
+     - 0
      - 0.68
      - 1.11
      - 0.97
@@ -359,6 +367,7 @@ The figures come from ``python3 model/loop_gain.py``, which takes ``k`` from eac
      - 1/8
      - 1/14
      - 1/16
+     - 0
      - 0.41
      - 1.23
      - 0.84
