@@ -290,3 +290,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 53.7% at placement, 62.3% final; partition 54.8% at placement
      - release_1_4.rst
+   * - 21
+     - ``batur_cal``
+     - release 1.4: GDS and full sign-off from an empty build folder, uninterrupted (124 minutes), with the top's supply joints ending at the die's edge and the bench's functions out of its package; SIGNOFF PASS at both levels and all 32 own steps; the partition's figures equal to run 20's
+     - +0.143 (sign-off, slow)
+     - 0
+     - +0.111 (sign-off, fast)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 53.7% at placement, 62.3% final; partition 54.8% at placement
+     - release_1_4.rst

@@ -3,7 +3,7 @@ Release 1.4
 
 At release 1.3's reset step sizes calibration diverges on a constant input of about -0.6 to -0.95 of full scale.
 Commits 165760c to 0687573 give the engine a step scaled by each block's own level counts, which the partition now counts and drains, and raise the top's band for the added cells.
-Run 20 builds and signs off that tree at both levels.
+Run 20 builds and signs off that tree at both levels, and run 21, with two of the project's own checks mended, makes the release.
 
 The fault
 ---------
@@ -112,12 +112,12 @@ Own steps of run 20: 30 passed, 2 failed, in 265 minutes.
 ``signoff run signoff/chan_cal.toml --release`` passes on run 20's partition at commit 76eecfd (30 passed).
 The top's ``--release`` run and ``make handoff`` were not run.
 
-.. list-table:: Run 19 (release 1.3) and run 20, sign-off and own checks
+.. list-table:: Run 19 (release 1.3) and runs 20 and 21 (release 1.4), sign-off and own checks; every figure of run 21 equals run 20's
    :header-rows: 1
 
    * - Figure
      - Run 19
-     - Run 20
+     - Runs 20 and 21
    * - ``chan_cal`` setup, slow ``func``
      - +0.494 ns
      - +0.273 ns, bin memory read data into the same-bin sum (``u_bins.u_bank_a``)
@@ -138,7 +138,7 @@ The top's ``--release`` run and ``make handoff`` were not run.
      - 4.104 ns
    * - CLK_S skew across the block, slow / typ / fast
      - 0.540 / 0.321 / 0.149 ns
-     - 0.561 / 0.379 / 0.306 ns, from the spread of the top's own registers (3.543 to 4.062 ns at slow)
+     - 0.561 / 0.379 / 0.306 ns; at slow from the top's earliest registers (3.543 ns) to the partitions' latest sink (4.104 ns), the top's own registers spreading to 4.062 ns, and at typ and fast within the top's own registers
    * - DCLK insertion and skew, slow
      - 0.693 to 0.703 ns, 0.075 to 0.076 ns
      - 0.699 to 0.709 ns, 0.076 to 0.077 ns
@@ -162,4 +162,40 @@ The setup margin of the top at the slow corner fell from +0.563 to +0.143 ns on 
 The partition's fell from +0.494 to +0.273 ns on the same-bin sum of the bin memory, whose logic was not changed; the partition's placement changed with the added counters.
 Neither was worked on further in this run.
 
-Not run or not checked: the top's ``--release``, ``make handoff`` and the capture masks; the bench's constant phase at the issue's seed-to-seed spread of the constants (+/-0.02 of full scale); the strict "no worse" form of the constant phase's sine check, which fails on channel 3 (listed as ``bench_constant_sine_offset``).
+Run 21
+------
+
+Run 21 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 1ac3736 with an empty build folder, which holds both mends.
+The partition's files are those of run 20, and at the same thread count it came out with the same figures: ``--record`` wrote runs/signoff.csv unchanged at both levels, and the partition's layout pictures are the same files byte for byte.
+The top's flow inputs differ from run 20's only in the clipped supply joints, and every figure of the table above came out the same to its last digit.
+
+.. code-block:: text
+
+   signoff_chan: SIGNOFF PASS chan_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff_top: SIGNOFF PASS batur_cal: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS outline batur_cal: 0 of 34 GDS layers past the die, 0 LEF findings in 574 shapes
+   FOUR-STATE PASS
+   four_state: PASS in 25 s
+   32 passed, 0 failed
+
+The four-state run on its bad input now fails on the fault that it plants (``FAIL dut.bin_data[95:64], channel 2 is 32'bxxxx...``), not on a compile error.
+Run 21 took 124 minutes, against 265 for run 20 on a machine with other work.
+
+At commit 5d5303a, whose tree differs from 1ac3736 only in the specification's text, ``signoff run signoff/chan_cal.toml --release`` on run 21's partition ended in SIGNOFF PASS (30 passed), and ``signoff run signoff/batur_cal.toml --release`` on run 21's top in SIGNOFF PASS (31 passed), each with the comparison of its main figures against runs/signoff.csv among the checks:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS chan_cal: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS batur_cal: 31 passed; not applicable: frozen, rebuilt, faults
+
+In the same checkout ``make handoff`` wrote the hand-off views of both levels from run 21's build folder:
+
+.. code-block:: text
+
+   Wrote build/handoff/MANIFEST.txt: 30 files
+   HANDOFF PASS: 30 files of 2 levels, commit 5d5303a (clean)
+
+The capture masks count 200 ``partition_transfer``, 17 ``bridge_request`` and 18 ``bridge_reply`` endpoints at the top and 50 in the partition, as in release 1.3.
+
+Not run or not checked: the bench's constant phase at a seed-to-seed spread of the constants (+/-0.02 of full scale); the strict "no worse" form of the constant phase's sine check, which fails on channel 3 (listed as ``bench_constant_sine_offset``).
