@@ -7,10 +7,10 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-These notes describe release 1.4 with the layouts of run 20, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 0687573, which builds both levels to GDS and runs the sign-off command and the project's own checks on them. Release 1.4 is the tree of the commit that records run 20, with the RTL, testbench, constraints and flow of 0687573.
+These notes describe release 1.4, the tree of commit 5d5303a with the layouts of run 21, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 1ac3736, which builds both levels to GDS and runs the sign-off command and the project's own checks on them.
+Commit 5d5303a differs from 1ac3736 only in the specification's text.
 The RTL of both levels changed since release 1.3, so every view of both levels is new.
-Release 1.4 is not signed off yet, and no hand-off views of it exist: run 20 gives SIGNOFF PASS at both levels, but two of the project's own checks failed on it, the outline check on the top (TopMetal1 supply joints 0.86 um past the die's north edge) and the four-state run (the testbench package did not compile in Icarus), and both are mended in the tree but not yet run. The top will be built again, so treat its figures here as those of a candidate; some figures below are still release 1.3's (run 19), as marked.
-Both levels pass ``signoff run --release`` on run 19's layouts at commit 2729e4e, and ``make handoff`` wrote release 1.3's views from run 19's build folder, with a manifest of 30 files that names commit 2729e4e, a clean tree.
+Run 21 gives SIGNOFF PASS at both levels and passes every one of the project's own checks, both levels pass ``signoff run --release`` on its layouts at commit 5d5303a, and ``make handoff`` wrote release 1.4's views from run 21's build folder, with a manifest of 30 files that names commit 5d5303a, a clean tree.
 Release 1.4 supersedes release 1.3 (commit 2729e4e, run 19), because at release 1.3's reset step sizes calibration diverges on constant inputs, such as one on level -3 (about -0.8 of full scale).
 Release 1.2 (commit 907e116, run 18) is superseded as well, because at its reset step sizes calibration diverges on slow sines.
 Release 1.1 (commit c45ddae, run 17) is superseded as well and must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
@@ -82,7 +82,7 @@ In its place every data input is timed at an input transition of 1.2 ns for setu
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.277 to 1.486 ns after its ``CLK_S`` pin (run 20).
+In the slow model these arcs put the partition's flops 1.277 to 1.486 ns after its ``CLK_S`` pin (run 21).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -90,16 +90,16 @@ The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries n
 Every timing figure of the top rests on this abstract.
 ``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
 In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
-On the partition alone, flat timing equals sign-off in all twelve mode and corner pairs (run 20).
+On the partition alone, flat timing equals sign-off in setup and hold in all six mode and corner pairs (run 21).
 At the top, flat timing finds its least ``func`` setup at the slow corner in the engine's scale-shift logic, from ``u_engine.word_data[17]`` to ``u_engine.scale_value[15]``, where it equals sign-off, +0.143 ns.
 Inside the partitions its least setup is on the bins' add after the registered read, where it equals the partition's own sign-off figure, +0.273 ns.
-On ``ch2_code_b[0]`` into ``u_chan2``, whose setup is the least of the code inputs' to within 0.001 ns, flat timing reads +0.730 / +1.020 / +1.175 ns against +0.685 / +0.956 / +1.111 ns in sign-off, so sign-off through the abstract reads 0.045 to 0.065 ns less slack there.
+On ``ch2_code_b[0]`` into ``u_chan2``, whose setup is the least of the code inputs' at the slow and typical corners and within 0.001 ns of the least at the fast corner, flat timing reads +0.730 / +1.020 / +1.175 ns against +0.685 / +0.956 / +1.111 ns in sign-off, so sign-off through the abstract reads 0.045 to 0.065 ns less slack there.
 The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.71 ns at the slow corner, so the view reads a slower input buffer than the layout has.
 The views keep none of the SDC's 5% derates, which works the other way, and on the code inputs the slower edge outweighs it.
 In ``shift`` flat timing reads 0.190 ns, 0.140 ns and 0.081 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
-In both modes its hold equals sign-off's at every corner (run 20).
+In both modes its hold equals sign-off's at every corner (run 21).
 
-.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 20)
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 21)
    :header-rows: 1
 
    * - Check
@@ -138,7 +138,7 @@ The top's core stands 2.4 um inside the die's west and east edges and 3.78 um, o
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 20)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 21)
    :header-rows: 1
 
    * - Instance
@@ -163,12 +163,12 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - south
 
 The band runs from y = 1255.235 to 1565.065 um (309.83 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
-The plain channels are 33.745 um high and the side channels west and east of the partitions 39.84 um wide (run 20).
+The plain channels are 33.745 um high and the side channels west and east of the partitions 39.84 um wide (run 21).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
 
-.. list-table:: Utilization at global placement (run 20), target 53% +/- 2%
+.. list-table:: Utilization at global placement (run 21), target 53% +/- 2%
    :header-rows: 1
 
    * - Area
@@ -184,7 +184,7 @@ Utilization at global placement is judged without those buffers, as it was at th
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 20)
+.. list-table:: Top pins, by the y of their centres in um (run 21)
    :header-rows: 1
 
    * - Interface
@@ -225,7 +225,7 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
      - ``ch2_word`` 1764.84 to 1955.52, ``ch2_ovr`` 1969.80, ``ch3_word`` 2403.66 to 2594.34, ``ch3_ovr`` 2608.62
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 20).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 21).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
@@ -233,7 +233,7 @@ The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMet
 TopMetal2 is left to the chip.
 Over the whole die the top's abstract obstructs Metal1 to TopMetal1, so the chip must route nothing on those layers over the block.
 ``scripts/outline_check.py`` holds every shape of each level's GDS and abstract to its die.
-In run 19 it finds none of the top's 34 GDS layers and none of its 670 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
+In run 21 it finds none of the top's 34 GDS layers and none of its 574 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
 Neither abstract carries antenna data.
 A chip wire from one of the block's outputs to a chip gate is therefore judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
 
@@ -249,9 +249,9 @@ Sample clock
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
 The top's tree carries it into each partition.
 A chain of buffers before each partition's ``CLK_S`` pin, and one before each clock gate of the gradient unit, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
-The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 20 they hold 6, 3, 5 and 6 buffers before ``u_chan0`` to ``u_chan3``, 3 before the gate of the low branch and none before that of the high branch.
+The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 21 they hold 6, 3, 5 and 6 buffers before ``u_chan0`` to ``u_chan3``, 3 before the gate of the low branch and none before that of the high branch.
 
-.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 20)
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 21)
    :header-rows: 1
 
    * - Figure
@@ -286,7 +286,7 @@ The flow sizes the chains at the tree stage and again on the extracted wires of 
      - 0.8
 
 The words are timed against CLK_S at the mean arrival of the top's own registers.
-Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.748 ns (slow), 2.384 ns (typical) and 1.640 ns (fast) after the CLK_S edge at this block's pin (run 20).
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.748 ns (slow), 2.384 ns (typical) and 1.640 ns (fast) after the CLK_S edge at this block's pin (run 21).
 The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
 The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
 
@@ -305,7 +305,7 @@ The codes are timed against DCLK at the pin, so match the chip's delays of each 
 The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
 The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
 
-.. list-table:: DCLK insertion and the transfer window, in ns (run 20)
+.. list-table:: DCLK insertion and the transfer window, in ns (run 21)
    :header-rows: 1
 
    * - Figure
@@ -339,7 +339,7 @@ The window is found from each transfer register's own slacks, so it already hold
      - 1.999
      - 
 
-The transfer therefore closes with at least 1.52 ns to spare at every corner (run 20).
+The transfer therefore closes with at least 1.52 ns to spare at every corner (run 21).
 That spare is the block's timing margin, not extra range for the chip.
 The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
 
@@ -350,7 +350,7 @@ CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the ba
 SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
 The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
 
-.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 20)
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 21)
    :header-rows: 1
 
    * - Clock
@@ -488,7 +488,7 @@ In ``shift`` the tester may therefore hold ``ring_in_valid``, ``ring_in_data`` a
 ``CLK_S``, ``CLK_RING`` and ``DCLK0`` to ``DCLK3`` are deselected by the clock muxes in ``shift``, and the scan shift simulation runs them freely.
 ``scripts/shift_exceptions.tcl`` proves every ``shift`` false path that ends on D pins, on the final netlist with the ``shift`` constraints.
 For each pin it checks that the cell is a scan flop whose Liberty function takes SCD when SCE is 1, and that case analysis holds its SCE at 1.
-It proves 100 D pins in 2 false paths in the partition and 491 D pins in 5 false paths at the top (run 19), and it fails when ``scan_en`` is held at 0.
+It proves 100 D pins in 2 false paths in the partition and 491 D pins in 5 false paths at the top (run 21), and it fails when ``scan_en`` is held at 0.
 
 The clock-domain crossings are declared to sign-off with their schemes.
 
@@ -530,17 +530,17 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-They hold only TopMetal1 shapes, 128 for VDD and 127 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 20).
+They hold only TopMetal1 shapes, 128 for VDD and 127 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 21).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 20).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 21).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
 ``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
 The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
 
-.. list-table:: Static IR drop at 1.20 V on the workload (run 20)
+.. list-table:: Static IR drop at 1.20 V on the workload (run 21)
    :header-rows: 1
 
    * - Level
@@ -560,8 +560,8 @@ The chip's own drop down to the top's TopMetal1 pins is not part of these figure
      - 2.75 mV, 0.229%
      - 3%
 
-On the testbench's workload the block takes 218.88 mW at the typical corner, which is 182.4 mA from 1.20 V (run 20).
-Each partition takes 49.96 mW, or 41.6 mA (run 20), and the top counts each partition at that figure.
+On the testbench's workload the block takes 218.88 mW at the typical corner, which is 182.4 mA from 1.20 V (run 21).
+Each partition takes 49.96 mW, or 41.6 mA (run 21), and the top counts each partition at that figure.
 
 Scan
 ----
@@ -576,7 +576,7 @@ Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchron
 Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
 Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
 
-.. list-table:: Scan cells per chain (run 20)
+.. list-table:: Scan cells per chain (run 21)
    :header-rows: 1
 
    * - Chain
@@ -600,10 +600,10 @@ Each partition has one such segment (its 50 DCLK-tree capture registers) and the
      - 494
      - 3,306
 
-A full load of the longest chain takes 3,621 SCAN_CLK cycles, 144.8 us at 40 ns (run 20).
+A full load of the longest chain takes 3,621 SCAN_CLK cycles, 144.8 us at 40 ns (run 21).
 The scan ports have 16 ns of input and output delay against SCAN_CLK.
-In ``shift`` the partition's register checks have +16.621 ns of setup at the slow corner and +0.142 ns of hold at the fast corner (run 20).
-The top's have +14.285 ns and +0.111 ns, and its least output hold is +0.266 ns at the fast corner, on ``ch1_word[4]`` (run 20).
+In ``shift`` the partition's register checks have +16.621 ns of setup at the slow corner and +0.142 ns of hold at the fast corner (run 21).
+The top's have +14.285 ns and +0.111 ns, and its least output hold is +0.266 ns at the fast corner, on ``ch1_word[4]`` (run 21).
 The scan shift simulation of the final netlists finds every chain at its netlist length.
 It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
 
@@ -618,7 +618,7 @@ In test, some scan flops capture data launched from another clock tree, whose in
 Mask these endpoints in every capture pattern.
 ``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 19)
+.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 21)
    :header-rows: 1
 
    * - Class
@@ -644,7 +644,7 @@ Hold-repair cells may take at most 8% of the cell area in each partition and in 
 It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
 At the top it counts only the top's own cells, so the partitions are counted in their own run.
 
-.. list-table:: Hold-repair area by cause (run 20)
+.. list-table:: Hold-repair area by cause (run 21)
    :header-rows: 1
 
    * - Cause
@@ -689,7 +689,7 @@ The die, the partition's outline and pins, the port budgets and the registers ar
    * - Pins
      - Edge
      - Release 1.3 (run 19)
-     - Release 1.4 (run 20)
+     - Release 1.4 (run 21)
    * - ``ch1_code_a``, ``DCLK1``, ``ch1_code_b``
      - west
      - 674.10 to 945.00, 956.34, 967.68 to 1239.00
@@ -762,17 +762,17 @@ Release 1.0 must not go into a chip.
 If you integrated it, redo the following, and what the sections Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list, with the views of release 1.4.
 The die and the port budgets are those of release 1.0, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
-- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 19).
-- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.916 to 4.083 ns at the slow corner, and the latest sink from 3.771 to 4.197 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.776, 2.389 and 1.638 ns at the slow, typical and fast corners (run 19). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
-- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through release 1.3's it reads 0.023 to 0.057 ns less (run 19).
-- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 19), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
+- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 21).
+- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.845 to 4.028 ns at the slow corner, and the latest sink from 3.771 to 4.104 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.748, 2.384 and 1.640 ns at the slow, typical and fast corners (run 21). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
+- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through release 1.4's it reads 0.045 to 0.065 ns less (run 21).
+- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 21), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
 
 Estimates and open items
 ------------------------
 
 These figures are estimates:
 
-- Every timing figure of the top's sign-off rests on the partition's abstract. On the code input with the top's least setup, the top's sign-off reads up to 0.057 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 0.752 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 19). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
+- Every timing figure of the top's sign-off rests on the partition's abstract. On the code input with the top's least setup, the top's sign-off reads up to 0.065 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 0.190 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 21). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
 - The power and current rest on the typical corner only, on the workload's activity and on the kit's typical SRAM models, and the top counts each partition at its own run's power.
 - The IR drops rest on that power. The partition's analysis takes its TopMetal1 pins as ideal supply, and the top sees each partition as its abstract, so the drop along a partition's TopMetal1 straps, which the top feeds only at the partition's edges, is in neither figure.
 - The kit has no SRAM timing view at -40 C, so the fast corner uses its -55 C view.
