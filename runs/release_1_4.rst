@@ -180,6 +180,8 @@ The top's flow inputs differ from run 20's only in the clipped supply joints, an
 
 The four-state run on its bad input now fails on the fault that it plants (``FAIL dut.bin_data[95:64], channel 2 is 32'bxxxx...``), not on a compile error.
 Run 21 took 124 minutes, against 265 for run 20 on a machine with other work.
+The bench in run 21's sign-off ran ``converge_a`` with its constant-input phase and passed (difference power at most 0.214 of the second rotation).
+The model tests are not part of ``make signoff``; ``make test-model`` on the run's checkout at commit 5d5303a gave 28 passed and 5 expected failures (the listed settling misses), the constant-input test at the reset step sizes among the passes.
 
 At commit 5d5303a, whose tree differs from 1ac3736 only in the specification's text, ``signoff run signoff/chan_cal.toml --release`` on run 21's partition ended in SIGNOFF PASS (30 passed), and ``signoff run signoff/batur_cal.toml --release`` on run 21's top in SIGNOFF PASS (31 passed), each with the comparison of its main figures against runs/signoff.csv among the checks:
 
