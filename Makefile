@@ -30,7 +30,8 @@ TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 FLOORPLAN_LIB := flow/lib/scan_swap.tcl flow/lib/tracks.tcl flow/lib/routing_layers.tcl flow/lib/check_grid.tcl
 PLACE_LIB := flow/lib/scan_stitch.tcl flow/lib/post_global_place.tcl flow/lib/post_detail_place.tcl \
 	flow/lib/buffer_chains.tcl flow/lib/check_grid.tcl
-ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl flow/lib/layer_rc.tcl
+ROUTE_LIB := flow/lib/pre_clock.tcl flow/lib/post_clock.tcl flow/lib/buffer_chains.tcl flow/lib/layer_rc.tcl \
+	flow/lib/diodes.tcl
 # Scripts that only the top's clock tree and repair stages read
 ROUTE_EXTRA_batur_cal := flow/lib/clock_balance.tcl
 ECO_EXTRA_batur_cal := flow/lib/clock_balance.tcl flow/batur_cal/eco_round.tcl flow/lib/repair_parasitics.tcl
@@ -102,7 +103,7 @@ $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/5_1_grt.odb
 # Repair what extraction of the routed wires shows, and route the touched
 # nets again. A level in SHIFT_HOLD_LEVELS then has its hold repaired with
 # the shift constraints too, on the same extraction.
-$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl $(ECO_EXTRA_$(1)) \
+$(eval $(call inputs,$(1),eco,flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/diodes.tcl $(ECO_EXTRA_$(1)) \
 	$(if $(filter $(1),$(SHIFT_HOLD_LEVELS)),flow/lib/eco_shift.tcl flow/lib/repair_parasitics.tcl constraints/$(1)_shift.sdc)))
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/eco.inputs
 	$$(call orfs,$(1),RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,route.mk)

@@ -183,6 +183,10 @@ Each check exits non-zero with a ``FAIL`` line when it misses its limit or can't
      - scripts/store_pair_drc.py
      - no marker; sign-off's drc does not count markers between the shapes of two of the kit's SRAMs, so this check stands in for it there
      - ``--gap 0`` moves the second store against the first, where the deck marks M1.b
+   * - Antenna ratios of each level's final GDS, with the metal and gates inside the partitions and SRAMs, by the kit's KLayout antenna deck in a strict form, written at run time: diffusion (a driver or a diode) protects a gate only on the metal layers from the one that joins them upward
+     - scripts/antenna_check.py
+     - no marker of any rule of the deck (Ant.b: cumulative metal area at most 200 times the gate area; Ant.d: cumulative via area at most 20 times); sign-off's antenna check reads only the views, which show neither the partition's gates nor an SRAM's own wire, so this check stands in for it on the nets into partitions and SRAMs
+     - scripts/antenna_bad_layout.py draws three gates under a 30 um Metal2 wire (ratio 463): bare, with a diode joined on Metal1, and with a diode joined only on Metal3; the check must fail with the first and the third marked on Metal2 and every layer above (12 markers)
    * - Every shape of the final GDS (each layer, over the whole hierarchy) and of the LEF abstract (pins and obstructions) inside the die of the final DEF, at both levels; in ``make handoff`` on both abstracts
      - scripts/outline_check.py
      - no shape past the die, and the abstract's size equal to the die; an unread geometry line in the abstract fails

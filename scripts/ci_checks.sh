@@ -34,6 +34,11 @@ flow_checks() {
 }
 
 step model python3 -m pytest -q tests/model
+# the strict antenna check, which runs on final layouts, on its bad input
+mkdir -p "$out/antenna"
+step antenna_bad_input expect_fail_with "FAIL ANTENNA: 12 markers" bash -c \
+  "\"\${PYTHON_EXE:-python3}\" scripts/antenna_bad_layout.py $out/antenna/antenna_bad.gds &&
+   \"\${PYTHON_EXE:-python3}\" scripts/antenna_check.py --gds $out/antenna/antenna_bad.gds --top antenna_bad --work $out/antenna/check"
 function_checks &
 flow_checks &
 wait

@@ -37,6 +37,16 @@ top=build/flow/batur_cal
 chan_signoff=build/signoff/chan_cal
 top_signoff=build/signoff/batur_cal
 
+# The strict antenna deck on each level's GDS, with the macros' metal and
+# gates, runs beside the other steps (up to half an hour at the top).
+antenna() {
+  "${PYTHON_EXE:-python3}" scripts/antenna_check.py --gds "$1/6_final.gds" --top "$2" \
+    --work "build/antenna/$2" --threads "${ANTENNA_THREADS:-4}"
+}
+background=()
+step antenna_chan antenna $chan chan_cal &
+background+=($!)
+
 # partition; the timing scripts read the netlist that sign-off wrote
 # beside its parasitics, whose names match them
 step signoff_chan signoff run signoff/chan_cal.toml -j "$jobs" "${signoff_args[@]}"
@@ -77,6 +87,9 @@ step exceptions_top env TIMING_LEVEL=batur_cal TIMING_CORNER=slow TIMING_MODE=sh
   TIMING_PARTITION_SPEF=$chan_signoff/parasitics/slow_1p08V_125C.spef \
   sta -no_init -no_splash -exit scripts/shift_exceptions.tcl
 
+step antenna_top antenna $top batur_cal &
+background+=($!)
+
 # every shape of the GDS and of the abstract inside the die
 step outline_top "${PYTHON_EXE:-python3}" scripts/outline_check.py --level batur_cal --gds $top/6_final.gds \
   --lef $top/batur_cal.lef --def $top/6_final.def
@@ -116,6 +129,14 @@ step bad_outline expect_fail_with "prBoundary.boundary (189/4) past the die by 1
   "${PYTHON_EXE:-python3}" scripts/outline_check.py --level chan_cal --gds $chan/6_final.gds \
   --def $chan/6_final.def --shift 1
 
+# three gates under a long wire: one bare, one with a diode on Metal1 and
+# one with a diode joined only on Metal3
+mkdir -p $bad/antenna
+"${PYTHON_EXE:-python3}" scripts/antenna_bad_layout.py $bad/antenna/antenna_bad.gds
+step bad_antenna expect_fail_with "FAIL ANTENNA: 12 markers" "${PYTHON_EXE:-python3}" scripts/antenna_check.py \
+  --gds $bad/antenna/antenna_bad.gds --top antenna_bad --work $bad/antenna/check
+
+wait "${background[@]}"
 for name in signoff_chan signoff_top; do
   [ -f "$out/$name.log" ] && grep -h "^SIGNOFF" "$out/$name.log" | sed "s/^/$name: /"
 done

@@ -143,32 +143,10 @@ $test_input connect $tap
 puts "Ring mux test input moved from $old_tap to [$tap getName]: branch at [format %.3f $tap_time] ns,\
   wanted [format %.3f $wanted] ns (ring tree [format %.3f $ring_tree] ns, mux [format %.3f $mux_delay] ns)"
 
-# Partition outputs
-# The partition's abstract carries no antenna data, so a long top wire from
-# one of its outputs to a top gate is judged without the driver's diffusion.
-# Put a diode beside each top gate that a partition output drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach partition $partitions {
-  foreach output [$partition getITerms] {
-    set net [$output getNet]
-    if { ![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if { ![$load isInputSignal] || [[$inst getMaster] isBlock] } {
-        continue
-      }
-      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-      [$diode findITerm A] connect $net
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      incr diodes
-    }
-  }
-}
-puts "Partition output diodes: $diodes"
+# Antenna diodes beside the tap stores' and partitions' inputs, and beside
+# each top gate that a partition output drives (flow/lib/diodes.tcl)
+source $::env(PROJECT_FLOW_DIR)/lib/diodes.tcl
+diodes::cover $::env(PIN_DIODE_DRIVERS)
 
 global_connect
 detailed_placement

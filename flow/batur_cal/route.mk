@@ -49,6 +49,9 @@ export SHIFT_HOLD_SLACK_MARGIN = 0.12
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/batur_cal/global_route.tcl
+# The partition's abstract carries no antenna data, so the gates that its
+# outputs drive get diodes beside them (flow/lib/diodes.tcl).
+export PIN_DIODE_DRIVERS = chan_cal
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

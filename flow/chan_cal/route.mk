@@ -28,5 +28,12 @@ export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.1
 
+# Global routing
+# Antenna diodes beside the bin memories' inputs. The memories' outputs carry
+# their drivers' diffusion in their views, so no master's outputs need
+# diodes beside the gates they drive.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/chan_cal/global_route.tcl
+export PIN_DIODE_DRIVERS =
+
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

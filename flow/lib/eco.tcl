@@ -8,6 +8,7 @@ set ::block [ord::get_db_block]
 set ::tech [ord::get_db_tech]
 
 source $::env(PROJECT_FLOW_DIR)/lib/extract.tcl
+source $::env(PROJECT_FLOW_DIR)/lib/diodes.tcl
 set ::spef_dir $::env(RESULTS_DIR)/eco
 file mkdir $::spef_dir
 
@@ -77,6 +78,8 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # A buffer that repair puts into a net can leave a pin without its diode
+  diodes::cover $::env(PIN_DIODE_DRIVERS)
   detailed_placement
   check_placement -verbose
 
@@ -117,12 +120,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-  # A rerouted long net can break the antenna rule again after its diode is
-  # placed, so repair and route up to three times.
-  for { set pass 1 } { $pass <= 3 && [repair_antennas] } { incr pass } {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-  }
-  check_antennas
+  diodes::repair_routed $::env(REPORTS_DIR)/5_4_eco_drc.rpt $route_args
   if { ![design_is_routed] } {
     utl::error FLW 940 "The repair left unrouted nets"
   }

@@ -48,6 +48,9 @@ global_route -start_incremental
 source $::env(PROJECT_FLOW_DIR)/lib/repair_parasitics.tcl
 spef_under_estimates $::spef_dir/before
 repair_timing -hold -hold_margin $margin -verbose
+# A hold buffer in a net can leave a pin without its diode
+source $::env(PROJECT_FLOW_DIR)/lib/diodes.tcl
+diodes::cover $::env(PIN_DIODE_DRIVERS)
 detailed_placement
 check_placement -verbose
 
@@ -64,10 +67,7 @@ foreach net [$::block getNets] {
 global_route -end_incremental
 set route_args {-verbose 1}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_shift_drc.rpt {*}$route_args
-for { set pass 1 } { $pass <= 3 && [repair_antennas] } { incr pass } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_shift_drc.rpt {*}$route_args
-}
-check_antennas
+diodes::repair_routed $::env(REPORTS_DIR)/5_5_shift_drc.rpt $route_args
 if { ![design_is_routed] } {
   utl::error FLW 941 "The shift hold repair left unrouted nets"
 }
