@@ -148,6 +148,28 @@ puts "Ring mux test input moved from $old_tap to [$tap getName]: branch at [form
 source $::env(PROJECT_FLOW_DIR)/lib/diodes.tcl
 diodes::cover $::env(PIN_DIODE_DRIVERS)
 
+# Diodes beside the block's own inputs
+# The chip's wire to an input reaches gates that the block's abstract does
+# not show, and a port net alone reached 200.6 on Metal3 in the kit's strict
+# antenna deck. Each input port gets a diode just inside the core.
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 1.0]
+set port_diodes 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr { max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2)) }]
+  set y [expr { max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2)) }]
+  if { ![diodes::covered $net $x $y] } {
+    diodes::add $net $x $y
+    incr port_diodes
+  }
+}
+puts "Port diodes added: $port_diodes"
+
 global_connect
 detailed_placement
 check_placement -verbose
