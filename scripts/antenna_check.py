@@ -140,10 +140,12 @@ def main():
     try:
         if not os.path.isfile(args.gds):
             raise CheckError(f"no GDS {args.gds}")
-        os.makedirs(args.work, exist_ok=True)
-        deck = os.path.join(args.work, "strict_antenna.drc")
-        report = os.path.join(args.work, "antenna.lyrdb")
-        log = os.path.join(args.work, "antenna.log")
+        # The deck takes a relative report path from the GDS's folder
+        work = os.path.abspath(args.work)
+        os.makedirs(work, exist_ok=True)
+        deck = os.path.join(work, "strict_antenna.drc")
+        report = os.path.join(work, "antenna.lyrdb")
+        log = os.path.join(work, "antenna.log")
         for stale in (report, log):
             if os.path.exists(stale):
                 os.remove(stale)
@@ -156,7 +158,7 @@ def main():
             result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
         except subprocess.TimeoutExpired:
             raise CheckError(f"the deck ran past {args.timeout} s")
-        with open(os.path.join(args.work, "klayout.out"), "w") as handle:
+        with open(os.path.join(work, "klayout.out"), "w") as handle:
             handle.write(result.stdout + result.stderr)
         if result.returncode != 0:
             raise CheckError(f"the deck exited with {result.returncode}: {result.stderr.strip()[-400:]}")
