@@ -7,14 +7,15 @@ These notes tell you how to place, clock, power and test it.
 The ports, links and registers are specified in the interface description, and the arithmetic and the timing plan in the specification.
 
 Figures that depend on the layout name the run they were measured on.
-These notes describe release 1.4, the tree of commit 5d5303a with the layouts of run 21, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 1ac3736, which builds both levels to GDS and runs the sign-off command and the project's own checks on them.
-Commit 5d5303a differs from 1ac3736 only in the specification's text.
-The RTL of both levels changed since release 1.3, so every view of both levels is new.
-Run 21 gives SIGNOFF PASS at both levels and passes every one of the project's own checks, both levels pass ``signoff run --release`` on its layouts at commit 5d5303a, and ``make handoff`` wrote release 1.4's views from run 21's build folder, with a manifest of 30 files that names commit 5d5303a, a clean tree.
-Release 1.4 supersedes release 1.3 (commit 2729e4e, run 19), because at release 1.3's reset step sizes calibration diverges on constant inputs, such as one on level -3 (about -0.8 of full scale).
+These notes describe release 1.5, the tree of commit 1266d39 with the layouts of run 22, one ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean checkout, which builds both levels to GDS and runs the sign-off command and the project's own checks on them.
+The checkout began at commit 56b990d and was moved to commit 6e29255 before the top's stages and to commit 0f65eb0 before the top's own checks, and commit 1266d39 adds only the run's records.
+Release 1.5 adds an antenna diode beside every input of the SRAMs and partitions and beside each of the top's own inputs, and the RTL, constraints, pins and registers are those of release 1.4, but every view of both levels is new because both layouts were built again.
+Run 22 gives SIGNOFF PASS at both levels and passes the project's own checks, the partition's antenna check on a second run by hand, both levels pass ``signoff run --release`` on its layouts at commit 1266d39, and ``make handoff`` wrote release 1.5's views from run 22's build folder, with a manifest of 30 files that names commit 1266d39, a clean tree.
+Release 1.5 supersedes release 1.4 (commit 5d5303a, run 21), whose top breaks the kit's antenna rule on five nets in its GDS.
+Release 1.3 (commit 2729e4e, run 19) is superseded as well, because at its reset step sizes calibration diverges on constant inputs, such as one on level -3 (about -0.8 of full scale).
 Release 1.2 (commit 907e116, run 18) is superseded as well, because at its reset step sizes calibration diverges on slow sines.
 Release 1.1 (commit c45ddae, run 17) is superseded as well and must not be integrated: with the halves' thresholds at fixed offsets its calibration diverges at the reset step sizes, and a ring write met by a short CLK_S reset can be carried out although it is answered ``RESET``.
-The sections Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list what you must redo if you used those releases, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
+The sections Changes from release 1.4, Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list what you must redo if you used those releases, and the section Changes from release 1.0 what you must redo if you used release 1.0 (commit 3843d29), whose two tap stores abut and whose top's shapes reach past the die.
 Limits, budgets, periods and the outline are fixed by the specification and carry no run.
 
 Hand-off views
@@ -82,7 +83,7 @@ In its place every data input is timed at an input transition of 1.2 ns for setu
 The source latency of every clock is set to zero, so the model holds only the partition's own tree and the top adds its own.
 
 The partition's clock-tree latency appears as minimum and maximum clock-tree path arcs on its ``CLK_S`` and ``DCLK`` pins.
-In the slow model these arcs put the partition's flops 1.277 to 1.486 ns after its ``CLK_S`` pin (run 21).
+In the slow model these arcs put the partition's flops 1.277 to 1.488 ns after its ``CLK_S`` pin (run 22).
 Each input carries setup and hold constraints against the clock pin that captures it (``DCLK`` falling for the codes, ``CLK_S`` rising for the links and ``scan_in``), and each output carries a clock-to-output arc from ``CLK_S`` with delay tables over the output load.
 Because the model is written from the ``func`` constraints, it holds ``scan_mode`` and ``scan_en`` at 0, and the top's timing in ``shift`` sees only part of the partition through it.
 The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries no arc, and you must time ``shift`` at the chip from the netlists, the SPEF and the top's resolved ``shift`` constraints.
@@ -90,16 +91,16 @@ The top's own Liberty is written the same way, so its ``SCAN_CLK`` pin carries n
 Every timing figure of the top rests on this abstract.
 ``scripts/timing_run.py flat`` checks it by timing both netlists flat, separately for each mode and corner, on sign-off's parasitics, and fails on a negative setup or hold WNS in any of them.
 In ``shift`` it applies the partition's own false paths inside each partition instance, which the abstract hides from the top's sign-off.
-On the partition alone, flat timing equals sign-off in setup and hold in all six mode and corner pairs (run 21).
-At the top, flat timing finds its least ``func`` setup at the slow corner in the engine's scale-shift logic, from ``u_engine.word_data[17]`` to ``u_engine.scale_value[15]``, where it equals sign-off, +0.143 ns.
-Inside the partitions its least setup is on the bins' add after the registered read, where it equals the partition's own sign-off figure, +0.273 ns.
-On ``ch2_code_b[0]`` into ``u_chan2``, whose setup is the least of the code inputs' at the slow and typical corners and within 0.001 ns of the least at the fast corner, flat timing reads +0.730 / +1.020 / +1.175 ns against +0.685 / +0.956 / +1.111 ns in sign-off, so sign-off through the abstract reads 0.045 to 0.065 ns less slack there.
+On the partition alone, flat timing equals sign-off in setup and hold in all six mode and corner pairs (run 22).
+At the top, flat timing finds its least ``func`` setup at the slow corner inside the partitions, on the bins' add after the registered read, where it equals the partition's own sign-off figure, +0.346 ns.
+In the top's own logic its least setup is in the engine's update pipeline, from ``u_engine.u_update.select_shift[4]`` to ``u_engine.u_update.low_gradient[22]``, where it equals sign-off, +0.431 ns.
+On ``ch3_code_a[21]`` into ``u_chan3``, whose setup is the least of the code inputs' at every corner, flat timing reads +0.727 / +1.018 / +1.172 ns against +0.681 / +0.953 / +1.109 ns in sign-off, so sign-off through the abstract reads 0.045 to 0.064 ns less slack there.
 The view times the code inputs at 1.2 ns of input transition, and the top brings that pin an edge of 0.71 ns at the slow corner, so the view reads a slower input buffer than the layout has.
 The views keep none of the SDC's 5% derates, which works the other way, and on the code inputs the slower edge outweighs it.
-In ``shift`` flat timing reads 0.190 ns, 0.140 ns and 0.081 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan3``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
-In both modes its hold equals sign-off's at every corner (run 21).
+In ``shift`` flat timing reads 1.119 ns, 0.639 ns and 0.362 ns less setup than sign-off, on the recovery of ``rst_s_n`` at registers inside ``u_chan0``, because it holds the whole path from the ``rst_s_n`` port to those registers to the one 16 ns bound, which the two sign-offs split at the partition's pin.
+In both modes its hold equals sign-off's at every corner (run 22).
 
-.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 21)
+.. list-table:: Worst slack in ns, sign-off and flat, slow / typical / fast (run 22)
    :header-rows: 1
 
    * - Check
@@ -107,25 +108,25 @@ In both modes its hold equals sign-off's at every corner (run 21).
      - ``batur_cal``, sign-off
      - ``batur_cal``, flat
    * - ``func`` setup
-     - +0.273 / +1.439 / +1.423
-     - +0.143 / +0.956 / +1.111
-     - +0.143 / +1.020 / +1.175
+     - +0.346 / +1.439 / +1.423
+     - +0.431 / +0.953 / +1.109
+     - +0.346 / +1.018 / +1.172
    * - ``func`` hold
-     - +0.433 / +0.252 / +0.148
-     - +0.278 / +0.182 / +0.111
-     - +0.278 / +0.182 / +0.111
+     - +0.434 / +0.251 / +0.148
+     - +0.263 / +0.180 / +0.113
+     - +0.263 / +0.180 / +0.113
    * - ``shift`` setup
-     - +10.141 / +12.494 / +13.854
-     - +9.542 / +12.151 / +13.626
-     - +9.351 / +12.011 / +13.545
+     - +10.328 / +12.599 / +13.907
+     - +9.636 / +12.156 / +13.604
+     - +8.518 / +11.517 / +13.242
    * - ``shift`` hold
-     - +0.433 / +0.252 / +0.142
-     - +0.278 / +0.182 / +0.111
-     - +0.278 / +0.182 / +0.111
+     - +0.434 / +0.251 / +0.147
+     - +0.263 / +0.180 / +0.113
+     - +0.263 / +0.180 / +0.113
 
 The sign-off figures take the least slack over the register, output and reset checks, so setup includes output setup and recovery and hold includes output hold.
 In ``shift`` the least setup slack of both levels is the recovery of ``rst_s_n`` under its 16 ns bound.
-The top's least hold in both modes, +0.111 ns at the fast corner, is inside the engine's gradient unit, from ``u_engine.u_gradient.operand_negative[0]`` to ``u_engine.u_gradient.tap_low[44]``.
+The top's least hold in both modes, +0.113 ns at the fast corner, is inside the engine's gradient unit, from ``u_engine.u_gradient.tap_operand_high[2]`` to ``u_engine.u_gradient.tap_high[22]``.
 The ring outputs are timed against CLK_RING in ``func`` and against SCAN_CLK in ``shift``, so the flow repairs their hold in a separate stage on the ``shift`` constraints after the functional repair, to a margin of 0.12 ns.
 
 Outline, pins and layers
@@ -138,7 +139,7 @@ The top's core stands 2.4 um inside the die's west and east edges and 3.78 um, o
 From south to north the die holds ``u_chan0``, a plain channel, ``u_chan1``, the top band, ``u_chan2``, a plain channel and ``u_chan3``.
 The lower two partitions are placed upright and the upper two mirrored about the east-west axis, so that every partition's band-facing edge meets the band.
 
-.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 21)
+.. list-table:: Placement in the top die, lower-left corners in um from the die's south-west corner (run 22)
    :header-rows: 1
 
    * - Instance
@@ -163,12 +164,12 @@ The lower two partitions are placed upright and the upper two mirrored about the
      - south
 
 The band runs from y = 1255.235 to 1565.065 um (309.83 um), with the tap stores side by side in its middle, 1.92 um apart (x = 526.50 to 943.14 um and 945.06 to 1361.70 um).
-The plain channels are 33.745 um high and the side channels west and east of the partitions 39.84 um wide (run 21).
+The plain channels are 33.745 um high and the side channels west and east of the partitions 39.84 um wide (run 22).
 
 Global placement is timing-driven at both levels, so the placer buffers nets itself (instances ``placeNNN``), as the placement repair used to do after it.
 Utilization at global placement is judged without those buffers, as it was at the RTL freeze, and is reported with them as well.
 
-.. list-table:: Utilization at global placement (run 21), target 53% +/- 2%
+.. list-table:: Utilization at global placement (run 22), target 53% +/- 2%
    :header-rows: 1
 
    * - Area
@@ -184,7 +185,7 @@ Utilization at global placement is judged without those buffers, as it was at th
 Every signal pin of the top lies on Metal3 at the west or the east die edge, 1.0 um deep and 0.3 um wide.
 Each channel's codes and DCLK enter level with its partition, and its word leaves level with it.
 
-.. list-table:: Top pins, by the y of their centres in um (run 21)
+.. list-table:: Top pins, by the y of their centres in um (run 22)
    :header-rows: 1
 
    * - Interface
@@ -225,7 +226,7 @@ Each channel's codes and DCLK enter level with its partition, and its word leave
      - ``ch2_word`` 1764.84 to 1955.52, ``ch2_ovr`` 1969.80, ``ch3_word`` 2403.66 to 2594.34, ``ch3_ovr`` 2608.62
 
 The partition's abstract is handed off as well.
-In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 21).
+In its own frame its codes and ``DCLK`` lie on Metal3 at the west edge (``code_a`` 113.82 to 338.10 um, ``DCLK`` 347.34 um, ``code_b`` 356.58 to 580.86 um), and ``word`` and ``ovr`` on Metal3 at the east edge (401.10 to 580.86 um) (run 22).
 The band-facing edge carries two groups on Metal4.
 ``CLK_S``, ``rst_s_n``, ``scan_mode`` and the coefficient link lie within 47 um of the west corner, and the bin link, ``scan_en``, ``scan_in`` and ``scan_out`` within 69 um of the east corner.
 
@@ -233,9 +234,12 @@ The partitions route signals on Metal2 to Metal5 and the top on Metal2 to TopMet
 TopMetal2 is left to the chip.
 Over the whole die the top's abstract obstructs Metal1 to TopMetal1, so the chip must route nothing on those layers over the block.
 ``scripts/outline_check.py`` holds every shape of each level's GDS and abstract to its die.
-In run 21 it finds none of the top's 34 GDS layers and none of its 574 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
+In run 22 it finds none of the top's 34 GDS layers and none of its 574 abstract shapes past the die, and none of the partition's 34 layers and 288 shapes, so the block needs no keep-out beyond its outline.
 Neither abstract carries antenna data.
-A chip wire from one of the block's outputs to a chip gate is therefore judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
+Inside the block an antenna diode stands beside each of the top's input ports, beside every input of the SRAMs and partitions, and beside each top gate that a partition output drives, so a chip wire into one of the block's inputs is protected at the block's edge.
+A chip wire from one of the block's outputs to a chip gate is judged without the driver's diffusion, so put a diode beside each such gate, as the top does for the gates that its partitions' outputs drive.
+``scripts/antenna_check.py`` runs the kit's antenna deck on a whole GDS in a strict form, in which a diffusion protects a gate only on the metal layers from the one that joins them, and in run 22 it finds no marker in either level's GDS.
+Run it on the chip's GDS as well, because the chip's check of its own wiring sees neither the block's gates nor its diodes.
 
 Clocks and resets
 -----------------
@@ -248,10 +252,10 @@ Sample clock
 
 Drive CLK_S at 122.88 MHz (8.138 ns) from the sample-clock distribution into its pin at the middle of the band's west edge.
 The top's tree carries it into each partition.
-A chain of buffers before each partition's ``CLK_S`` pin, and one before each clock gate of the gradient unit, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
-The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 21 they hold 6, 3, 5 and 6 buffers before ``u_chan0`` to ``u_chan3``, 3 before the gate of the low branch and none before that of the high branch.
+A chain of buffers before each partition's ``CLK_S`` pin, and one before each clock gate of the gradient unit where its registers need it, brings those flops to the arrival of the top's free registers (``flow/lib/clock_balance.tcl``).
+The flow sizes the chains at the tree stage and again on the extracted wires of the first repair round, and in run 22 they hold 3, 6, 4 and 3 buffers before ``u_chan0`` to ``u_chan3`` and none before the gates of the low and high branches.
 
-.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 21)
+.. list-table:: CLK_S arrival after the CLK_S pin, in ns (run 22)
    :header-rows: 1
 
    * - Figure
@@ -260,33 +264,33 @@ The flow sizes the chains at the tree stage and again on the extracted wires of 
      - Fast
      - Limit
    * - Insertion, latest sink
-     - 4.104
-     - 2.642
-     - 1.863
+     - 4.058
+     - 2.594
+     - 1.842
      - 5.1
    * - Mean arrival at the top's own registers
-     - 3.748
-     - 2.384
-     - 1.640
+     - 3.599
+     - 2.291
+     - 1.576
      - 
    * - Mean arrival at each partition's flops
-     - 3.845 to 4.028
-     - 2.457 to 2.528
-     - 1.679 to 1.698
+     - 3.774 to 3.979
+     - 2.401 to 2.512
+     - 1.637 to 1.670
      - 
    * - Skew in each partition
-     - 0.209
-     - 0.136
-     - 0.104
+     - 0.212
+     - 0.137
+     - 0.105
      - 0.5
    * - Skew across the block
-     - 0.561
-     - 0.379
-     - 0.306
+     - 0.614
+     - 0.396
+     - 0.349
      - 0.8
 
 The words are timed against CLK_S at the mean arrival of the top's own registers.
-Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.748 ns (slow), 2.384 ns (typical) and 1.640 ns (fast) after the CLK_S edge at this block's pin (run 21).
+Balance the clock of the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to that arrival, so that its flops see their clock 3.599 ns (slow), 2.291 ns (typical) and 1.576 ns (fast) after the CLK_S edge at this block's pin (run 22).
 The block leaves the serializer 3.6 ns of output delay, which pays for the chip's wire from the pin and the serializer's setup.
 The minimum output delay is 0 ns, so the chip's path from the pin to the serializer must cover the serializer flop's hold on its own.
 
@@ -305,7 +309,7 @@ The codes are timed against DCLK at the pin, so match the chip's delays of each 
 The transfer from the capture registers (DCLK tree) to the transfer registers (CLK_S tree) meets setup and hold while ``L_S - L_D``, the CLK_S insertion at the transfer registers less the DCLK insertion at the capture registers, stays inside a window.
 The window is found from each transfer register's own slacks, so it already holds the falling-edge spread.
 
-.. list-table:: DCLK insertion and the transfer window, in ns (run 21)
+.. list-table:: DCLK insertion and the transfer window, in ns (run 22)
    :header-rows: 1
 
    * - Figure
@@ -314,32 +318,32 @@ The window is found from each transfer register's own slacks, so it already hold
      - Fast
      - Limit
    * - DCLK insertion, latest sink, four channels
-     - 0.699 to 0.709
-     - 0.450 to 0.455
-     - 0.302 to 0.305
+     - 0.704 to 0.714
+     - 0.453 to 0.458
+     - 0.305 to 0.307
      - 1.2
    * - DCLK skew, four channels
      - 0.076 to 0.077
-     - 0.056
+     - 0.055 to 0.056
      - 0.036
      - 0.5
    * - ``L_S - L_D``, mean over each partition's transfer registers
-     - 3.221 to 3.398
-     - 2.062 to 2.131
-     - 1.415 to 1.436
+     - 3.139 to 3.349
+     - 2.001 to 2.114
+     - 1.372 to 1.405
      - 
    * - Window common to the four partitions
-     - 0.072 to 4.925
-     - -0.344 to 4.803
-     - -0.583 to 4.737
+     - 0.069 to 4.926
+     - -0.345 to 4.804
+     - -0.584 to 4.739
      - 
    * - Nearest window edge
-     - 1.527
-     - 2.410
-     - 1.999
+     - 1.577
+     - 2.351
+     - 1.957
      - 
 
-The transfer therefore closes with at least 1.52 ns to spare at every corner (run 21).
+The transfer therefore closes with at least 1.57 ns to spare at every corner (run 22).
 That spare is the block's timing margin, not extra range for the chip.
 The offset and duty ranges above are what sign-off checks, so keep DCLK within them.
 
@@ -350,7 +354,7 @@ CLK_RING (25 MHz, 40 ns) is asynchronous to CLK_S and enters beside it on the ba
 SCAN_CLK (25 MHz, 40 ns) enters on the band's east edge and is used only in ``shift``.
 The ring and scan ports are timed against their clock's mean arrival at the top's own registers.
 
-.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 21)
+.. list-table:: Mean arrival at the top's own registers after the clock pin, in ns (run 22)
    :header-rows: 1
 
    * - Clock
@@ -358,13 +362,13 @@ The ring and scan ports are timed against their clock's mean arrival at the top'
      - Typical
      - Fast
    * - CLK_RING, ``func``
-     - 0.673
-     - 0.423
-     - 0.281
+     - 0.686
+     - 0.431
+     - 0.286
    * - SCAN_CLK, ``shift``
-     - 3.928
-     - 2.494
-     - 1.708
+     - 4.050
+     - 2.557
+     - 1.740
 
 Resets
 ~~~~~~
@@ -488,7 +492,7 @@ In ``shift`` the tester may therefore hold ``ring_in_valid``, ``ring_in_data`` a
 ``CLK_S``, ``CLK_RING`` and ``DCLK0`` to ``DCLK3`` are deselected by the clock muxes in ``shift``, and the scan shift simulation runs them freely.
 ``scripts/shift_exceptions.tcl`` proves every ``shift`` false path that ends on D pins, on the final netlist with the ``shift`` constraints.
 For each pin it checks that the cell is a scan flop whose Liberty function takes SCD when SCE is 1, and that case analysis holds its SCE at 1.
-It proves 100 D pins in 2 false paths in the partition and 491 D pins in 5 false paths at the top (run 21), and it fails when ``scan_en`` is held at 0.
+It proves 100 D pins in 2 false paths in the partition and 491 D pins in 5 false paths at the top (run 22), and it fails when ``scan_en`` is held at 0.
 
 The clock-domain crossings are declared to sign-off with their schemes.
 
@@ -530,17 +534,17 @@ It obstructs TopMetal1 over the partitions, so no top net crosses one.
 The chip takes the block's supply from its TopMetal2 grid (the specification, section Power).
 
 The top's supply pins run north-south on TopMetal1.
-They hold only TopMetal1 shapes, 128 for VDD and 127 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 21).
+They hold only TopMetal1 shapes, 128 for VDD and 127 for VSS, because the Metal1 rails begin at the core's edge, 2.4 um inside the die (run 22).
 Across the band there are 24 VSS and 24 VDD straps, the VSS centres from x = 56.32 um at a 75.6 um pitch and each VDD strap 37.8 um east of a VSS strap.
 Short pieces of the same straps cross the two plain channels and the south and north margins.
-The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 21).
+The west side channel holds one VSS and one VDD strap beside every partition, and the east one a VDD strap beside every partition and one VSS strap at x = 1870.72 um, on the band's pitch, that runs the whole height of the die (run 22).
 Land the TopMetal2 grid's vias on the TopMetal1 shapes, because the abstract offers no supply pin over the partitions.
 
 The 3% static IR-drop limit per rail is shared as 2% in a partition and 1% in the top, because the drops of the levels add (the specification, section Power).
 ``scripts/ir_split.py`` reads each level's sign-off IR analysis, which takes the supply at that level's own TopMetal1 pins at 1.20 V, and adds the worst drops of the two levels.
 The chip's own drop down to the top's TopMetal1 pins is not part of these figures.
 
-.. list-table:: Static IR drop at 1.20 V on the workload (run 21)
+.. list-table:: Static IR drop at 1.20 V on the workload (run 22)
    :header-rows: 1
 
    * - Level
@@ -552,16 +556,16 @@ The chip's own drop down to the top's TopMetal1 pins is not part of these figure
      - 1.13 mV, 0.094%
      - 2%
    * - ``batur_cal``, own grid
-     - 1.64 mV, 0.137%
-     - 1.62 mV, 0.135%
+     - 2.82 mV, 0.235%
+     - 2.34 mV, 0.195%
      - 1%
    * - Sum
-     - 2.90 mV, 0.242%
-     - 2.75 mV, 0.229%
+     - 4.08 mV, 0.340%
+     - 3.46 mV, 0.289%
      - 3%
 
-On the testbench's workload the block takes 218.88 mW at the typical corner, which is 182.4 mA from 1.20 V (run 21).
-Each partition takes 49.96 mW, or 41.6 mA (run 21), and the top counts each partition at that figure.
+On the testbench's workload the block takes 218.33 mW at the typical corner, which is 181.9 mA from 1.20 V (run 22).
+Each partition takes 49.96 mW, or 41.6 mA (run 22), and the top counts each partition at that figure.
 
 Scan
 ----
@@ -576,7 +580,7 @@ Every chain begins and ends on CLK_S-tree flops, and no chain ends on a synchron
 Flops of other trees are stitched into chain 0 as segments, each closed by an ``sg13g2_dllrq_1`` lockup latch on its own clock, because that tree runs ahead of the CLK_S tree in ``shift``.
 Each partition has one such segment (its 50 DCLK-tree capture registers) and the top one (its 100 CLK_RING-tree flops), so each chain 0 passes five lockup latches.
 
-.. list-table:: Scan cells per chain (run 21)
+.. list-table:: Scan cells per chain (run 22)
    :header-rows: 1
 
    * - Chain
@@ -600,10 +604,10 @@ Each partition has one such segment (its 50 DCLK-tree capture registers) and the
      - 494
      - 3,306
 
-A full load of the longest chain takes 3,621 SCAN_CLK cycles, 144.8 us at 40 ns (run 21).
+A full load of the longest chain takes 3,621 SCAN_CLK cycles, 144.8 us at 40 ns (run 22).
 The scan ports have 16 ns of input and output delay against SCAN_CLK.
-In ``shift`` the partition's register checks have +16.621 ns of setup at the slow corner and +0.142 ns of hold at the fast corner (run 21).
-The top's have +14.285 ns and +0.111 ns, and its least output hold is +0.266 ns at the fast corner, on ``ch1_word[4]`` (run 21).
+In ``shift`` the partition's register checks have +16.621 ns of setup at the slow corner and +0.147 ns of hold at the fast corner (run 22).
+The top's have +13.794 ns and +0.113 ns, and its least output hold is +0.270 ns at the fast corner, on ``ch3_word[12]`` (run 22).
 The scan shift simulation of the final netlists finds every chain at its netlist length.
 It runs without delays, so it shows chain order and clocking but not lockup-latch timing, which the ``shift`` timing above covers.
 
@@ -618,7 +622,7 @@ In test, some scan flops capture data launched from another clock tree, whose in
 Mask these endpoints in every capture pattern.
 ``<level>_capture_masks.txt`` lists them by D pin, with their class and their launch and capture trees, and names the netlists that it was traced from with their SHA-256.
 
-.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 21)
+.. list-table:: Capture mask classes (``make handoff`` on the netlists of run 22)
    :header-rows: 1
 
    * - Class
@@ -644,7 +648,7 @@ Hold-repair cells may take at most 8% of the cell area in each partition and in 
 It sorts every hold cell by the pins that it delays, through any logic, into SRAM pins, scan (scan data and enable pins, and lockup latches), the DCLK transfer (paths launched from a DCLK tree), the CLK_RING tree at either end (top only) and other logic.
 At the top it counts only the top's own cells, so the partitions are counted in their own run.
 
-.. list-table:: Hold-repair area by cause (run 21)
+.. list-table:: Hold-repair area by cause (run 22)
    :header-rows: 1
 
    * - Cause
@@ -654,25 +658,35 @@ At the top it counts only the top's own cells, so the partitions are counted in 
      - 0 cells, 0.00%
      - 0 cells, 0.00%
    * - SRAM pins
-     - 311 cells, 5,053.1 um2, 1.43%
-     - 83 cells, 1,355.4 um2, 0.51%
+     - 304 cells, 4,938.8 um2, 1.40%
+     - 69 cells, 1,126.7 um2, 0.43%
    * - Scan
-     - 417 cells, 6,809.4 um2, 1.93%
-     - 185 cells, 3,021.0 um2, 1.13%
+     - 415 cells, 6,776.8 um2, 1.92%
+     - 135 cells, 2,204.5 um2, 0.83%
    * - CLK_RING
      - 
      - 24 cells, 391.9 um2, 0.15%
    * - Other
-     - 186 cells, 3,037.3 um2, 0.86%
-     - 140 cells, 2,286.1 um2, 0.86%
+     - 189 cells, 3,086.3 um2, 0.88%
+     - 135 cells, 2,195.4 um2, 0.83%
    * - Total
-     - 914 cells, 14,899.9 of 352,663.1 um2, 4.22%
-     - 432 cells, 7,054.4 of 267,221.2 um2, 2.64%
+     - 908 cells, 14,801.9 of 352,565.1 um2, 4.20%
+     - 363 cells, 5,918.6 of 264,370.8 um2, 2.24%
+
+Changes from release 1.4
+------------------------
+
+If you integrated release 1.4, redo the following with the views of release 1.5.
+The RTL, the constraints, the die, the pins and the registers are those of release 1.4, and only the layouts of both levels were built again.
+
+- Antenna diodes. Release 1.4's top breaks the kit's antenna ratio of 200 on five nets in its GDS: three scan links between partitions (up to 1256.9 on Metal4), an input of tap store 0 (228.2 on Metal5) and the port net ``ch2_code_a[10]`` (200.6 on Metal3). Each partition and the top now hold an ``sg13g2_antennanp`` beside every SRAM and partition input, the top also beside each top gate that a partition output drives and beside each of its own input ports, and the kit's antenna deck in its strict form finds no marker in either level's GDS (run 22). Take the GDS, abstracts, both netlists and SPEF of both levels again.
+- Timing views and clock arrival. Take the Liberty views and resolved constraints of both modes again, and time the chip's paths into the block again. The mean CLK_S arrival at the top's own registers moves from 3.748, 2.384 and 1.640 ns to the figures given under Clocks and resets, so balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr`` to them again.
+- Chip-level antennas. With a diode beside each of the block's inputs inside the block, a chip wire into an input no longer needs its own diode there, but a chip gate that one of the block's outputs drives still does, as the section Outline, pins and layers says.
 
 Changes from release 1.3
 ------------------------
 
-If you integrated release 1.3, redo the following with the views of release 1.4.
+If you integrated release 1.3, redo the following, and what the section Changes from release 1.4 lists, with the views of release 1.5.
 Both levels were built again, because the RTL of both changed for the engine's step scaling.
 The die, the partition's outline and pins, the port budgets and the registers are the same in both.
 
@@ -734,7 +748,7 @@ The die, the partition's outline and pins, the port budgets and the registers ar
 Changes from release 1.2
 ------------------------
 
-If you integrated release 1.2, redo the following, and what the section Changes from release 1.3 lists, with the views of release 1.4.
+If you integrated release 1.2, redo the following, and what the sections Changes from release 1.4 and Changes from release 1.3 list, with the views of release 1.5.
 Release 1.3 changed only two reset values of the top's register file, and its partition's netlist, abstract and Liberty views were those of release 1.2 byte for byte.
 The outline and the port budgets are those of release 1.2, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
@@ -744,7 +758,7 @@ The outline and the port budgets are those of release 1.2, and the section Chang
 Changes from release 1.1
 ------------------------
 
-If you integrated release 1.1, redo the following, and what the sections Changes from release 1.3 and Changes from release 1.2 list, with the views of release 1.4.
+If you integrated release 1.1, redo the following, and what the sections Changes from release 1.4, Changes from release 1.3 and Changes from release 1.2 list, with the views of release 1.5.
 Up to release 1.3 only the top's own logic changed, in the ring bridge and in two reset values.
 The outline and the port budgets are those of release 1.1, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
@@ -759,20 +773,20 @@ Changes from release 1.0
 ------------------------
 
 Release 1.0 must not go into a chip.
-If you integrated it, redo the following, and what the sections Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list, with the views of release 1.4.
+If you integrated it, redo the following, and what the sections Changes from release 1.4, Changes from release 1.3, Changes from release 1.2 and Changes from release 1.1 list, with the views of release 1.5.
 The die and the port budgets are those of release 1.0, and the section Changes from release 1.3 gives the pins and the partitions' placement that moved.
 
-- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 21).
-- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.845 to 4.028 ns at the slow corner, and the latest sink from 3.771 to 4.104 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.748, 2.384 and 1.640 ns at the slow, typical and fast corners (run 21). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
-- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through release 1.4's it reads 0.045 to 0.065 ns less (run 21).
-- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 21), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
+- Tap stores. The two tap stores now stand 1.92 um apart, where in release 1.0 they abutted at x = 944.10 um and the kit's deck marks 101 M1.b and 2 NW.b1 markers between them, which sign-off's drc does not count. Take the top's GDS and abstract again. ``scripts/store_pair_drc.py`` runs the kit's deck on the two stores as placed and finds 0 markers at the 1.92 um gap, and the marker files of sign-off's drc are empty at both levels (run 22).
+- CLK_S arrival. The buffer chains before the partitions' ``CLK_S`` pins move the partitions' flops from 3.126 to 3.472 ns after the block's CLK_S pin to 3.774 to 3.979 ns at the slow corner, and the latest sink from 3.771 to 4.058 ns, within the 5.1 ns limit. The mean arrival at the top's own registers, to which you balance the serializer that takes ``ch{n}_word`` and ``ch{n}_ovr``, moves from 3.623, 2.307 and 1.591 ns to 3.599, 2.291 and 1.576 ns at the slow, typical and fast corners (run 22). Balance the serializer's clock to the new figures. The DCLK phase range at the pins is unchanged.
+- Timing views. The Liberty views of both levels now time every data input at 1.2 ns of input transition for setup. Take the new views and time the chip's paths into the block, and with them the code paths into the partitions, again. Through release 1.0's views the top read up to 0.237 ns more ``func`` setup on the code inputs than flat timing of both netlists, and through release 1.5's views it reads 0.045 to 0.064 ns less (run 22).
+- Outline and keep-outs. Release 1.0's top reached 0.63 um past the die's south and north edges on TopMetal1 and up to 0.39 um on the cell layers, in its GDS and in its abstract's obstructions, as the outline check finds on run 12's top, whose outline is laid out the same way. The top's core now stands inside the die, and the outline check finds no shape of either level's GDS or abstract past its die (run 22), so the 0.63 um clearance is no longer needed. The top's supply pins no longer hold Metal1 rail ends at the west edge, so take the supply pins from the new abstract.
 
 Estimates and open items
 ------------------------
 
 These figures are estimates:
 
-- Every timing figure of the top's sign-off rests on the partition's abstract. On the code input with the top's least setup, the top's sign-off reads up to 0.065 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 0.190 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 21). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
+- Every timing figure of the top's sign-off rests on the partition's abstract. On the code input with the top's least setup, the top's sign-off reads up to 0.064 ns less ``func`` setup than flat timing of both netlists, and in ``shift`` up to 1.119 ns more setup, on the recovery of ``rst_s_n`` inside the partitions (run 22). The views keep none of the SDC's 5% derates, so time the chip's paths into the partitions flat from the netlists where their margin is thin.
 - The power and current rest on the typical corner only, on the workload's activity and on the kit's typical SRAM models, and the top counts each partition at its own run's power.
 - The IR drops rest on that power. The partition's analysis takes its TopMetal1 pins as ideal supply, and the top sees each partition as its abstract, so the drop along a partition's TopMetal1 straps, which the top feeds only at the partition's edges, is in neither figure.
 - The kit has no SRAM timing view at -40 C, so the fast corner uses its -55 C view.
@@ -782,5 +796,5 @@ These items are open:
 - Sign-off's drc does not count markers between two of the kit's SRAMs, so at the tap stores ``scripts/store_pair_drc.py`` stands in for it.
 - Capture is not signed off, and the masks are the only provision for it.
 - The Liberty views model ``func`` only, so ``shift`` at the chip must be timed from the netlists, the SPEF and the top's resolved ``shift`` constraints.
-- Neither abstract carries antenna data.
+- Neither abstract carries antenna data, so the chip's antenna check sees neither the block's gates nor its diodes.
 - The reference model's one-half gain test misses its 1 LSB bar, and at the reset step sizes the model tests of settling time miss their bars, as the verification plan describes in its section Reference model.

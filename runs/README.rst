@@ -300,3 +300,13 @@ Runs 01 and 02 read slack with the platform's nominal wire RC; run 03 reads it w
      - 0
      - die 1887.085 x 2816.10 um, band 53.7% at placement, 62.3% final; partition 54.8% at placement
      - release_1_4.rst
+   * - 22
+     - ``batur_cal``
+     - release 1.5: GDS and full sign-off from an empty build folder (142 minutes) with a diode beside every SRAM, partition and top input; SIGNOFF PASS at both levels, 34 of 35 own steps (the partition's antenna check found no report on a relative path, and passed when run again by hand), the strict antenna deck 0 markers at both levels
+     - +0.431 (sign-off, slow)
+     - 0
+     - +0.113 (sign-off, fast)
+     - 0
+     - 0
+     - die 1887.085 x 2816.10 um, band 53.7% at placement, 62.0% final; partition 54.8% at placement, 61.0% final
+     - release_1_5.rst
